@@ -1,0 +1,58 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it and reported only faults that they could show.
+Every finding below changed the plan, and the specification carries the fix.
+The last column names the bench run (``+test=NAME``) or the layout run that shows the fix; a run that has not been made yet says so.
+
+Serious findings
+----------------
+
+==== ========================================================== ============================================================== ==============================================
+id   failing case                                               fix                                                            covered by
+==== ========================================================== ============================================================== ==============================================
+R1   rename drops ready mid-stream; a registered ready with a   four-entry output queue, rename_ready used in its own cycle,  bench backpressure; workload still 8 micro-ops
+     two-entry queue overwrites two of the lines in flight      credit stall on every fetch source                            a cycle
+R2   a fill writes set s, way v in cycle W while the loop       no line of the victim way indexed in W-1 and W; lookup again  bench fill_replace
+     indexes (s, v) in W: old tag entry beside new data         by address after W
+R3   an override kills younger lines without freeing their      override frees younger entries like a redirect; a retire or   bench overrides; depths 24 and 48 in the
+     checkpoints; retire on an empty queue; redirect beyond     redirect naming an unallocated entry is ignored and sets a    depth test
+     the depth                                                  sticky error
+R4   a redirect in cycle R; the wrong-path line indexed in R    a redirect or override clears every younger line and every    bench redirect_offsets
+     overrides in R+5 back onto the discarded path              override that it would raise
+R5   rst_n alone leaves an APB access unacknowledged; presetn   each reset synchronized into the other domain, handshake      bench resets
+     alone replays a handshake; a registered ready stays high   cleared on either, PSLVERR during core reset, ready and valid
+     after its reset asserts                                    gated by the asynchronously asserting synchronizer output
+R6   nothing ever writes a pointer with confidence 2, so every  a restart installs the successor with confidence 1 and each    bench training
+     line waits for the verify successor: 1.7 G micro-ops/s    agreeing verify raises it
+R7   eight SRAM clock pins of 25 fF on one driver: about 120    SRAM clock pins on leaf buffers of at most three pins, the    clock-pin slew at TT after the first clock
+     ps of slew at TT against 60 ps                             tag arrays' eight under one branch point                      tree (not run yet)
+R8   over 3,000 SRAM input pins need 50 ps of hold: BUFx2       HB1xp67 to HB4xp67 freed for hold, write-data nets buffered   hold-buffer share and FF hold after the
+     repair takes 12.9% of cell area                            at their trunk, repair against 10 ps                          first routed pass (not run yet)
+R9   a 35 um data channel has about 1,690 tracks for 1,536      45 um channel, line write on a trunk west of the west column  global-route overflow and congestion map of the
+     wires plus power and cell wiring                           crossing it on M6                                             data channel (not run yet)
+R10  single feed points overstate drop; macro power charged     feeds spread over a 16 um pad at each bump, M8 and M9 widened sign-off ir on the first routed pass (not run
+     twice                                                      over the data columns, macro power less the Liberty clock     yet)
+                                                                power, SRAM clocks never gated
+R11  a 12 um strip east of the data column gets no taps         strip of at least 16 um, taps checked at placement            sign-off early taps on the placed design
+==== ========================================================== ============================================================== ==============================================
+
+Minor findings
+--------------
+
+==== ============================================================== ==================================================================
+id   failing case                                                   fix
+==== ============================================================== ==================================================================
+R12  reset does not reach the SRAMs and shift writes them at random  64-cycle invalidate walk after every rst_n release; SRAM enables off while scan_en is 1
+R13  a fill and two pointer rewrites reach one tag write port        port priority walk, fill, pointer queue; a pointer write to an entry filled since it was queued is dropped
+R14  after a redirect during a miss the late fill's restart pulls    a redirect drops the pending restart and miss, and the partial line
+     fetch back
+R15  at one retire a cycle every update displaces a prediction read  unchanged rows are not written, a displaced read updates nothing there; the rest is accepted
+R16  a 1-bit exit kind cannot hold three values                      2-bit exit kind, 4-bit count
+R17  a way select a cycle after the bank read sees the next line     the way select takes the banks' outputs in the cycle that they are valid
+R18  17 chains need 17 scan ports; flip-flops nearer 14,000          scan_in and scan_out are 17 bits; area estimate 8,500 um2 of cells
+R19  seven predictor macros in one row leave channels under 5 um     two rows, every pin channel at least 15 um
+==== ============================================================== ==================================================================
+
+The tests of the minor findings are the bench runs that exercise them: R12 and R14 in resets and misses, R13 and R15 in training and workload, R17 in every run that checks micro-op contents.

@@ -1,0 +1,257 @@
+Interface of uop_cache
+======================
+
+The micro-op cache takes decoded micro-ops from decode on the west side, builds them into lines of up to eight micro-ops, and sends one line a cycle to rename on the east side.
+It follows its own successor pointers from line to line, asks the instruction cache for the address it misses on, and takes redirects and retire updates from the branch unit on the south side.
+An APB4 completer on its own clock controls and observes it from the north side.
+
+Every functional input is registered in the cycle it arrives, and every functional output comes straight from a register next to its pin.
+A cycle named here is a cycle of ``clk`` unless it says otherwise.
+Addresses are 48-bit byte addresses of 4-byte instructions, so bits 1:0 of every address port are zero and are ignored on inputs.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+clk             in    1      core clock, 1176 ps
+pclk            in    1      APB clock, 10 ns, asynchronous to clk
+rst_n           in    1      core reset, active low, asserted asynchronously
+presetn         in    1      APB reset, active low, asserted asynchronously
+scan_mode       in    1      1 in every test mode; bypasses both reset synchronizers
+scan_en         in    1      1 while the chains shift; SRAM chip and write enables are forced off
+scan_in         in    17     chain inputs; bits 15:0 on clk, bit 16 on pclk
+scan_out        out   17     chain outputs, same order
+=============== ===== ====== ==========================================================
+
+The scan chains are stitched after placement.
+In the RTL, scan_out is tied low and scan_in is unused.
+
+Fill from decode (west)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat carries one to four micro-ops that decode took from consecutive 4-byte instructions, so micro-op j of the beat comes from fill_address + 4j.
+A taken conditional branch, an indirect branch, a return or a trap is always the last micro-op of its beat, and the next beat starts at the address that it goes to.
+A beat is transferred in a cycle in which fill_valid and fill_ready are both 1.
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+fill_valid      in    1      a beat is offered
+fill_ready      out   1      the fill unit takes the beat in this cycle
+fill_start      in    1      the beat starts a new decode stream: any partial line is dropped
+fill_address    in    48     address of the beat's first micro-op
+fill_count      in    3      micro-ops in the beat, 1 to 4 (0, 5, 6 and 7 are taken as 4)
+fill_uop        in    224    micro-op j in bits 56j+55:56j
+fill_immediate  in    32     immediate byte of micro-op j in bits 8j+7:8j
+fill_kind       in    8      kind of micro-op j in bits 2j+1:2j (table below)
+fill_taken      in    4      bit j: direction of micro-op j on the decoded path, for a conditional branch
+=============== ===== ====== ==========================================================
+
+======= ==================================================
+kind    micro-op
+======= ==================================================
+0       plain
+1       conditional branch
+2       indirect branch, return or trap
+3       plain (reserved code)
+======= ==================================================
+
+fill_ready is 0 while rst_n is asserted, during the invalidate walk that follows reset, and while the fill unit holds a closed line that has not been written yet and its line buffer has no room for the beat.
+
+Miss request (west)
+~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==========================================================
+port            dir   width  meaning
+=============== ===== ====== ==========================================================
+miss_valid      out   1      one-cycle pulse: the cache has no line at miss_address
+miss_address    out   48     address that decode should start a new stream at
+=============== ===== ====== ==========================================================
+
+After a miss the cache delivers nothing until the fill unit writes a line whose address equals miss_address, or until a redirect arrives.
+Decode is expected to answer a pulse with a beat that has fill_start set and fill_address equal to miss_address.
+A new pulse replaces any older request.
+
+Lines to rename (east)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A line is transferred in a cycle in which rename_valid and rename_ready are both 1.
+rename_ready is used in the cycle that it arrives, so the line on the port in a cycle is taken at the end of that cycle.
+
+====================== ===== ====== ===================================================
+port                   dir   width  meaning
+====================== ===== ====== ===================================================
+rename_valid           out   1      a line is offered
+rename_ready           in    1      rename takes the line in this cycle
+rename_uop             out   448    micro-op k in bits 56k+55:56k, for k below rename_count
+rename_immediate       out   64     immediate byte of micro-op k in bits 8k+7:8k
+rename_address         out   48     address of micro-op 0
+rename_count           out   4      micro-ops in the line, 1 to 8
+rename_taken           out   2      directions of the line's first and second conditional branch as built
+rename_branch_mask     out   2      which of the two branch slots hold a conditional branch
+rename_exit            out   2      how the line ends (table below)
+rename_checkpoint      out   6      checkpoint entry of the line
+rename_kill_valid      out   1      one-cycle pulse: drop micro-ops, see below
+rename_kill_checkpoint out   6      line whose later micro-ops and younger lines are dropped
+rename_kill_slot       out   4      first micro-op of that line to drop, 0 to 7, or 8 for none of it
+====================== ===== ====== ===================================================
+
+======= ==================================================================
+exit    the line ends
+======= ==================================================================
+0       at eight micro-ops, or before a third conditional branch
+1       after a conditional branch in its last slot
+2       after an indirect branch, return or trap
+3       because decode started a new stream (the line holds fewer micro-ops)
+======= ==================================================================
+
+Note that exit 3 never reaches rename, since a partial line is dropped, and is listed only because the tag entry can hold it.
+
+On rename_kill_valid, rename drops micro-op rename_kill_slot and every later micro-op of the line with checkpoint rename_kill_checkpoint, and every line that it received after that line.
+The cache drives a kill for an override only, and always with slot 8.
+Lines after a redirect need no kill, because the branch unit that sends the redirect also flushes rename.
+A kill names a line that rename has already received or receives in the same cycle.
+
+Redirect from the branch unit (south)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ==================================================
+port                  dir   width  meaning
+===================== ===== ====== ==================================================
+redirect_valid        in    1      one-cycle pulse: fetch restarts at redirect_address
+redirect_address      in    48     address of the first correct micro-op
+redirect_checkpoint   in    6      the last line of which some micro-ops were correct
+redirect_taken        in    2      actual directions of that line's two branch slots
+redirect_kind         in    2      0: branch, train the line's successor pointer; 1 to 3: exception, no training
+===================== ===== ====== ==================================================
+
+The named line stays allocated.
+Every younger checkpoint entry is freed, history is rebuilt from the named entry with redirect_taken, and fetch restarts at redirect_address.
+For kind 0, the successor pointer of the named line is rewritten to the line that the restart finds.
+A redirect that names an entry that is not allocated is ignored and sets STATUS.checkpoint_error.
+
+Retire (south)
+~~~~~~~~~~~~~~
+
+===================== ===== ====== ==================================================
+port                  dir   width  meaning
+===================== ===== ====== ==================================================
+retire_valid          in    1      one-cycle pulse: the oldest line has retired
+retire_checkpoint     in    6      its checkpoint entry
+retire_taken          in    2      actual directions of its two branch slots
+retire_target         in    48     address of the first micro-op after it on the retired path
+===================== ===== ====== ==================================================
+
+Retire frees the oldest entry and sends one update to the predictor tables.
+A retire that names any entry other than the oldest allocated one, or that comes with no entry allocated, is ignored and sets STATUS.checkpoint_error.
+
+APB4 (north, pclk)
+~~~~~~~~~~~~~~~~~~
+
+============= ===== ====== ==========================================================
+port          dir   width  meaning
+============= ===== ====== ==========================================================
+apb_psel      in    1      completer selected
+apb_penable   in    1      access phase
+apb_pwrite    in    1      write
+apb_paddr     in    12     byte address; bits 1:0 ignored
+apb_pwdata    in    32     write data
+apb_pstrb     in    4      byte strobes of a write
+apb_prdata    out   32     read data, valid with apb_pready
+apb_pready    out   1      access complete
+apb_pslverr   out   1      access failed, valid with apb_pready
+============= ===== ====== ==========================================================
+
+PPROT is not implemented.
+Registers in the APB clock domain answer in the first access cycle.
+Registers in the core clock domain answer after a request and acknowledge handshake across the two clocks, within 12 pclk cycles while clk runs.
+A read of an unmapped address or a write to a read-only register completes with apb_pslverr set and no effect.
+While the core is in reset, an access to a core register completes with apb_pslverr set and no effect.
+
+Registers
+---------
+
+======= =================== ====== ===== =====================================================
+offset  name                domain access meaning
+======= =================== ====== ===== =====================================================
+0x000   ID                  pclk   RO    0x554F_4301
+0x004   SCRATCH             pclk   RW    32 bits, reset 0, byte strobes honoured
+0x010   CONTROL             clk    RW    bit 0 pointer_enable (reset 1), bit 1 override_enable (reset 1)
+0x014   COMMAND             clk    WO    bit 0: start an invalidate walk; bit 1: clear STATUS.checkpoint_error; reads 0
+0x018   STATUS              clk    RO    bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending, bits 13:8 checkpoint occupancy
+0x020   LINES               clk    RO    lines taken by rename, 32 bits, wraps
+0x024   OVERRIDES           clk    RO    overrides raised, 32 bits, wraps
+0x028   MISSES              clk    RO    miss requests sent, 32 bits, wraps
+0x02C   REDIRECTS           clk    RO    redirects taken, 32 bits, wraps
+======= =================== ====== ===== =====================================================
+
+COMMAND is write-only, so a read of COMMAND returns 0 without an error.
+Byte strobes apply to SCRATCH and CONTROL; a write to COMMAND acts on the bits whose strobes are set.
+With pointer_enable at 0, the loop never follows a pointer and waits for the verify predictor's successor after every line.
+With override_enable at 0, the verify predictor still trains but never overrides.
+
+Timing at the ports
+-------------------
+
+Budgets are counted from the mean clock arrival at the port registers.
+
+============================== ======= ====== ======================
+ports                          clock   input  output
+============================== ======= ====== ======================
+fill_*                         clk     530 ps 530 ps (fill_ready)
+miss_*                         clk             470 ps
+rename_*                       clk     590 ps 590 ps
+redirect_*                     clk     645 ps
+retire_*                       clk     470 ps
+apb_*                          pclk    4 ns   4 ns
+scan_*                         shift   4 ns   4 ns
+============================== ======= ====== ======================
+
+Latency without contention, with the output queue empty and rename ready:
+
+============================================================ ===============================
+event                                                        result
+============================================================ ===============================
+redirect_valid in cycle R, target line present               first line on rename by cycle R+7
+line L on rename in cycle T, override raised by L            rename_kill_valid for L by cycle T+3
+line fetched by a followed pointer                           on rename 1 cycle after its predecessor
+============================================================ ===============================
+
+Requests that meet
+------------------
+
+================================================== =================================================================
+requests                                           outcome
+================================================== =================================================================
+fill write and a read of the same set and way      the loop indexes no line of the victim way in the write cycle or the cycle before, and a line wanted there is looked up again by address after the write
+pointer write and fill write to one tag entry      the fill wins the write port; a pointer write to a set and way that a fill wrote since the pointer write was queued is dropped
+pointer writes with the pointer queue full          the new pointer write is dropped
+predictor update and prediction read of one table  the update takes the table's port; that table gives no prediction for the line whose read was lost, and a line without a target prediction is never overridden
+redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
+redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
+invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until the next redirect
+retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set
+retire and redirect in one cycle                   both act; a retire of the entry that the redirect names still frees it
+APB access to a core register and core reset       completes with apb_pslverr
+================================================== =================================================================
+
+Resets
+------
+
+rst_n resets the core clock domain alone.
+From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0, redirect and retire inputs are ignored, and every checkpoint entry is freed.
+After rst_n rises, the reset synchronizer releases the core two clk cycles later, the cache walks all 64 sets in 64 cycles and clears every tag entry, and only then can fill_ready rise.
+A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error.
+The APB registers in the pclk domain keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
+
+presetn resets the APB clock domain alone.
+From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
+The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
+The core keeps running with CONTROL as it was, and its counters keep counting.
+
+No port accepts or offers a transfer while the logic behind it is in reset.

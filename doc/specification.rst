@@ -1,0 +1,334 @@
+Specification of uop_cache
+==========================
+
+uop_cache is the micro-op cache of one core of a 96-core server processor, built in ASAP7 for a core clock of 850 MHz (1176 ps).
+It holds 256 lines of up to eight decoded micro-ops and sends one line a cycle to rename.
+Each line's tag entry carries a pointer to the line that usually follows it, so the cache follows its own pointers at one line a cycle without a lookup by address.
+A verify predictor checks every fetched line a few cycles later against a path-history predictor and overrides the pointer chain where the two disagree.
+A fill unit builds new lines from the decode stream, and an APB4 register block on its own clock controls and observes the cache.
+
+The ports, registers and the outcome of requests that meet are given in the interface document (Interface of uop_cache).
+This document gives the function behind them, the sizes and margins, the floorplan and the clocking.
+
+Sizes
+-----
+
+=============================== ======================================================
+item                            value
+=============================== ======================================================
+sets x ways                     64 x 4, 256 lines
+line                            8 micro-ops of 56 bits and 8 immediate bytes, 512 bits
+tag entry                       64 bits, one 64x64 register file per way
+data                            two 64x256 banks per way (half 0 and half 1)
+bimodal table                   256 rows of 32 bits, 8 entries a row
+tagged tables T1 to T4          256 rows of 32 bits each, one entry a row
+target array                    2 banks of 256 rows of 64 bits
+checkpoint entries              CHECKPOINT_DEPTH, 32 (accepted range 24 to 48)
+output queue                    4 lines
+global history                  64 bits
+=============================== ======================================================
+
+Checkpoint numbers are six bits wide at every depth.
+
+Line and tag entry
+------------------
+
+A line is identified by the address of its first micro-op.
+Its set is address bits 7:2 and its tag is address bits 47:8, so the whole address is kept and two lines never alias.
+Micro-ops are stored in the order that decode delivered them, which may cross taken conditional branches.
+The directions of up to two conditional branches are stored with the line, which makes the line a trace of one path.
+
+Half 0 of a line holds micro-ops 0 to 3 in bits 223:0 and immediate bytes 0 to 3 in bits 255:224.
+Half 1 holds micro-ops 4 to 7 and immediate bytes 4 to 7 in the same places.
+
+============= ======== ===============================================================
+field         bits     meaning
+============= ======== ===============================================================
+valid         63       the entry holds a line
+tag           62:23    address bits 47:8
+taken         22:21    directions of branch slots 1 and 0 as built
+branch_mask   20:19    which branch slots hold a conditional branch
+pointer_valid 18       the successor pointer is set
+pointer_set   17:12    successor set
+pointer_way   11:10    successor way
+confidence    9:8      2-bit saturating confidence of the pointer
+path_tag      7:6      path hash under which the pointer was trained
+count         5:2      micro-ops in the line, 1 to 8 (the fall-through offset in words)
+exit          1:0      how the line ends, as in the interface document
+============= ======== ===============================================================
+
+Branch slot 0 is the line's first conditional branch and slot 1 its second.
+The pointer fields (bits 18:6) are written alone through the tag array's bit mask, so a pointer write never disturbs the rest of the entry.
+
+Pipeline
+--------
+
+Cycles count from I, the first cycle in which a line's tag entries are valid at the tag arrays' outputs.
+A memory stage is named by the cycle in which its output is valid; its address was captured at the edge that starts that cycle.
+
+======= ============================================ ========================================= ==============================================
+cycle   next-line loop                               data path                                 verify path
+======= ============================================ ========================================= ==============================================
+I       four tag entries of the line's set; the      data banks of the line's way take its
+        line's pointer and confidence choose the     set and way (chip enable on that way
+        next set and way, which reach the tag        only)
+        arrays' read address before the edge
+I+1                                                  banks give the line; the way select       line address and history form the seven table
+                                                     takes it into the line register           addresses
+I+2                                                  line register into the output queue       tables give their rows
+I+3                                                  rename_valid, with the queue empty        provider choice, directions, predicted
+                                                                                               successor
+I+4                                                                                            successor compared with the line fetched next
+I+5     an override reaches the next-address mux
+======= ============================================ ========================================= ==============================================
+
+A line leaves three cycles after its index and an override arrives five cycles after the line's fetch, inside the targets of four and five cycles.
+
+Next-address choice
+-------------------
+
+In every cycle the loop chooses the set and way to fetch next, highest priority first:
+
+#. invalidate walk (after rst_n, or from COMMAND)
+#. redirect, registered at its pin in the cycle before
+#. override from the verify predictor
+#. restart after a fill that wrote the missed line
+#. stall
+#. wait for the verify predictor's successor, when the current pointer may not be followed
+#. the current line's pointer
+
+A pointer is followed only when pointer_valid is 1, confidence is 2 or more, path_tag equals the current path hash, and CONTROL.pointer_enable is 1.
+The path hash for line L is bits 1:0 XOR 3:2 XOR 5:4 of the set of the line fetched before L, so it is ready one cycle before it is used.
+
+A restart reads the four ways of the restart address's set and compares their tags in the cycle that they are valid.
+The first valid way, lowest first, whose tag equals the address's tag is the hit way, and the loop continues from it as if it had been fetched by a pointer.
+A restart that finds no line sends a miss request with the restart address and delivers nothing until the fill unit writes that address or a redirect arrives.
+
+A redirect or override clears the valid bit of every younger line in the data and verify stages and in the output queue, together with any override that those lines would raise.
+It also drops the fill unit's partial line and any pending restart or miss.
+Lines of an override that already reached rename are dropped there by rename_kill.
+
+After reset and after every invalidate walk, fetch is idle until the first redirect.
+
+Stall and output queue
+----------------------
+
+The loop stalls, and indexes nothing in that cycle, when any of these holds:
+
+- the output queue's free entries less the lines indexed but not yet queued is zero;
+- no checkpoint entry is free;
+- the fill unit's write is due and the line chosen next is of the victim way (see Fill unit).
+
+The stall applies to every source of the next address, so nothing is indexed that has no place to land.
+With four entries the queue takes the three lines in flight when rename stops, and at full rate the credit count never stops the loop.
+
+Pointer training
+----------------
+
+A pointer write sets the pointer fields of one tag entry.
+Writes are queued in a four-entry pointer queue and take the tag write port when no walk or fill write has it.
+
+============================================= ==================================================================
+event                                         pointer write to the predecessor line P
+============================================= ==================================================================
+a restart finds line X after P                pointer to X, path_tag the path hash of P's fetch, confidence 1
+verify of P agrees with the line that the     confidence raised by one (saturates at 3, so a line at 3 needs no
+loop fetched after P by P's pointer           write)
+an override of P, once its restart finds X    pointer to X, confidence 1
+a redirect of kind 0 naming P, once its       pointer to X, confidence 1
+restart finds X
+============================================= ==================================================================
+
+A restart after a miss trains the line that preceded the miss.
+A redirect of kind 1 to 3, and a restart after a walk, train nothing.
+A queued write to a set and way that a fill has written since the write was queued is dropped, and so is a new write that finds the queue full.
+
+A line of correctly predicted code therefore gets confidence 1 from the first restart, 2 from the next agreeing verify, and is followed at one line a cycle from its third visit.
+
+Fill unit
+---------
+
+The fill unit collects micro-ops from decode into an eight-slot line buffer.
+The line's address is that of its first micro-op, taken from fill_address and the micro-op's place in its beat.
+A line closes:
+
+- when its eighth micro-op is added;
+- before a third conditional branch, which then starts the next line;
+- after an indirect branch, a return or a trap.
+
+A beat with fill_start set drops the partial line and starts a new one.
+A beat may close one line and start the next.
+A closed line waits in a write register, and fill_ready is 0 while that register is full.
+
+A closed line is written in one cycle W to both data banks of its victim way and to the tag entry, whose pointer is cleared.
+The victim way is chosen by a three-bit pseudo-LRU per set, which every fetched line updates.
+Delivery has priority on a data bank, but a closed line that has waited four cycles takes the port.
+The loop indexes no line of the victim way in cycles W-1 and W, because the bank port is busy in W and a tag read in W would return the old entry beside the new data.
+A line that the loop wanted there is looked up again by address after W.
+
+Checkpoint queue
+----------------
+
+Each fetched line takes the next entry of a circular queue of CHECKPOINT_DEPTH entries, and its number goes to rename with the line.
+
+======================= ====== ==============================================================
+field                   bits   meaning
+======================= ====== ==============================================================
+history                 64     global history before the line
+address                 46     line address, bits 47:2
+way                     2      way of the line
+taken, branch_mask      4      as in the tag entry
+predicted               2      verify directions of the two slots
+provider                3      0 bimodal, 1 to 4 tagged table
+provider_row            32     the provider's row as read
+target_row              64     the row of the chosen target bank as read
+read_lost               6      which of the six reads an update displaced
+======================= ====== ==============================================================
+
+Redirect and override read an entry chosen by number, and retire reads the oldest.
+A redirect restores history from the named entry, frees every younger entry and keeps the named one.
+An override does the same from the overriding line's entry.
+Retire frees the oldest entry and sends one update to the predictor tables.
+
+Verify predictor
+----------------
+
+History
+~~~~~~~
+
+The global history is 64 bits.
+Each fetched line L shifts two bits into it: fold2(address bits 17:2) XOR (taken AND branch_mask), where fold2 is the XOR of the 2-bit slices of its argument.
+A redirect rebuilds history as the named entry's history shifted by the same two bits, with redirect_taken in place of taken.
+An override rebuilds it from the overriding line's entry with the line's own taken bits.
+
+Table addresses
+~~~~~~~~~~~~~~~
+
+For a line of address A with history h before it, where foldN is the XOR of the N-bit slices of its argument:
+
+============== ============================================ ============================================
+table          row                                          tag or entry
+============== ============================================ ============================================
+bimodal        A[9:2]                                       entry A[12:10], bits 4e+3:4e (two 2-bit counters)
+T1 to T4       A[9:2] XOR fold8(h[Hi-1:0])                  fold25 of h[Hi-1:0] XOR A[34:10]
+target banks   A[9:2] XOR fold8(h[15:0])                    A[24:10], 15 bits
+============== ============================================ ============================================
+
+The history lengths Hi are 8, 16, 32 and 64 bits for T1 to T4.
+A tagged row is {valid, counter1 (3 bits), counter0 (3 bits), tag (25 bits)} from bit 31 down.
+A target row is {valid, hysteresis (2 bits), tag (15 bits), successor address bits 47:2} from bit 63 down.
+
+Prediction
+~~~~~~~~~~
+
+The provider is the highest tagged table whose row is valid with a matching tag, or else the bimodal table.
+The predicted direction of each slot in branch_mask is the top bit of the provider's counter for that slot.
+The line's last branch slot is slot 1 if branch_mask bit 1 is set, otherwise slot 0, and target bank b holds the successor for the last slot going in direction b.
+A line without a conditional branch uses bank 0.
+
+The predicted successor is the chosen bank's address when its row is valid with a matching tag and its read was not displaced.
+Otherwise there is no target prediction, and the sequential address A + 4 x count stands in, only for a loop that waits for a successor.
+
+Override
+~~~~~~~~
+
+The predicted successor of L is compared with the address of the line that the loop fetched after L.
+When L has a target prediction, CONTROL.override_enable is 1, and the two differ, L overrides: fetch restarts at the predicted successor, every line younger than L is cleared, checkpoints younger than L are freed, and rename_kill names L with slot 8.
+When the loop waits after L for a successor, the predicted successor (or the sequential address) is the restart address, and nothing is killed.
+
+Update
+~~~~~~
+
+Retire reads the oldest entry and, in the next cycle, writes the tables:
+
+- the provider's counters for the slots in branch_mask move one step towards retire_taken, and the provider's row is written with them if it changed;
+- when a predicted direction was wrong and the provider is not T4, the next longer table gets a new row with the line's tag and counters at weak values (4 for taken, 3 for not taken);
+- the target bank of the actual last direction: a row with the line's tag and the same successor gets its hysteresis raised, a different successor lowers the hysteresis or, at 0, is replaced with hysteresis 1, and any other row is replaced by the line's own with hysteresis 1.
+
+A row that would be written unchanged is not written, and a table whose read was displaced for this line is not written.
+An update takes the port of each table that it writes in that cycle, and the prediction read that it displaces is lost.
+At one retire a cycle in well-predicted code almost every row is unchanged, so few reads are lost; in code that trains continuously the remaining loss is accepted.
+
+Registers and crossings
+-----------------------
+
+The APB block answers its own registers (ID, SCRATCH) in the pclk domain.
+An access to a core register is passed to the core by a four-phase request and acknowledge handshake, whose address and data are held stable until acknowledged and whose response is held until the request falls.
+The request and the acknowledge each cross through a two-stage synchronizer.
+The core's counters and CONTROL, COMMAND and STATUS live in the core domain.
+
+Each reset is synchronized into its own domain by a two-stage reset synchronizer that asserts asynchronously and releases synchronously, and each is also synchronized into the other domain.
+The handshake is held in reset while either domain is, so both halves clear together.
+Flip-flops take the synchronized reset as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset.
+Ready and valid outputs are gated by the synchronizer's output, which asserts asynchronously, so no port accepts or offers a transfer from the moment its reset is asserted.
+
+Clocking and test
+-----------------
+
+=========== ======== =========== ================================================
+clock       period   source      what it clocks
+=========== ======== =========== ================================================
+clk         1176 ps  port clk    everything but the APB block
+pclk        10 ns    port pclk   the APB block, asynchronous to clk
+=========== ======== =========== ================================================
+
+The modes are func and shift.
+In shift, scan_mode and scan_en are 1 by case analysis and both clocks run at 10 ns.
+Every flip-flop is scanned except the synchronizer stages, in 16 chains on clk and one on pclk, stitched by location after placement.
+No chain mixes clocks or ends on a synchronizer's first stage.
+Clock gates are ICGx1 cells with their test enable on scan_en.
+SRAM clocks are never gated, and SRAM write and chip enables are forced off while scan_en is 1.
+
+Loop budget
+-----------
+
+The loop runs from the tag arrays' clock pins back to their read address pins at SS:
+
+=============================================== ======
+item                                            ps
+=============================================== ======
+period                                          1176
+setup uncertainty                               -35
+read clock to data, 218 ps with the 10% derate  -240
+read address setup, 50 ps with the derate       -55
+skew among the four tag arrays' clocks          -15
+left for way select, priority, fan-out, wires   831
+=============================================== ======
+
+The way select, pointer check and priority mux take about ten gate levels (about 300 ps).
+The wires take about 100 ps if the four tag arrays and the loop logic sit within 60 um of each other.
+
+Port budgets
+------------
+
+Every functional port is registered next to its pin, so a port path is a short wire, the budget and one flip-flop.
+The tightest is the redirect input: 1176 - 645 - 35 = 496 ps for the input buffer, the wire and the flip-flop's setup, so its flip-flops sit within 30 um of the south pins.
+
+Area and outline
+----------------
+
+The plan's estimate is about 50,000 placed cells with about 14,000 flip-flops, 8,500 um2 of cells, and 16,545 um2 of macros (data 12,449, tag 936, predictor 3,160).
+Utilization is cell area (taps included) plus macro area over core area, so 56% gives a core of about 45,000 um2, about 212 um square.
+The outline is fixed from measured areas at RTL freeze.
+
+Power
+-----
+
+The macros' Liberty views already charge about 2.3 mW a clock pin at 850 MHz, so the sign-off configuration adds only the rest of each estimate: 2.7 mW for each 64x256 bank and 0.7 mW for each 256x64 bank, while the smaller macros' views already exceed their 2 mW.
+The macros total about 76 mW and the logic about 25 mW at TT, about 2.2 W/mm2 over the block and 3.5 W/mm2 over the data columns.
+The static drop limit is 3% of the supply on each rail.
+
+Floorplan
+---------
+
+Pins follow the data flow: fill and miss on the west, rename on the east, redirect and retire on the south, APB, clocks and scan on the north.
+
+- The data banks stand in two columns of four, way 0 at the top, half 0 in the west column (flipped so its pins face east) and half 1 in the east column (pins facing west), with a channel of about 45 um between them for the way select, the line register and the write-data drivers.
+- The selected 512 bits cross the east column on M6 to a strip of at least 16 um along the east edge that holds the output queue.
+- The four tag arrays stand as two facing pairs at the centre-west with the loop logic between them, all within 60 um.
+- The predictor macros stand along the south edge in the west half: the five 256x32 tables as facing pairs in one row and the two 256x64 target banks facing each other in a second row, with pin channels of at least 15 um.
+- The checkpoint queue and the verify predictor's logic sit above them, between the south pins and the tag block, the fill unit along the west edge and the APB block in the north-west corner.
+- Soft placement blockages at the mouths of the data channel keep unrelated logic out of it.
+
+Signals route on M1 to M7.
+The power grid has M1 and M2 rails, M5 and M6 straps over the logic, macro grids to each SRAM's M4 supply pins, and M7 to M9 straps on top; the block's supply pins are its M9 straps.
