@@ -191,6 +191,8 @@ offset  name                domain access meaning
 ======= =================== ====== ===== =====================================================
 
 COMMAND is write-only, so a read of COMMAND returns 0 without an error.
+A checkpoint error in the same cycle as a COMMAND clear leaves STATUS.checkpoint_error set.
+Every address other than ID and SCRATCH is passed to the core, so an unmapped address answers with its error after the handshake.
 Byte strobes apply to SCRATCH and CONTROL; a write to COMMAND acts on the bits whose strobes are set.
 With pointer_enable at 0, the loop never follows a pointer and waits for the verify predictor's successor after every line.
 With override_enable at 0, the verify predictor still trains but never overrides.
@@ -253,5 +255,11 @@ presetn resets the APB clock domain alone.
 From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
 The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
 The core keeps running with CONTROL as it was, and its counters keep counting.
+A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect; it is never performed after presetn falls.
+
+Whether an access to a core register meets the core reset is decided in the core domain.
+The core side of the handshake runs through a core reset and answers every request that arrives while the core is in reset with an error and no effect, so an error always means that nothing was written.
+An access that reaches the core after its reset ends is performed.
+A core reset clears the counters and STATUS.checkpoint_error and sets CONTROL to 0x3.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
