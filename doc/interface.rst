@@ -61,7 +61,9 @@ kind    micro-op
 3       plain (reserved code)
 ======= ==================================================
 
-fill_ready is 0 while rst_n is asserted, during the invalidate walk that follows reset, and while the fill unit holds a closed line that has not been written yet and its line buffer has no room for the beat.
+Beats enter a two-beat queue at the pins.
+fill_ready is 0 while rst_n is asserted, while an invalidate walk is pending or running, and while the queue is full.
+The queue fills when the fill unit's write register holds a closed line that waits for the data bank port, or when a beat closes more than one line, which takes a cycle for each line.
 
 Miss request (west)
 ~~~~~~~~~~~~~~~~~~~
@@ -116,6 +118,7 @@ On rename_kill_valid, rename drops micro-op rename_kill_slot and every later mic
 The cache drives a kill for an override only, and always with slot 8.
 Lines after a redirect need no kill, because the branch unit that sends the redirect also flushes rename.
 A kill names a line that rename has already received or receives in the same cycle.
+When the overriding line is still in the output queue, the kill waits until rename takes it, and a newer override replaces a kill that is still waiting.
 
 Redirect from the branch unit (south)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,10 +133,12 @@ redirect_taken        in    2      actual directions of that line's two branch s
 redirect_kind         in    2      0: branch, train the line's successor pointer; 1 to 3: exception, no training
 ===================== ===== ====== ==================================================
 
-The named line stays allocated.
+The named line must be one that rename has already received, and it stays allocated.
 Every younger checkpoint entry is freed, history is rebuilt from the named entry with redirect_taken, and fetch restarts at redirect_address.
 For kind 0, the successor pointer of the named line is rewritten to the line that the restart finds.
-A redirect that names an entry that is not allocated is ignored and sets STATUS.checkpoint_error.
+A redirect that names an entry that is not allocated is ignored and sets STATUS.checkpoint_error, except while no entry is allocated at all.
+Such a redirect, the first after reset or after a walk, starts fetch: its checkpoint number is not read, history stays as it is, and nothing is trained.
+Lines on the rename port in the redirect's pin cycle and the cycle after it are still transferred, and rename discards them as younger than the named line.
 
 Retire (south)
 ~~~~~~~~~~~~~~
@@ -237,7 +242,7 @@ predictor update and prediction read of one table  the update takes the table's 
 redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
 redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
 invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until the next redirect
-retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set
+retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)
 retire and redirect in one cycle                   both act; a retire of the entry that the redirect names still frees it
 APB access to a core register and core reset       completes with apb_pslverr
 ================================================== =================================================================
@@ -248,7 +253,7 @@ Resets
 rst_n resets the core clock domain alone.
 From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0, redirect and retire inputs are ignored, and every checkpoint entry is freed.
 After rst_n rises, the reset synchronizer releases the core two clk cycles later, the cache walks all 64 sets in 64 cycles and clears every tag entry, and only then can fill_ready rise.
-A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error.
+A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error, and a redirect starts fetch once the walk has ended.
 The APB registers in the pclk domain keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
 
 presetn resets the APB clock domain alone.

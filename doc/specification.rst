@@ -101,6 +101,7 @@ A pointer is followed only when pointer_valid is 1, confidence is 2 or more, pat
 The path hash for line L is bits 1:0 XOR 3:2 XOR 5:4 of the set of the line fetched before L, so it is ready one cycle before it is used.
 
 A restart reads the four ways of the restart address's set and compares their tags in the cycle that they are valid.
+Because the hit way is known only from that compare, a restart enables the data banks of all four ways, while a pointer fetch enables only its own way's.
 The first valid way, lowest first, whose tag equals the address's tag is the hit way, and the loop continues from it as if it had been fetched by a pointer.
 A restart that finds no line sends a miss request with the restart address and delivers nothing until the fill unit writes that address or a redirect arrives.
 
@@ -120,7 +121,9 @@ The loop stalls, and indexes nothing in that cycle, when any of these holds:
 - the fill unit's write is due and the line chosen next is of the victim way (see Fill unit).
 
 The stall applies to every source of the next address, so nothing is indexed that has no place to land.
-With four entries the queue takes the three lines in flight when rename stops, and at full rate the credit count never stops the loop.
+The queue has four entries behind the rename port register, and the credit count covers the four entries.
+They take the three lines in flight when rename stops, and at full rate the credit count never stops the loop.
+A stall reads the current set again, so that its pointer is still at hand when the stall ends.
 
 Pointer training
 ----------------
@@ -132,8 +135,10 @@ Writes are queued in a four-entry pointer queue and take the tag write port when
 event                                         pointer write to the predecessor line P
 ============================================= ==================================================================
 a restart finds line X after P                pointer to X, path_tag the path hash of P's fetch, confidence 1
-verify of P agrees with the line that the     confidence raised by one (saturates at 3, so a line at 3 needs no
-loop fetched after P by P's pointer           write)
+a restart after waiting on P finds the line   confidence raised by one (saturates at 3, so a line at 3 needs no
+and path that P's pointer already names       write)
+P's pointer is followed and the verify of P   confidence raised by one, up to 3
+agrees with the line fetched after it
 an override of P, once its restart finds X    pointer to X, confidence 1
 a redirect of kind 0 naming P, once its       pointer to X, confidence 1
 restart finds X
@@ -143,7 +148,9 @@ A restart after a miss trains the line that preceded the miss.
 A redirect of kind 1 to 3, and a restart after a walk, train nothing.
 A queued write to a set and way that a fill has written since the write was queued is dropped, and so is a new write that finds the queue full.
 
-A line of correctly predicted code therefore gets confidence 1 from the first restart, 2 from the next agreeing verify, and is followed at one line a cycle from its third visit.
+A line of correctly predicted code therefore gets confidence 1 from the first restart and 2 from the second, and is followed at one line a cycle from its third visit.
+A training write to an entry in the same cycle as a confidence raise wins, and the raise is dropped.
+A walk empties the pointer queue.
 
 Fill unit
 ---------
@@ -164,7 +171,8 @@ A closed line is written in one cycle W to both data banks of its victim way and
 The victim way is chosen by a three-bit pseudo-LRU per set, which every fetched line updates.
 Delivery has priority on a data bank, but a closed line that has waited four cycles takes the port.
 The loop indexes no line of the victim way in cycles W-1 and W, because the bank port is busy in W and a tag read in W would return the old entry beside the new data.
-A line that the loop wanted there is looked up again by address after W.
+A pointer into the victim way in W-1 or W is treated as not followable, so the loop waits for the verify successor and looks the line up again by address after W.
+A closed line is written at once when the loop is not fetching.
 
 Checkpoint queue
 ----------------
@@ -175,8 +183,9 @@ Each fetched line takes the next entry of a circular queue of CHECKPOINT_DEPTH e
 field                   bits   meaning
 ======================= ====== ==============================================================
 history                 64     global history before the line
-address                 46     line address, bits 47:2
+address                 33     line address bits 34:2 (no hash reads bits 47:35)
 way                     2      way of the line
+path                    2      path hash of the line's fetch, for training after a redirect
 taken, branch_mask      4      as in the tag entry
 predicted               2      verify directions of the two slots
 provider                3      0 bimodal, 1 to 4 tagged table
@@ -235,6 +244,7 @@ Override
 The predicted successor of L is compared with the address of the line that the loop fetched after L.
 When L has a target prediction, CONTROL.override_enable is 1, and the two differ, L overrides: fetch restarts at the predicted successor, every line younger than L is cleared, checkpoints younger than L are freed, and rename_kill names L with slot 8.
 When the loop waits after L for a successor, the predicted successor (or the sequential address) is the restart address, and nothing is killed.
+When a stall delays the line after L beyond I+4, L's verify result is held and compared when that line is fetched, so under stalls an override can come later than I+5.
 
 Update
 ~~~~~~
