@@ -1,0 +1,608 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+# ADDRESS MAP
+# Programs live in four 4 KiB regions whose high bits differ, so equal word
+# offsets give lines of one set under different tags.
+REGION_BASE = (0x0000_0001_0000, 0x7FFF_8042_3000, 0xA5A5_0000_1000, 0xFFFF_FFFF_F000)
+REGION_WORDS = 1024
+PROGRAM_WORDS = 4 * REGION_WORDS
+HALT_ADDRESS = 0x0000_0000_0F00
+EXIT_INDEX = 3 * REGION_WORDS + 1000
+
+PLAIN, BRANCH, INDIRECT, RESERVED = 0, 1, 2, 3
+MASK56 = (1 << 56) - 1
+MASK64 = (1 << 64) - 1
+
+EXIT_EIGHT, EXIT_BRANCH, EXIT_INDIRECT = 0, 1, 2
+
+
+def address(index):
+    return REGION_BASE[index >> 10] + 4 * (index & (REGION_WORDS - 1))
+
+
+def default_word(index):
+    # Words that no program places read as plain micro-ops with a payload
+    # made from the index, the same function as in the testbench.
+    payload = ((index + 1) * 0x9E3779B97F4A7C15) & MASK64
+    return Instruction(payload & MASK56, (index & 0xFF) ^ 0x5A, PLAIN)
+
+
+@dataclass
+class Instruction:
+    payload: int
+    immediate: int
+    kind: int
+    hint: int = 0
+    target: int = 0
+
+    def packed(self):
+        return ((self.target & 0xFFF) << 68) | ((self.hint & 1) << 66) | ((self.kind & 3) << 64) \
+            | ((self.immediate & 0xFF) << 56) | (self.payload & MASK56)
+
+
+# PROGRAM
+class Program:
+    def __init__(self, rng):
+        self.rng = rng
+        self.words = {}
+        self.pattern = {}
+        self.choose = {}
+        self.count = {}
+
+    def put(self, index, kind, target=0, hint=0):
+        assert 0 <= index < PROGRAM_WORDS and index not in self.words, index
+        if kind == PLAIN and self.rng.random() < 0.06:
+            kind = RESERVED
+        self.words[index] = Instruction(self.rng.getrandbits(56), self.rng.getrandbits(8), kind, hint, target)
+
+    def plain(self, index):
+        self.put(index, PLAIN)
+
+    def branch(self, index, target, pattern, hint=None):
+        assert target != index + 1
+        if hint is None:
+            hint = int(sum(pattern) * 2 >= len(pattern))
+        self.put(index, BRANCH, target, hint)
+        self.pattern[index] = list(pattern)
+
+    def indirect(self, index, default_target, chooser=None):
+        self.put(index, INDIRECT, default_target, 0)
+        if chooser is not None:
+            self.choose[index] = chooser
+
+    def word(self, index):
+        return self.words.get(index) or default_word(index)
+
+    def kind(self, index):
+        return self.word(index).kind
+
+    # EXECUTION
+    def execute(self, entry, budget):
+        """Runs the program from entry; indirect choosers see the micro-ops done so far."""
+        path = []
+        index = entry
+        while True:
+            instruction = self.word(index)
+            taken = 0
+            if instruction.kind == BRANCH:
+                pattern = self.pattern[index]
+                n = self.count.get(index, 0)
+                self.count[index] = n + 1
+                taken = int(pattern[n % len(pattern)])
+                following = instruction.target if taken else index + 1
+            elif instruction.kind == INDIRECT:
+                if index == EXIT_INDEX:
+                    following = None
+                elif index in self.choose:
+                    following = self.choose[index](len(path), budget)
+                else:
+                    following = instruction.target
+            else:
+                following = index + 1
+            path.append((index, taken, following))
+            if following is None:
+                return path
+            if instruction.kind == PLAIN:
+                assert following >> 10 == index >> 10, "code falls off the end of its region"
+            if len(path) > 200000:
+                raise RuntimeError("program does not reach its exit")
+            index = following
+
+
+def add_exit(program):
+    if EXIT_INDEX not in program.words:
+        program.put(EXIT_INDEX, INDIRECT, 0)
+
+
+# LINE BUILDING
+def build_lines(program, stream):
+    """Fill unit rules on one decode stream of (index, taken); the partial line at its end stays open."""
+    lines = []
+    current = []
+    branches = 0
+
+    def close():
+        nonlocal current, branches
+        kinds = [program.kind(i) for i, _ in current]
+        slots = [t for (i, t), k in zip(current, kinds) if k == BRANCH]
+        mask = (1 << len(slots)) - 1
+        taken = sum(t << s for s, t in enumerate(slots))
+        if kinds[-1] == INDIRECT:
+            exit_code = EXIT_INDIRECT
+        elif kinds[-1] == BRANCH:
+            exit_code = EXIT_BRANCH
+        else:
+            exit_code = EXIT_EIGHT
+        reason = "indirect" if kinds[-1] == INDIRECT else ("eight" if len(current) == 8 else "third")
+        lines.append(dict(start=current[0][0], count=len(current), mask=mask, taken=taken,
+                          exit=exit_code, reason=reason, uops=list(current)))
+        current = []
+        branches = 0
+
+    for index, taken in stream:
+        kind = program.kind(index)
+        if kind == BRANCH and branches == 2:
+            close()
+        current.append((index, taken))
+        if kind == BRANCH:
+            branches += 1
+        if len(current) == 8 or kind == INDIRECT:
+            close()
+    return lines
+
+
+# PATH FILES
+def runs_of(path):
+    runs = []
+    start = None
+    length = 0
+    for n, (index, taken, following) in enumerate(path):
+        if start is None:
+            start = index
+            length = 0
+        length += 1
+        sequential = following == index + 1 and not taken and following is not None
+        if not sequential or n == len(path) - 1:
+            halt = following is None
+            runs.append((start, length, 0 if halt else following, taken, int(halt)))
+            start = None
+    return runs
+
+
+def compress(runs):
+    entries = []
+    i = 0
+    while i < len(runs):
+        best = None
+        for period in range(1, 97):
+            if i + 2 * period > len(runs):
+                break
+            if runs[i + period] != runs[i]:
+                continue
+            repeats = 1
+            while runs[i + repeats * period:i + (repeats + 1) * period] == runs[i:i + period]:
+                repeats += 1
+            if repeats >= 2 and (best is None or period * repeats > best[0] * best[1]):
+                best = (period, repeats)
+        if best:
+            period, repeats = best
+            entries.extend(("run",) + r for r in runs[i:i + period])
+            entries.append(("repeat", period, repeats - 1))
+            i += period * repeats
+        else:
+            entries.append(("run",) + runs[i])
+            i += 1
+    return entries
+
+
+def path_word(entry):
+    if entry[0] == "repeat":
+        _, period, repeats = entry
+        assert period < 4096 and repeats < 4096
+        return (1 << 38) | (repeats << 12) | period
+    _, start, length, following, taken, halt = entry
+    assert length < 4096
+    return (halt << 37) | (taken << 36) | (following << 24) | (length << 12) | start
+
+
+def write_memh(path, header, words, digits, sparse=None):
+    with open(path, "w") as handle:
+        handle.write(f"// {header}\n")
+        if sparse is None:
+            for word in words:
+                handle.write(f"{word:0{digits}x}\n")
+        else:
+            for index in sorted(sparse):
+                handle.write(f"@{index:x} {sparse[index]:0{digits}x}\n")
+
+
+# TEST PROGRAMS
+def line_loop(program, rng, start, shapes, gaps, iterations):
+    """A loop of lines given as shapes (count, branches with directions, end kind).
+
+    Each shape is (count, [(slot, taken)], last_indirect).  Lines are laid out
+    forward from start, a taken branch or an indirect jumping over a gap of
+    filler words.  The last line's final micro-op returns to the start."""
+    cursor = start
+    line_starts = []
+    back_edge = None
+    for number, (count, branches, last_indirect) in enumerate(shapes):
+        line_starts.append(cursor)
+        directions = dict(branches)
+        for slot in range(count):
+            here = cursor
+            last = slot == count - 1
+            if last and number == len(shapes) - 1:
+                back_edge = here
+                break
+            if slot in directions:
+                if directions[slot]:
+                    gap = rng.randint(*gaps)
+                    target = here + 1 + gap
+                    program.branch(here, target, [1])
+                    for filler in range(here + 1, target):
+                        program.plain(filler)
+                    cursor = target
+                else:
+                    far = here + 2 + rng.randint(0, 6)
+                    program.branch(here, far, [0])
+                    cursor = here + 1
+            elif last and last_indirect:
+                gap = rng.randint(*gaps)
+                target = here + 1 + gap
+                program.indirect(here, target)
+                for filler in range(here + 1, target):
+                    program.plain(filler)
+                cursor = target
+            else:
+                program.plain(here)
+                cursor = here + 1
+    add_exit(program)
+    passes = [0]
+
+    def chooser(done, _budget):
+        passes[0] += 1
+        return start if passes[0] < iterations else EXIT_INDEX
+
+    program.indirect(back_edge, start, chooser)
+    return line_starts
+
+
+def loop_shapes(rng, lines, varied):
+    shapes = []
+    force_branch_first = False
+    for number in range(lines):
+        reason = "eight"
+        if varied:
+            reason = rng.choice(["eight", "eight", "third", "indirect"])
+        if number == lines - 1:
+            reason = "eight" if not varied else rng.choice(["eight", "indirect"])
+        if reason == "eight":
+            count = 8
+            slots = sorted(rng.sample(range(8), rng.randint(0, 2)))
+        elif reason == "third":
+            count = rng.randint(2, 7)
+            slots = sorted(rng.sample(range(count), 2))
+        else:
+            count = rng.randint(1, 8)
+            slots = sorted(rng.sample(range(count - 1), min(count - 1, rng.randint(0, 2))))
+        # the line before closed ahead of its third branch, so this one starts with it
+        if force_branch_first and 0 not in slots:
+            slots = [0] + slots[:1]
+        force_branch_first = reason == "third"
+        if number == lines - 1:
+            slots = [s for s in slots if s != count - 1]
+        branches = [(s, int(rng.random() < 0.35)) for s in slots]
+        shapes.append((count, branches, reason == "indirect"))
+    return shapes
+
+
+def program_path_preview(program, start, length):
+    saved = dict(program.count)
+    path = []
+    index = start
+    for _ in range(length):
+        instruction = program.word(index)
+        taken = 0
+        if instruction.kind == BRANCH:
+            n = program.count.get(index, 0)
+            program.count[index] = n + 1
+            taken = program.pattern[index][n % len(program.pattern[index])]
+            following = instruction.target if taken else index + 1
+        elif instruction.kind == INDIRECT:
+            following = instruction.target if index not in program.choose else start
+        else:
+            following = index + 1
+        path.append((index, taken, following))
+        index = following
+    program.count = saved
+    return path
+
+
+def loop_test(rng, lines, varied, iterations, start, max_per_set):
+    for _attempt in range(200):
+        program = Program(rng)
+        shapes = loop_shapes(rng, lines, varied)
+        line_starts = line_loop(program, rng, start, shapes, (1, 5), iterations)
+        preview = program_path_preview(program, start, 2 * sum(s[0] for s in shapes) + 1)
+        built = build_lines(program, [(i, t) for i, t, _ in preview])
+        one_pass = built[:lines]
+        counts_ok = [l["count"] for l in one_pass] == [s[0] for s in shapes]
+        starts_ok = [l["start"] for l in one_pass] == line_starts
+        sets = {}
+        for s in line_starts:
+            sets[s & 63] = sets.get(s & 63, 0) + 1
+        if counts_ok and starts_ok and max(sets.values()) <= max_per_set:
+            program.count = {}
+            return program
+    raise RuntimeError("no loop layout met the line rules")
+
+
+def make_workload(rng):
+    program = loop_test(rng, 16, False, 250, 64, 2)
+    return program, 64
+
+
+def make_training(rng):
+    program = loop_test(rng, 12, True, 60, 200, 2)
+    return program, 200
+
+
+def make_fill_replace(rng):
+    # 32 lines of eight micro-ops at set-aligned words: sets 0, 8 .. 56 hold
+    # four loop lines each, so every fill into them evicts a loop line.
+    program = Program(rng)
+    start = 128
+    for word in range(start, start + 256):
+        slot = (word - start) % 8
+        if word == start + 255:
+            break
+        if slot in (2, 5) and rng.random() < 0.5:
+            program.branch(word, word + 3 + rng.randint(0, 3), [0])
+        else:
+            program.plain(word)
+    add_exit(program)
+    passes = [0]
+
+    def chooser(done, budget):
+        passes[0] += 1
+        return start if passes[0] < 70 else EXIT_INDEX
+
+    program.indirect(start + 255, start, chooser)
+    return program, start
+
+
+def make_overrides(rng, iterations):
+    # Inner loops of one eight micro-op line with a counted back edge, each
+    # followed by an exit line.  Some exit lines end in a data-dependent branch
+    # over a second line that jumps on, so both paths stay line aligned.
+    program = Program(rng)
+    start = 32
+    cursor = start
+    inner = 8
+    for loop in range(inner):
+        body = cursor
+        trip = rng.randint(2, 6)
+        for word in range(body, body + 7):
+            program.plain(word)
+        program.branch(body + 7, body, [1] * (trip - 1) + [0], hint=1)
+        exit_line = body + 8
+        for word in range(exit_line, exit_line + 7):
+            program.plain(word)
+        if loop == inner - 1:
+            back_edge = exit_line + 7
+            break
+        if rng.random() < 0.4:
+            following = exit_line + 16
+            program.branch(exit_line + 7, following, [int(rng.random() < 0.6) for _ in range(31)])
+            for word in range(exit_line + 8, exit_line + 15):
+                program.plain(word)
+            program.indirect(exit_line + 15, following)
+        else:
+            following = exit_line + 8
+            program.plain(exit_line + 7)
+        cursor = following
+    add_exit(program)
+    passes = [0]
+
+    def chooser(done, budget):
+        passes[0] += 1
+        return start if passes[0] < iterations else EXIT_INDEX
+
+    program.indirect(back_edge, start, chooser)
+    return program, start
+
+
+def make_random(rng, chunks, blocks_per_chunk, single_pass=False):
+    """Random code in chunks of blocks: forward branches, counted loops and indirect jumps.
+
+    With single_pass every branch runs once at most, so a decode stream from
+    any address follows the same path as the program."""
+    program = Program(rng)
+    layout = []
+    for number in range(chunks):
+        region = number % 4
+        base = region * REGION_WORDS + rng.randint(0, 200)
+        blocks = []
+        cursor = base
+        for _ in range(blocks_per_chunk):
+            blocks.append((cursor, rng.randint(1, 9)))
+            cursor += blocks[-1][1]
+        assert cursor < region * REGION_WORDS + 900
+        layout.append(blocks)
+    add_exit(program)
+    chunk_starts = [blocks[0][0] for blocks in layout]
+    for number, blocks in enumerate(layout):
+        chunk_end = blocks[-1][0] + blocks[-1][1] - 1
+        for b, (base, length) in enumerate(blocks):
+            end = base + length - 1
+            for word in range(base, end):
+                jump = word + 2 + rng.randint(0, 2)
+                if rng.random() < 0.12 and jump < chunk_end:
+                    if single_pass:
+                        taken = int(rng.random() < 0.25)
+                        program.branch(word, jump, [taken], hint=taken)
+                    else:
+                        program.branch(word, jump, [int(rng.random() < 0.15) for _ in range(31)])
+                else:
+                    program.plain(word)
+            if b == len(blocks) - 1:
+                if number < len(layout) - 1:
+                    program.indirect(end, chunk_starts[number + 1])
+                elif single_pass:
+                    program.indirect(end, EXIT_INDEX, lambda done, total: EXIT_INDEX)
+                else:
+                    program.indirect(end, chunk_starts[0],
+                                     lambda done, total: chunk_starts[0] if done < total else EXIT_INDEX)
+                continue
+            ahead = [blocks[j][0] for j in range(b + 2, min(b + 5, len(blocks)))]
+            choice = rng.random()
+            if choice < 0.30 or not ahead:
+                program.plain(end)
+            elif choice < 0.55:
+                if single_pass:
+                    taken = int(rng.random() < 0.5)
+                    program.branch(end, rng.choice(ahead), [taken], hint=taken)
+                else:
+                    program.branch(end, rng.choice(ahead), [int(rng.random() < 0.4) for _ in range(29)])
+            elif choice < 0.75 and not single_pass and b >= 1:
+                trip = rng.randint(2, 4)
+                program.branch(end, blocks[b - rng.randint(0, 1)][0], [1] * (trip - 1) + [0], hint=1)
+            elif choice < 0.92:
+                targets = rng.sample(ahead, min(2, len(ahead)))
+                if single_pass:
+                    program.indirect(end, targets[0])
+                else:
+                    turn = [0]
+
+                    def pick(done, total, targets=targets, turn=turn):
+                        turn[0] += 1
+                        return targets[turn[0] % len(targets)]
+                    program.indirect(end, targets[0], pick)
+            else:
+                program.indirect(end, blocks[b + 1][0])
+    return program, chunk_starts[0]
+
+
+# APB SCRIPT
+APB_READ, APB_WRITE = 0, 1
+REGISTER_ID = 0x554F_4301
+
+
+def apb_script(rng):
+    items = []
+
+    def read(addr, expect, mask=0xFFFF_FFFF, error=0):
+        items.append((APB_READ, error, addr, 0, 0, expect, mask))
+
+    def write(addr, data, strobe=0xF, error=0):
+        items.append((APB_WRITE, error, addr, strobe, data, 0, 0))
+
+    read(0x000, REGISTER_ID)
+    read(0x003, REGISTER_ID)
+    write(0x000, 0x1234_5678, error=1)
+    read(0x000, REGISTER_ID)
+    scratch = 0
+    read(0x004, scratch)
+    for _ in range(6):
+        data = rng.getrandbits(32)
+        strobe = rng.getrandbits(4)
+        write(0x004, data, strobe)
+        for byte in range(4):
+            if strobe >> byte & 1:
+                scratch = (scratch & ~(0xFF << 8 * byte)) | (data & (0xFF << 8 * byte))
+        read(0x004, scratch)
+    read(0x010, 0x3, 0x3)
+    write(0x010, 0x0000_0000, 0xE)
+    read(0x010, 0x3, 0x3)
+    write(0x010, 0x0000_0002, 0x1)
+    read(0x010, 0x2, 0x3)
+    write(0x010, 0x0000_0001, 0x1)
+    read(0x010, 0x1, 0x3)
+    write(0x010, 0x0000_0003, 0xF)
+    read(0x010, 0x3, 0x3)
+    read(0x014, 0x0)
+    write(0x018, 0xFFFF_FFFF, error=1)
+    write(0x020, 0x0, error=1)
+    write(0x024, 0x0, error=1)
+    write(0x028, 0x0, error=1)
+    write(0x02C, 0x0, error=1)
+    for addr in (0x008, 0x00C, 0x01C, 0x030, 0x100, 0xFFC):
+        read(addr, 0, 0, error=1)
+    read(0x010, 0x3, 0x3)
+    read(0x004, scratch)
+    return items
+
+
+def apb_word(item):
+    op, error, addr, strobe, data, expect, mask = item
+    return (op << 124) | (error << 120) | (addr << 108) | (strobe << 104) | (data << 72) | (expect << 40) | (mask << 8)
+
+
+# OUTPUT
+TESTS = {
+    "workload": lambda rng: make_workload(rng),
+    "training": lambda rng: make_training(rng),
+    "backpressure": lambda rng: make_random(rng, 3, 14),
+    "fill_replace": lambda rng: make_fill_replace(rng),
+    "overrides": lambda rng: make_overrides(rng, 120),
+    "redirect_offsets": lambda rng: make_overrides(rng, 80),
+    "resets": lambda rng: make_random(rng, 2, 14),
+    "misses": lambda rng: make_random(rng, 4, 10),
+    "lines": lambda rng: make_random(rng, 4, 60, single_pass=True),
+    "registers": lambda rng: make_overrides(rng, 40),
+}
+
+
+BUDGET = {"backpressure": 14000, "resets": 9000, "misses": 8000, "lines": 0}
+
+
+def generate(name, seed, outdir):
+    rng = random.Random(f"{name}-{seed}")
+    program, entry = TESTS[name](rng)
+    budget = BUDGET.get(name, 0)
+    path = program.execute(entry, budget)
+    runs = runs_of(path)
+    entries = compress(runs)
+    header = f"generated by model/uop_cache_model.py for test {name}, seed {seed}; do not edit"
+    sparse = {i: w.packed() for i, w in program.words.items()}
+    write_memh(outdir / f"{name}_program.memh", header, None, 22, sparse)
+    write_memh(outdir / f"{name}_path.memh", header, [path_word(e) for e in entries] + [0], 10)
+    stream = [(i, t) for i, t, _ in path]
+    lines = build_lines(program, stream)
+    reasons = {}
+    for line in lines:
+        reasons[line["reason"]] = reasons.get(line["reason"], 0) + 1
+    if name == "lines":
+        words = [(l["exit"] << 22) | (l["mask"] << 20) | (l["taken"] << 18) | (l["count"] << 14) | l["start"]
+                 for l in lines]
+        write_memh(outdir / f"{name}_lines.memh", header, words + [0xFFFFFF], 6)
+    if name == "registers":
+        write_memh(outdir / "registers_apb.memh", header, [apb_word(i) for i in apb_script(rng)] + [0xF << 124], 32)
+    return dict(name=name, uops=len(path), runs=len(runs), entries=len(entries), words=len(program.words),
+                lines=len(lines), reasons=reasons)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench's program and path vectors.")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tb" / "vectors"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("tests", nargs="*", default=sorted(TESTS))
+    args = parser.parse_args()
+    outdir = Path(args.out)
+    outdir.mkdir(parents=True, exist_ok=True)
+    for name in args.tests:
+        summary = generate(name, args.seed, outdir)
+        reasons = " ".join(f"{k}={v}" for k, v in sorted(summary["reasons"].items()))
+        print(f"{name:18s} uops {summary['uops']:6d} runs {summary['runs']:5d} entries {summary['entries']:5d} "
+              f"words {summary['words']:5d} lines {summary['lines']:5d} {reasons}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1776 @@
+`timescale 1ns / 1ps
+
+module uop_cache_tb;
+
+  // CONSTANTS
+`ifdef UOP_CACHE_TB_DEPTH
+  localparam int DEPTH = `UOP_CACHE_TB_DEPTH;
+`else
+  localparam int DEPTH = 32;
+`endif
+  localparam int PROGRAM_WORDS = 4096;
+  localparam int PATH_LIMIT = 65536;
+  localparam int RUN_LIMIT = 16384;
+  localparam int JUDGE_DELAY = 8;          // cycles rename holds a line before the branch unit acts on it
+  localparam int KILL_LIMIT = 3;           // override kill after the line's rename cycle, no contention
+  localparam int REDIRECT_LIMIT = 7;       // first line after a redirect, no contention
+  localparam int APB_CORE_LIMIT = 12;      // pclk cycles for a core register
+  localparam logic [47:0] HALT_ADDRESS = 48'h0000_0000_0F00;
+  localparam logic [31:0] ID_VALUE = 32'h554F_4301;
+  localparam int PLAIN = 0, BRANCH = 1, INDIRECT = 2;
+
+  localparam logic [47:0] REGION_BASE [4] = '{48'h0000_0001_0000, 48'h7FFF_8042_3000,
+                                              48'hA5A5_0000_1000, 48'hFFFF_FFFF_F000};
+
+  // PORTS
+  logic         clk = 0;
+  logic         pclk = 0;
+  logic         rst_n = 0;
+  logic         presetn = 0;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [16:0]  scan_in = '0;
+  logic [16:0]  scan_out;
+
+  logic         fill_valid = 0;
+  logic         fill_ready;
+  logic         fill_start = 0;
+  logic [47:0]  fill_address = '0;
+  logic [2:0]   fill_count = '0;
+  logic [223:0] fill_uop = '0;
+  logic [31:0]  fill_immediate = '0;
+  logic [7:0]   fill_kind = '0;
+  logic [3:0]   fill_taken = '0;
+
+  logic         miss_valid;
+  logic [47:0]  miss_address;
+
+  logic         rename_valid;
+  logic         rename_ready = 0;
+  logic [447:0] rename_uop;
+  logic [63:0]  rename_immediate;
+  logic [47:0]  rename_address;
+  logic [3:0]   rename_count;
+  logic [1:0]   rename_taken;
+  logic [1:0]   rename_branch_mask;
+  logic [1:0]   rename_exit;
+  logic [5:0]   rename_checkpoint;
+  logic         rename_kill_valid;
+  logic [5:0]   rename_kill_checkpoint;
+  logic [3:0]   rename_kill_slot;
+
+  logic         redirect_valid = 0;
+  logic [47:0]  redirect_address = '0;
+  logic [5:0]   redirect_checkpoint = '0;
+  logic [1:0]   redirect_taken = '0;
+  logic [1:0]   redirect_kind = '0;
+
+  logic         retire_valid = 0;
+  logic [5:0]   retire_checkpoint = '0;
+  logic [1:0]   retire_taken = '0;
+  logic [47:0]  retire_target = '0;
+
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [3:0]   apb_pstrb = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+`ifdef UOP_CACHE_TB_DEPTH
+  uop_cache #(.CHECKPOINT_DEPTH(`UOP_CACHE_TB_DEPTH)) dut (.*);
+`else
+  uop_cache dut (.*);
+`endif
+
+  // TYPES
+  typedef struct packed {
+    logic [447:0] uops;
+    logic [63:0]  immediates;
+    logic [47:0]  address;
+    logic [3:0]   count;
+    logic [1:0]   taken;
+    logic [1:0]   mask;
+    logic [1:0]   exit_code;
+    logic [5:0]   checkpoint;
+    logic [31:0]  cycle;
+  } line_t;
+
+  typedef struct packed {
+    logic [5:0]  checkpoint;
+    logic [1:0]  actual;
+    logic [47:0] successor;
+  } retire_t;
+
+  typedef struct packed {
+    logic [3:0]  op;
+    logic [3:0]  flags;
+    logic [11:0] addr;
+    logic [3:0]  strobe;
+    logic [31:0] data;
+    logic [31:0] expect_data;
+    logic [31:0] mask;
+    logic [3:0]  check;
+    logic [3:0]  spare;
+  } apb_op_t;
+
+  localparam logic [3:0] APB_READ = 0, APB_WRITE = 1, APB_END = 15;
+  localparam logic [3:0] CHECK_DATA = 0, CHECK_LINES = 1, CHECK_MISSES = 2, CHECK_REDIRECTS = 3,
+                         CHECK_OVERRIDES = 4, CHECK_STATUS = 5, CHECK_NONE = 6, CHECK_ANY_ERROR = 7;
+
+  // TEST SETTINGS
+  string       test_name = "workload";
+  longint unsigned seed = 1;
+  real         period_ns = 1.176;
+  int          max_cycles = 20000;
+  int          ready_drop_percent = 0;
+  int          long_drop_permille = 0;
+  int          retire_percent = 100;
+  int          redirect_latency_min = 3;
+  int          redirect_latency_max = 3;
+  int          decode_latency_min = 2;
+  int          decode_latency_max = 2;
+  int          stream_limit = 64;
+  int          beat_min = 4;
+  int          beat_max = 4;
+  bit          beat_codes = 0;
+  int          restart_permille = 0;
+  int          foreign_permille = 0;
+  int          exception_permille = 0;
+  int          illegal_permille = 0;
+  bit          check_redirect_latency = 0;
+  bit          prefill = 0;
+  int          measure_from_uop = -1;
+  int          measure_cycles = 3000;
+  int          training_lines = 0;
+  int          minimum_kills = 0;
+  int          minimum_offsets = 0;
+
+  // PROGRAM AND TRUE PATH
+  logic [87:0] program_word [PROGRAM_WORDS];
+  logic [39:0] path_entry [RUN_LIMIT];
+  logic [23:0] expected_line [1024];
+  logic [127:0] apb_script [256];
+  int          path_index [PATH_LIMIT];
+  int          path_next [PATH_LIMIT];       // -1 for the halt address
+  bit          path_taken [PATH_LIMIT];
+  int          path_length = 0;
+  int          expected_lines = 0;
+
+  // BENCH STATE
+  int          cycle = 0;
+  int          errors = 0;
+  string       first_error = "";
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  longint unsigned apb_random_state = 64'h9E37_79B9_7F4A_7C15;
+  bit          finished = 0;
+  bit          trace = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  function automatic longint unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(next_random() % longint'(high - low + 1));
+  endfunction
+
+  function automatic bit chance_permille(int permille);
+    return int'(next_random() % 1000) < permille;
+  endfunction
+
+  function automatic longint unsigned next_apb_random();
+    apb_random_state ^= apb_random_state << 13;
+    apb_random_state ^= apb_random_state >> 7;
+    apb_random_state ^= apb_random_state << 17;
+    return apb_random_state;
+  endfunction
+
+  // ADDRESSES
+  function automatic logic [47:0] word_address(int index);
+    return REGION_BASE[index >> 10] + 48'(4 * (index & 1023));
+  endfunction
+
+  function automatic int word_index(logic [47:0] address);
+    for (int region = 0; region < 4; region++)
+      if (address[47:12] == REGION_BASE[region][47:12])
+        return region * 1024 + int'(address[11:2]);
+    return -1;
+  endfunction
+
+  function automatic int word_kind(int index);
+    int kind;
+    kind = int'(program_word[index][65:64]);
+    return kind == 3 ? PLAIN : kind;
+  endfunction
+
+  function automatic logic [47:0] path_address(int position);
+    if (position >= path_length)
+      return HALT_ADDRESS;
+    return word_address(path_index[position]);
+  endfunction
+
+  function automatic logic [47:0] path_successor(int position);
+    if (path_next[position] < 0)
+      return HALT_ADDRESS;
+    return word_address(path_next[position]);
+  endfunction
+
+  // VECTOR LOADING
+  task automatic load_vectors();
+    string name;
+    int runs;
+    int run_start [RUN_LIMIT];
+    int run_length [RUN_LIMIT];
+    int run_next [RUN_LIMIT];
+    bit run_taken [RUN_LIMIT];
+    bit run_halt [RUN_LIMIT];
+    int index;
+    longint unsigned payload;
+
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      payload = longint'(i + 1) * 64'h9E37_79B9_7F4A_7C15;
+      program_word[i] = {24'h0, 8'(i[7:0] ^ 8'h5A), payload[55:0]};
+    end
+    for (int i = 0; i < RUN_LIMIT; i++)
+      path_entry[i] = '0;
+    name = $sformatf("tb/vectors/%s_program.memh", test_name);
+    $readmemh(name, program_word);
+    name = $sformatf("tb/vectors/%s_path.memh", test_name);
+    $readmemh(name, path_entry);
+
+    runs = 0;
+    for (int entry = 0; entry < RUN_LIMIT && path_entry[entry] != '0; entry++) begin
+      if (path_entry[entry][38]) begin
+        int period = int'(path_entry[entry][11:0]);
+        int repeats = int'(path_entry[entry][23:12]);
+        int first = runs - period;
+        for (int r = 0; r < repeats; r++)
+          for (int k = 0; k < period; k++) begin
+            run_start[runs] = run_start[first + k];
+            run_length[runs] = run_length[first + k];
+            run_next[runs] = run_next[first + k];
+            run_taken[runs] = run_taken[first + k];
+            run_halt[runs] = run_halt[first + k];
+            runs++;
+          end
+      end else begin
+        run_start[runs] = int'(path_entry[entry][11:0]);
+        run_length[runs] = int'(path_entry[entry][23:12]);
+        run_next[runs] = int'(path_entry[entry][35:24]);
+        run_taken[runs] = path_entry[entry][36];
+        run_halt[runs] = path_entry[entry][37];
+        runs++;
+      end
+    end
+
+    path_length = 0;
+    for (int r = 0; r < runs; r++)
+      for (int k = 0; k < run_length[r]; k++) begin
+        index = run_start[r] + k;
+        path_index[path_length] = index;
+        if (k < run_length[r] - 1) begin
+          path_next[path_length] = index + 1;
+          path_taken[path_length] = 0;
+        end else begin
+          path_next[path_length] = run_halt[r] ? -1 : run_next[r];
+          path_taken[path_length] = run_taken[r];
+        end
+        path_length++;
+      end
+    if (path_length == 0)
+      fail($sformatf("no true path read for test %s", test_name));
+    $display("test %s: %0d micro-ops on the true path, %0d runs", test_name, path_length, runs);
+
+    if (test_name == "lines") begin
+      for (int i = 0; i < 1024; i++)
+        expected_line[i] = 24'hFFFFFF;
+      $readmemh("tb/vectors/lines_lines.memh", expected_line);
+      expected_lines = 0;
+      while (expected_lines < 1024 && expected_line[expected_lines] != 24'hFFFFFF)
+        expected_lines++;
+    end
+    if (test_name == "registers") begin
+      for (int i = 0; i < 256; i++)
+        apb_script[i] = {APB_END, 124'h0};
+      $readmemh("tb/vectors/registers_apb.memh", apb_script);
+    end
+  endtask
+
+  // FILL UNIT MODEL
+  // Lines built from the beats that decode delivered, keyed by address and
+  // trace, with the fill generation that built them.
+  int          fill_generation = 0;
+  bit          old_lines_allowed = 0;
+  int          built_generation [logic [57:0]];
+  int          built_cycle [logic [47:0]];
+  int          delivered_cycle [logic [47:0]];
+  int          set_fill_cycle [64];
+  logic [47:0] partial_address;
+  int          partial_count = 0;
+  int          partial_branches = 0;
+  logic [1:0]  partial_taken;
+  int          partial_kind_last;
+  int          lines_built = 0;
+  int          lines_built_eight = 0;
+  int          lines_built_third = 0;
+  int          lines_built_indirect = 0;
+  int          beats_closing_two = 0;
+  int          model_line_position = 0;
+  bit          model_lines_match = 1;
+
+  function automatic logic [57:0] line_key(logic [47:0] address, int count, logic [1:0] taken,
+                                           logic [1:0] mask, logic [1:0] exit_code);
+    return {address, 4'(count), taken & mask, mask, exit_code};
+  endfunction
+
+  task automatic close_partial(int reason);
+    logic [1:0] mask;
+    logic [1:0] exit_code;
+    logic [57:0] key;
+    mask = partial_branches == 0 ? 2'b00 : (partial_branches == 1 ? 2'b01 : 2'b11);
+    exit_code = partial_kind_last == INDIRECT ? 2'd2 : (partial_kind_last == BRANCH ? 2'd1 : 2'd0);
+    key = line_key(partial_address, partial_count, partial_taken, mask, exit_code);
+    built_generation[key] = fill_generation;
+    built_cycle[partial_address] = cycle;
+    set_fill_cycle[partial_address[7:2]] = cycle;
+    lines_built++;
+    if (trace)
+      $display("%0d: built %h count %0d taken %b mask %b exit %0d", cycle, partial_address, partial_count,
+               partial_taken & mask, mask, exit_code);
+    case (reason)
+      0: lines_built_eight++;
+      1: lines_built_third++;
+      default: lines_built_indirect++;
+    endcase
+    if (test_name == "lines" && model_lines_match) begin
+      logic [23:0] expected;
+      expected = {exit_code, mask, partial_taken & mask, 4'(partial_count), 2'b00, 12'(word_index(partial_address))};
+      if (model_line_position < expected_lines && expected_line[model_line_position] != expected) begin
+        fail($sformatf("fill model line %0d is %h, the reference model has %h", model_line_position,
+                       expected, expected_line[model_line_position]));
+        model_lines_match = 0;
+      end
+      model_line_position++;
+    end
+    partial_count = 0;
+    partial_branches = 0;
+    partial_taken = '0;
+  endtask
+
+  task automatic drop_partial();
+    partial_count = 0;
+    partial_branches = 0;
+    partial_taken = '0;
+  endtask
+
+  task automatic clear_cache_model();
+    fill_generation++;
+    old_lines_allowed = 1;
+    built_cycle.delete();
+    delivered_cycle.delete();
+    for (int s = 0; s < 64; s++) begin
+      set_fill_cycle[s] = cycle;
+    end
+    drop_partial();
+  endtask
+
+  task automatic accept_beat(bit start, logic [47:0] address, int count, logic [7:0] kinds, logic [3:0] taken);
+    int closes;
+    closes = 0;
+    if (start)
+      drop_partial();
+    for (int j = 0; j < count; j++) begin
+      int kind;
+      kind = int'(kinds[2*j +: 2]);
+      if (kind == 3)
+        kind = PLAIN;
+      if (kind == BRANCH && partial_branches == 2) begin
+        close_partial(1);
+        closes++;
+      end
+      if (partial_count == 0)
+        partial_address = address + 48'(4 * j);
+      if (kind == BRANCH) begin
+        partial_taken[partial_branches] = taken[j];
+        partial_branches++;
+      end
+      partial_count++;
+      partial_kind_last = kind;
+      if (partial_count == 8 || kind == INDIRECT) begin
+        close_partial(kind == INDIRECT ? 2 : 0);
+        closes++;
+      end
+    end
+    if (closes > 1)
+      beats_closing_two++;
+  endtask
+
+  // LINE CHECKS
+  // Every line on the rename port, on any path, must be a trace of the
+  // program that the fill unit built from decode's beats.
+  int line_checks = 0;
+
+  task automatic check_line(line_t line);
+    logic [47:0] address;
+    int index;
+    int kind;
+    int branches;
+    logic [47:0] following;
+    int last_kind;
+    logic [1:0] mask;
+    logic [1:0] exit_code;
+    logic [57:0] key;
+    bit closed;
+
+    line_checks++;
+    if (line.count < 1 || line.count > 8) begin
+      fail($sformatf("line at %h has count %0d", line.address, line.count));
+      return;
+    end
+    if (line.address[1:0] != 0)
+      fail($sformatf("line address %h is not word aligned", line.address));
+    address = line.address;
+    branches = 0;
+    last_kind = PLAIN;
+    for (int k = 0; k < int'(line.count); k++) begin
+      index = word_index(address);
+      if (index < 0) begin
+        fail($sformatf("line at %h: micro-op %0d at %h lies outside the program", line.address, k, address));
+        return;
+      end
+      if (line.uops[56*k +: 56] != program_word[index][55:0] ||
+          line.immediates[8*k +: 8] != program_word[index][63:56]) begin
+        fail($sformatf("line at %h checkpoint %0d: micro-op %0d (%h) is %h/%h, program has %h/%h",
+                       line.address, line.checkpoint, k, address, line.uops[56*k +: 56],
+                       line.immediates[8*k +: 8], program_word[index][55:0], program_word[index][63:56]));
+        return;
+      end
+      kind = word_kind(index);
+      if (kind == INDIRECT && k != int'(line.count) - 1)
+        fail($sformatf("line at %h holds an indirect branch at micro-op %0d before its end", line.address, k));
+      following = address + 4;
+      if (kind == BRANCH) begin
+        if (branches >= 2) begin
+          fail($sformatf("line at %h holds a third conditional branch", line.address));
+          return;
+        end
+        if (line.taken[branches])
+          following = word_address(int'(program_word[index][79:68]));
+        branches++;
+      end
+      last_kind = kind;
+      if (k < int'(line.count) - 1)
+        address = following;
+    end
+    mask = branches == 0 ? 2'b00 : (branches == 1 ? 2'b01 : 2'b11);
+    exit_code = last_kind == INDIRECT ? 2'd2 : (last_kind == BRANCH ? 2'd1 : 2'd0);
+    if (line.mask != mask)
+      fail($sformatf("line at %h: branch mask %b, its micro-ops give %b", line.address, line.mask, mask));
+    if (line.exit_code != exit_code)
+      fail($sformatf("line at %h: exit %0d, its last micro-op gives %0d", line.address, line.exit_code, exit_code));
+    closed = line.count == 8 || last_kind == INDIRECT;
+    if (!closed && branches == 2) begin
+      index = word_index(following);
+      closed = index >= 0 && word_kind(index) == BRANCH;
+    end
+    if (!closed)
+      fail($sformatf("line at %h with %0d micro-ops meets no closing rule", line.address, line.count));
+    key = line_key(line.address, int'(line.count), line.taken, line.mask, line.exit_code);
+    if (!built_generation.exists(key))
+      fail($sformatf("line at %h count %0d taken %b was never built from decode's beats",
+                     line.address, line.count, line.taken & line.mask));
+    else if (built_generation[key] != fill_generation && !(old_lines_allowed && built_generation[key] == fill_generation - 1))
+      fail($sformatf("line at %h was built before the last invalidation", line.address));
+  endtask
+
+  // RENAME AND BRANCH UNIT
+  line_t       pending [$];
+  retire_t     allocated [$];
+  int          position = 0;                 // next true-path micro-op to commit
+  int          last_checkpoint = -1;
+  bit          diverged = 0;
+  int          redirect_due = 0;
+  logic [47:0] next_redirect_address;
+  logic [5:0]  next_redirect_checkpoint;
+  logic [1:0]  next_redirect_taken;
+  logic [1:0]  next_redirect_kind;
+  bit          next_redirect_boot = 0;
+  int          flush_until = -1;
+  bit          expect_first = 0;
+  bit          first_any_checkpoint = 0;
+  logic [47:0] first_address;
+  logic [5:0]  first_checkpoint;
+  int          last_redirect_cycle = -100;
+  bit          latency_armed = 0;
+  bit          halted = 0;
+  bit          observe_only = 0;
+  int          halt_cycle = 0;
+  int          idle_since = 0;
+  int          last_receive_cycle = -10;
+  longint unsigned ready_history = 0;
+
+  int          lines_taken = 0;
+  int          lines_stale = 0;
+  int          lines_killed = 0;
+  int          lines_committed = 0;
+  int          lines_wrong = 0;
+  int          uops_committed = 0;
+  int          kills = 0;
+  int          misses = 0;
+  int          redirects = 0;
+  int          redirects_divergence = 0;
+  int          redirects_exception = 0;
+  int          illegal_events = 0;
+  bit          error_expected = 0;
+  int          retires = 0;
+  int          back_to_back = 0;
+  int          kill_latency_max = 0;
+  int          redirect_latency_max_seen = 0;
+  int          last_kill_cycle = -1000;
+  int          offset_after_kill [8];     // redirect cycle less the last kill's cycle
+  int          offset_after_line [8];     // redirect cycle less the arrival of a line that overrode before
+  int          kill_prone [logic [47:0]];
+  int          aimed_redirect_cycle = -1;
+  int          aimed_kill_cycle = -1;
+  int          aimed_line_cycle = -1;
+
+  // measurement
+  int          measure_start = -1;
+  int          measure_uops = 0;
+  int          streak = 0;
+  int          training_done_cycle = -1;
+  int          boot_cycle = 0;
+  int          last_committed_receive = -10;
+  bit          no_back_to_back = 0;
+  int          no_back_to_back_from = 0;
+  bit          no_kills = 0;
+  int          no_kills_from = 0;
+
+  function automatic bit ready_steady(int from_cycle, int to_cycle);
+    // rename_ready was 1 in every cycle of the window (history bit 0 is this cycle)
+    for (int c = from_cycle; c <= to_cycle; c++) begin
+      int age = cycle - c;
+      if (age < 0 || age > 63 || !ready_history[age])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic schedule_redirect(logic [47:0] address, retire_t named, bit use_named, int kind, int latency);
+    diverged = 1;
+    redirect_due = cycle + latency;
+    next_redirect_address = address;
+    next_redirect_kind = 2'(kind);
+    next_redirect_boot = !use_named;
+    if (use_named) begin
+      next_redirect_checkpoint = named.checkpoint;
+      next_redirect_taken = named.actual;
+    end else begin
+      next_redirect_checkpoint = '0;
+      next_redirect_taken = '0;
+    end
+    decode_quiet();
+  endtask
+
+  task automatic judge(line_t line);
+    logic [47:0] address;
+    int index;
+    int kind;
+    int branches;
+    logic [1:0] actual;
+    int diverge_at;
+    retire_t entry;
+
+    if (diverged || halted) begin
+      lines_wrong++;
+      return;
+    end
+    address = line.address;
+    branches = 0;
+    actual = '0;
+    diverge_at = -1;
+    for (int k = 0; k < int'(line.count); k++) begin
+      index = word_index(address);
+      if (position >= path_length || index != path_index[position]) begin
+        diverge_at = k;
+        break;
+      end
+      kind = word_kind(index);
+      position++;
+      if (kind == BRANCH) begin
+        actual[branches] = path_taken[position - 1];
+        if (line.taken[branches] != path_taken[position - 1]) begin
+          branches++;
+          diverge_at = k + 1 < int'(line.count) ? k + 1 : -1;
+          if (k + 1 < int'(line.count))
+            break;
+          continue;
+        end
+        address = line.taken[branches] ? word_address(int'(program_word[index][79:68])) : address + 4;
+        branches++;
+      end else begin
+        address = address + 4;
+      end
+    end
+    if (diverge_at == 0) begin
+      lines_wrong++;
+      if (allocated.size() == 0) begin
+        fail($sformatf("line at %h checkpoint %0d is off the path with no earlier line to name",
+                       line.address, line.checkpoint));
+        return;
+      end
+      schedule_redirect(path_address(position), allocated[$], 1, position >= path_length ? 1 : 0,
+                        random_range(redirect_latency_min, redirect_latency_max));
+      redirects_divergence++;
+      return;
+    end
+    entry.checkpoint = line.checkpoint;
+    entry.actual = actual;
+    entry.successor = path_address(position);
+    allocated.push_back(entry);
+    lines_committed++;
+    uops_committed += diverge_at < 0 ? int'(line.count) : diverge_at;
+    if (measure_start >= 0 && int'(line.cycle) >= measure_start &&
+        int'(line.cycle) < measure_start + measure_cycles)
+      measure_uops += diverge_at < 0 ? int'(line.count) : diverge_at;
+    if (measure_from_uop >= 0 && measure_start < 0 && position >= measure_from_uop)
+      measure_start = cycle;
+    if (training_lines > 0 && training_done_cycle < 0 && diverge_at < 0) begin
+      if (int'(line.cycle) == last_committed_receive + 1)
+        streak++;
+      else
+        streak = 0;
+      if (streak >= training_lines) begin
+        training_done_cycle = int'(line.cycle);
+        $display("training: %0d lines in a row at one a cycle by cycle %0d, %0d cycles after the first redirect",
+                 streak, training_done_cycle, training_done_cycle - boot_cycle);
+      end
+    end
+    last_committed_receive = int'(line.cycle);
+    if (diverge_at > 0) begin
+      schedule_redirect(path_address(position), entry, 1, 0, random_range(redirect_latency_min, redirect_latency_max));
+      redirects_divergence++;
+    end
+  endtask
+
+  task automatic receive_line(line_t line);
+    if (trace)
+      $display("%0d: line %h count %0d taken %b mask %b exit %0d checkpoint %0d", cycle, line.address, line.count,
+               line.taken, line.mask, line.exit_code, line.checkpoint);
+    lines_taken++;
+    if (observe_only)
+      return;
+    check_line(line);
+    last_receive_cycle = cycle;
+    delivered_cycle[line.address] = cycle;
+    if (halted && cycle > flush_until) begin
+      fail($sformatf("line at %h on rename after the restart at the halt address", line.address));
+      return;
+    end
+    if (cycle <= flush_until) begin
+      lines_stale++;
+      return;
+    end
+    if (expect_first) begin
+      if (line.address != first_address)
+        fail($sformatf("first line after the redirect in cycle %0d is at %h, not at %h",
+                       last_redirect_cycle, line.address, first_address));
+      if (!first_any_checkpoint && line.checkpoint != first_checkpoint)
+        fail($sformatf("first line after the redirect in cycle %0d has checkpoint %0d, expected %0d",
+                       last_redirect_cycle, line.checkpoint, first_checkpoint));
+      if (latency_armed && cycle > last_redirect_cycle + REDIRECT_LIMIT)
+        fail($sformatf("first line after the redirect in cycle %0d came in cycle %0d", last_redirect_cycle, cycle));
+      if (cycle - last_redirect_cycle > redirect_latency_max_seen && latency_armed)
+        redirect_latency_max_seen = cycle - last_redirect_cycle;
+      expect_first = 0;
+      latency_armed = 0;
+    end else if (last_checkpoint >= 0 && int'(line.checkpoint) != (last_checkpoint + 1) % DEPTH) begin
+      fail($sformatf("line at %h has checkpoint %0d after %0d: a line was lost or repeated",
+                     line.address, line.checkpoint, last_checkpoint));
+    end
+    if (int'(line.checkpoint) >= DEPTH)
+      fail($sformatf("checkpoint %0d is beyond the depth %0d", line.checkpoint, DEPTH));
+    last_checkpoint = int'(line.checkpoint);
+    if (no_back_to_back && cycle >= no_back_to_back_from && pending.size() > 0 &&
+        int'(pending[$].cycle) == cycle - 1)
+      fail($sformatf("lines in cycles %0d and %0d with pointer_enable at 0", cycle - 1, cycle));
+    if (pending.size() > 0 && int'(pending[$].cycle) == cycle - 1)
+      back_to_back++;
+    if (exception_permille > 0 && kill_prone.exists(line.address) && aimed_redirect_cycle < cycle &&
+        chance_permille(150)) begin
+      aimed_redirect_cycle = cycle + random_range(0, 7);
+      aimed_line_cycle = cycle;
+      aimed_kill_cycle = -1;
+    end
+    pending.push_back(line);
+  endtask
+
+  task automatic receive_kill(int checkpoint, int slot);
+    int found;
+    if (trace)
+      $display("%0d: kill checkpoint %0d slot %0d", cycle, checkpoint, slot);
+    if (slot != 8)
+      fail($sformatf("kill of checkpoint %0d with slot %0d; the cache kills only with slot 8", checkpoint, slot));
+    if (no_kills && cycle >= no_kills_from)
+      fail($sformatf("kill of checkpoint %0d with override_enable at 0", checkpoint));
+    found = -1;
+    for (int i = pending.size() - 1; i >= 0; i--)
+      if (int'(pending[i].checkpoint) == checkpoint) begin
+        found = i;
+        break;
+      end
+    last_kill_cycle = cycle;
+    kills++;
+    if (exception_permille > 0 && aimed_redirect_cycle < cycle && chance_permille(300)) begin
+      aimed_redirect_cycle = cycle + random_range(0, 7);
+      aimed_kill_cycle = cycle;
+      aimed_line_cycle = -1;
+    end
+    if (found < 0) begin
+      if (cycle <= flush_until || halted)
+        return;
+      fail($sformatf("kill names checkpoint %0d, which rename does not hold", checkpoint));
+      return;
+    end
+    if (cycle - int'(pending[found].cycle) > kill_latency_max)
+      kill_latency_max = cycle - int'(pending[found].cycle);
+    if (cycle > int'(pending[found].cycle) + KILL_LIMIT &&
+        ready_steady(int'(pending[found].cycle) - 8, cycle))
+      fail($sformatf("kill of checkpoint %0d in cycle %0d, its line came in cycle %0d", checkpoint, cycle,
+                     pending[found].cycle));
+    kill_prone[pending[found].address] = 1;
+    lines_killed += pending.size() - 1 - found;
+    while (pending.size() > found + 1)
+      void'(pending.pop_back());
+    last_checkpoint = checkpoint;
+  endtask
+
+  // DECODE
+  bit          stream_active = 0;
+  bit          stream_on_path = 0;
+  int          stream_position = 0;
+  int          stream_word = 0;
+  int          stream_left = 0;
+  bit          stream_start = 0;
+  int          answer_due = -1;
+  logic [47:0] answer_address;
+  bit          beat_offered = 0;
+  int          quiet_until = -1;
+  bit          expect_miss = 0;
+  logic [47:0] expect_miss_address;
+  int          expect_miss_by = 0;
+  int          misses_expected = 0;
+  int          fill_beats = 0;
+  int          stream_first_lines = 0;
+  int          unanswerable_since = -1;
+  int          redirects_fault = 0;
+
+  task automatic decode_quiet();
+    stream_active = 0;
+    answer_due = -1;
+    beat_offered = 0;
+    quiet_until = cycle + 3;
+  endtask
+
+  task automatic start_stream(logic [47:0] address, int limit);
+    int index;
+    index = word_index(address);
+    stream_active = 0;
+    if (index < 0)
+      return;
+    stream_on_path = 0;
+    for (int p = position; p < path_length && p < position + 4096; p++)
+      if (path_index[p] == index) begin
+        stream_on_path = 1;
+        stream_position = p;
+        break;
+      end
+    stream_word = index;
+    stream_first_lines = lines_built;
+    stream_left = limit;
+    stream_start = 1;
+    stream_active = 1;
+  endtask
+
+  logic [47:0]  beat_address;
+  logic [2:0]   beat_code;
+  int           beat_count;
+  logic [223:0] beat_uops;
+  logic [31:0]  beat_immediates;
+  logic [7:0]   beat_kinds;
+  logic [3:0]   beat_taken;
+  bit           beat_start;
+
+  task automatic build_beat();
+    int index;
+    int kind;
+    bit taken;
+    int following;
+    bit stop;
+    int size;
+
+    // lanes past the count carry noise
+    beat_uops = {next_random(), next_random(), next_random(), next_random()};
+    beat_immediates = 32'(next_random());
+    beat_kinds = 8'(next_random());
+    beat_taken = 4'(next_random());
+    beat_count = 0;
+    stop = 0;
+    size = random_range(beat_min, beat_max);
+    for (int j = 0; j < size && !stop && stream_left > 0; j++) begin
+      index = stream_on_path ? path_index[stream_position] : stream_word;
+      kind = word_kind(index);
+      if (stream_on_path) begin
+        taken = path_taken[stream_position];
+        following = path_next[stream_position];
+        stream_position++;
+      end else begin
+        taken = kind == BRANCH ? program_word[index][66] : 1'b0;
+        if (kind == INDIRECT || (kind == BRANCH && taken))
+          following = int'(program_word[index][79:68]);
+        else if ((index & 1023) == 1023)
+          following = -1;
+        else
+          following = index + 1;
+        stream_word = following;
+      end
+      beat_uops[56*j +: 56] = program_word[index][55:0];
+      beat_immediates[8*j +: 8] = program_word[index][63:56];
+      beat_kinds[2*j +: 2] = program_word[index][65:64];
+      if (kind == BRANCH)
+        beat_taken[j] = taken;
+      if (j == 0)
+        beat_address = word_address(index);
+      beat_count++;
+      stream_left--;
+      if (following < 0 || (stream_on_path && stream_position >= path_length))
+        stream_left = 0;
+      if (kind == INDIRECT || taken || following != index + 1)
+        stop = 1;
+    end
+    if (beat_count == 0) begin
+      stream_active = 0;
+      return;
+    end
+    beat_code = 3'(beat_count);
+    if (beat_count == 4 && beat_codes && chance_permille(400))
+      beat_code = chance_permille(250) ? 3'd0 : 3'(random_range(5, 7));
+    beat_start = stream_start;
+    stream_start = 0;
+    beat_offered = 1;
+    if (stream_left <= 0)
+      stream_active = 0;
+  endtask
+
+  // CYCLE STEP
+  bit traffic = 0;           // decode and branch unit active
+  bit core_in_reset = 1;
+  int core_release_cycle = 0;
+  int long_drop_until = -1;
+  int inject_retire_cycle = -1;
+  int inject_redirect_cycle = -1;
+  logic [5:0] inject_retire_checkpoint;
+  logic [5:0] inject_redirect_checkpoint;
+
+  task automatic send_boot_redirect();
+    retire_t none;
+    none = '0;
+    if (allocated.size() > 0)
+      schedule_redirect(path_address(position), allocated[$], 1, 1, 1);
+    else
+      schedule_redirect(path_address(position), none, 0, 1, 1);
+    boot_cycle = cycle + 1;
+  endtask
+
+  task automatic drive_redirect();
+    if (trace)
+      $display("%0d: redirect to %h checkpoint %0d taken %b kind %0d%s", cycle, next_redirect_address,
+               next_redirect_checkpoint, next_redirect_taken, next_redirect_kind, next_redirect_boot ? " (boot)" : "");
+    redirect_valid <= 1;
+    redirect_address <= next_redirect_address;
+    redirect_checkpoint <= next_redirect_checkpoint;
+    redirect_taken <= next_redirect_taken;
+    redirect_kind <= next_redirect_kind;
+    redirects++;
+    last_redirect_cycle = cycle;
+    flush_until = cycle + 1;
+    lines_stale += pending.size();
+    pending.delete();
+    diverged = 0;
+    expect_first = 1;
+    first_address = next_redirect_address;
+    first_any_checkpoint = next_redirect_boot;
+    first_checkpoint = 6'((int'(next_redirect_checkpoint) + 1) % DEPTH);
+    last_checkpoint = -1;
+    drop_partial();
+    if (fill_generation > 0 && old_lines_allowed)
+      old_lines_allowed = 0;
+    if (next_redirect_address == HALT_ADDRESS) begin
+      halted = 1;
+      halt_cycle = cycle;
+    end
+    // The victim choice is not visible, so a line counts as present only when
+    // it was fetched and no fill has gone into its set since.
+    latency_armed = check_redirect_latency && delivered_cycle.exists(next_redirect_address) &&
+                    set_fill_cycle[next_redirect_address[7:2]] < delivered_cycle[next_redirect_address] - 30 &&
+                    allocated.size() < DEPTH - 8;
+    if (!built_cycle.exists(next_redirect_address)) begin
+      expect_miss = 1;
+      expect_miss_address = next_redirect_address;
+      // the walk after a core reset holds fetch for 64 cycles
+      expect_miss_by = (cycle > core_release_cycle + 64 ? cycle : core_release_cycle + 64) + 16;
+      misses_expected++;
+    end else begin
+      expect_miss = 0;
+    end
+  endtask
+
+  // Every step runs at the falling edge of clk: it reads this cycle's
+  // outputs and drives this cycle's inputs, which the next rising edge samples.
+  task automatic cycle_step();
+    line_t line;
+    bit ready;
+
+    redirect_valid <= 0;
+    retire_valid <= 0;
+
+    // outputs held at zero in reset
+    if (core_in_reset && (fill_ready !== 1'b0 || rename_valid !== 1'b0 || miss_valid !== 1'b0 ||
+                          rename_kill_valid !== 1'b0))
+      fail($sformatf("core in reset but fill_ready %b rename_valid %b miss_valid %b rename_kill_valid %b",
+                     fill_ready, rename_valid, miss_valid, rename_kill_valid));
+    if (!core_in_reset && cycle < core_release_cycle + 64 && fill_ready === 1'b1)
+      fail("fill_ready rose before the invalidate walk of 64 cycles ended");
+    if (core_in_reset)
+      return;
+
+    // accesses in the first cycle after the core leaves reset
+    if (cycle == inject_retire_cycle) begin
+      retire_valid <= 1;
+      retire_checkpoint <= inject_retire_checkpoint;
+      retire_taken <= 2'(next_random());
+      retire_target <= word_address(9);
+      illegal_events++;
+      error_expected = 1;
+    end
+    if (cycle == inject_redirect_cycle) begin
+      redirect_valid <= 1;
+      redirect_address <= word_address(7);
+      redirect_checkpoint <= inject_redirect_checkpoint;
+      redirect_taken <= 2'b11;
+      redirect_kind <= 2'd0;
+      illegal_events++;
+      error_expected = 1;
+    end
+    if (!traffic)
+      return;
+
+    // rename: this cycle's ready, transfer and kill
+    if (long_drop_permille > 0 && cycle > long_drop_until && chance_permille(long_drop_permille))
+      long_drop_until = cycle + random_range(20, 200);
+    ready = cycle < long_drop_until ? 1'b0 :
+            (ready_drop_percent > 0 ? int'(next_random() % 100) >= ready_drop_percent : 1'b1);
+    rename_ready <= ready;
+    ready_history = (ready_history << 1) | longint'(ready);
+    if (rename_valid === 1'bx || rename_kill_valid === 1'bx || miss_valid === 1'bx || fill_ready === 1'bx)
+      fail("a valid or ready output is unknown");
+    if (rename_valid && ready) begin
+      line.uops = rename_uop;
+      line.immediates = rename_immediate;
+      line.address = rename_address;
+      line.count = rename_count;
+      line.taken = rename_taken;
+      line.mask = rename_branch_mask;
+      line.exit_code = rename_exit;
+      line.checkpoint = rename_checkpoint;
+      line.cycle = 32'(cycle);
+      receive_line(line);
+    end
+    if (rename_kill_valid)
+      receive_kill(int'(rename_kill_checkpoint), int'(rename_kill_slot));
+
+    // miss requests
+    if (miss_valid) begin
+      if (trace)
+        $display("%0d: miss %h", cycle, miss_address);
+      misses++;
+      if (miss_address[1:0] != 0)
+        fail($sformatf("miss address %h is not word aligned", miss_address));
+      if (expect_miss && cycle > last_redirect_cycle + 1) begin
+        if (miss_address != expect_miss_address)
+          fail($sformatf("miss at %h after the redirect to %h, which was never filled", miss_address,
+                         expect_miss_address));
+        expect_miss = 0;
+      end
+      stream_active = 0;
+      beat_offered = 0;
+      answer_address = miss_address;
+      answer_due = cycle + random_range(decode_latency_min, decode_latency_max);
+      unanswerable_since = word_index(miss_address) < 0 && miss_address != HALT_ADDRESS ? cycle : -1;
+    end
+    if (expect_miss && cycle > expect_miss_by) begin
+      fail($sformatf("no miss request for the redirect to %h, which was never filled", expect_miss_address));
+      expect_miss = 0;
+    end
+    if (latency_armed && expect_first && cycle > last_redirect_cycle + REDIRECT_LIMIT) begin
+      fail($sformatf("no line on rename %0d cycles after the redirect in cycle %0d to %h", REDIRECT_LIMIT,
+                     last_redirect_cycle, first_address));
+      latency_armed = 0;
+    end
+
+    // branch unit: act on lines old enough that no kill can reach them
+    while (pending.size() > 0 && int'(pending[0].cycle) + JUDGE_DELAY <= cycle)
+      judge(pending.pop_front());
+    if (!diverged && !halted && position >= path_length && cycle > last_receive_cycle + 40 && allocated.size() > 0) begin
+      schedule_redirect(HALT_ADDRESS, allocated[$], 1, 1, 3);
+      redirects_divergence++;
+    end
+
+    // a miss outside the program is a fetch fault: the branch unit restarts fetch
+    if (unanswerable_since >= 0 && cycle > unanswerable_since + 100 && !diverged && !halted &&
+        allocated.size() > 0 && cycle > last_receive_cycle + 100) begin
+      unanswerable_since = -1;
+      lines_stale += pending.size();
+      schedule_redirect(path_address(position), allocated[$], 1, 3, 0);
+      redirects_fault++;
+    end
+    if (cycle == inject_redirect_cycle) begin
+      // the injected redirect holds the port this cycle
+    end else if (diverged && cycle >= redirect_due) begin
+      drive_redirect();
+    end else if (!diverged && !halted && !expect_first && exception_permille > 0 && allocated.size() > 0 &&
+               pending.size() == 0 && chance_permille(exception_permille)) begin
+      schedule_redirect(path_address(position), allocated[$], 1, random_range(1, 3), 0);
+      drive_redirect();
+      redirects_exception++;
+    end else if (!diverged && !halted && cycle == aimed_redirect_cycle && allocated.size() > 0) begin
+      // aimed at an override: the lines in rename are younger than the named one and are dropped
+      if (aimed_kill_cycle >= 0)
+        offset_after_kill[cycle - aimed_kill_cycle]++;
+      if (aimed_line_cycle >= 0)
+        offset_after_line[cycle - aimed_line_cycle]++;
+      lines_stale += pending.size();
+      schedule_redirect(path_address(position), allocated[$], 1, random_range(1, 3), 0);
+      drive_redirect();
+      redirects_exception++;
+    end
+
+    // retire
+    if (cycle != inject_retire_cycle && allocated.size() > 0 && (allocated.size() > 1 || halted) &&
+        int'(next_random() % 100) < retire_percent) begin
+      retire_t entry;
+      entry = allocated.pop_front();
+      if (trace)
+        $display("%0d: retire checkpoint %0d taken %b target %h", cycle, entry.checkpoint, entry.actual,
+                 entry.successor);
+      retire_valid <= 1;
+      retire_checkpoint <= entry.checkpoint;
+      retire_taken <= entry.actual;
+      retire_target <= entry.successor;
+      retires++;
+    end
+
+    // decode: answer misses, stream beats, offer one beat this cycle
+    if (answer_due >= 0 && cycle >= answer_due && cycle >= quiet_until) begin
+      answer_due = -1;
+      beat_offered = 0;
+      start_stream(answer_address, stream_limit);
+    end
+    if (foreign_permille > 0 && !stream_active && !beat_offered && answer_due < 0 && cycle >= quiet_until &&
+        !halted && chance_permille(foreign_permille)) begin
+      int region;
+      int word;
+      region = random_range(1, 3);
+      word = 8 * random_range(0, 120);
+      start_stream(word_address(region * 1024 + word), 8 * random_range(1, 2));
+      stream_on_path = 0;
+    end
+    if (!beat_offered && stream_active && cycle >= quiet_until) begin
+      // a restart may drop a partial line only once the missed line is closed
+      if (restart_permille > 0 && lines_built > stream_first_lines && chance_permille(restart_permille))
+        stream_start = 1;
+      build_beat();
+    end
+    if (beat_offered && cycle >= quiet_until) begin
+      fill_valid <= 1;
+      fill_start <= beat_start;
+      fill_address <= beat_address;
+      fill_count <= beat_code;
+      fill_uop <= beat_uops;
+      fill_immediate <= beat_immediates;
+      fill_kind <= beat_kinds;
+      fill_taken <= beat_taken;
+      if (fill_ready) begin
+        if (trace)
+          $display("%0d: beat %h count %0d start %b kinds %b taken %b", cycle, beat_address, beat_count, beat_start,
+                   beat_kinds, beat_taken);
+        accept_beat(beat_start, beat_address, beat_count, beat_kinds, beat_taken);
+        fill_beats++;
+        beat_offered = 0;
+      end
+    end else begin
+      fill_valid <= 0;
+    end
+  endtask
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    random_state ^= seed * 64'h0000_0100_0000_01B3;
+    apb_random_state ^= seed * 64'hC2B2_AE3D_27D4_EB4F;
+    for (int i = 0; i < 8; i++) begin
+      void'(next_random());
+      void'(next_apb_random());
+    end
+    #(3.7);
+    forever #(5.0) pclk = ~pclk;
+  end
+
+  initial begin
+    #(0.001);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk)
+    if (!finished)
+      cycle_step();
+
+  // RESET OUTPUT CHECKS
+  always @(negedge rst_n) begin
+    #(0.01);
+    if (fill_ready !== 1'b0 || rename_valid !== 1'b0 || miss_valid !== 1'b0 || rename_kill_valid !== 1'b0)
+      fail("a core valid or ready output is not 0 right after rst_n fell");
+  end
+
+  always @(negedge presetn) begin
+    #(0.01);
+    if (apb_pready !== 1'b0)
+      fail("apb_pready is not 0 right after presetn fell");
+  end
+
+  always @(negedge pclk)
+    if (!presetn && apb_pready !== 1'b0)
+      fail("apb_pready is 1 while presetn is asserted");
+
+  // APB
+  apb_op_t     apb_queue [$];
+  int          apb_completed = 0;
+  int          apb_dropped = 0;
+  logic [31:0] apb_last_data;
+  int          apb_state = 0;              // 0 idle, 1 setup, 2 access
+  int          apb_waits = 0;
+  apb_op_t     apb_current;
+
+  function automatic bit core_register(logic [11:0] addr);
+    return addr[11:2] >= 10'h4 && addr[11:2] <= 10'hB;
+  endfunction
+
+  function automatic bit pclk_register(logic [11:0] addr);
+    return addr[11:2] <= 10'h1;
+  endfunction
+
+  task automatic apb_push(logic [3:0] op, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                          logic [3:0] check, logic [31:0] expect_data, logic [31:0] mask, bit expect_error);
+    apb_op_t item;
+    item = '0;
+    item.op = op;
+    item.addr = addr;
+    item.data = data;
+    item.strobe = strobe;
+    item.check = check;
+    item.expect_data = expect_data;
+    item.mask = mask;
+    item.flags = {3'b0, expect_error};
+    apb_queue.push_back(item);
+  endtask
+
+  function automatic logic [31:0] expected_status();
+    return {18'h0, 6'(allocated.size()), 5'h0, 1'b1, error_expected, 1'b0};
+  endfunction
+
+  task automatic apb_check(apb_op_t item, logic [31:0] data, bit error);
+    bit expect_error;
+    logic [31:0] expect_data;
+    expect_error = item.flags[0];
+    if (item.check == CHECK_ANY_ERROR)
+      return;
+    if (error != expect_error) begin
+      fail($sformatf("APB %s of %h answered pslverr %b, expected %b", item.op == APB_WRITE ? "write" : "read",
+                     item.addr, error, expect_error));
+      return;
+    end
+    if (item.op != APB_READ || expect_error)
+      return;
+    case (item.check)
+      CHECK_DATA: expect_data = item.expect_data;
+      CHECK_LINES: expect_data = 32'(lines_taken);
+      CHECK_MISSES: expect_data = 32'(misses);
+      CHECK_REDIRECTS: expect_data = 32'(redirects);
+      CHECK_OVERRIDES: expect_data = 32'(kills);
+      CHECK_STATUS: expect_data = expected_status();
+      default: return;
+    endcase
+    if (item.check == CHECK_STATUS) begin
+      if ((data & 32'h3F07) != expect_data)
+        fail($sformatf("STATUS reads %h: walk_busy %b error %b miss_pending %b occupancy %0d; expected error %b miss_pending 1 occupancy %0d",
+                       data, data[0], data[1], data[2], data[13:8], expect_data[1], expect_data[13:8]));
+    end else if ((data & item.mask) != (expect_data & item.mask)) begin
+      fail($sformatf("APB read of %h gives %h, expected %h (mask %h)", item.addr, data, expect_data, item.mask));
+    end
+  endtask
+
+  always @(negedge pclk) begin
+    if (!presetn) begin
+      if (apb_state != 0)
+        apb_dropped++;
+      apb_state = 0;
+      apb_psel <= 0;
+      apb_penable <= 0;
+    end else begin
+      if (apb_state == 3) begin
+        apb_psel <= 0;
+        apb_penable <= 0;
+        apb_state = 0;
+      end
+      case (apb_state)
+        0: if (apb_queue.size() > 0) begin
+             apb_current = apb_queue.pop_front();
+             apb_psel <= 1;
+             apb_penable <= 0;
+             apb_pwrite <= apb_current.op == APB_WRITE;
+             apb_paddr <= apb_current.addr;
+             apb_pwdata <= apb_current.op == APB_WRITE ? apb_current.data : 32'(next_apb_random());
+             apb_pstrb <= apb_current.op == APB_WRITE ? apb_current.strobe : 4'h0;
+             apb_state = 1;
+           end
+        default: begin
+          // pready is a register output, so the value here is the one the
+          // coming rising edge samples in the access phase
+          if (apb_state == 1) begin
+            apb_penable <= 1;
+            apb_waits = 0;
+            apb_state = 2;
+          end else begin
+            apb_waits++;
+          end
+          if (apb_pready) begin
+            apb_last_data = apb_prdata;
+            if (pclk_register(apb_current.addr) && apb_waits != 0)
+              fail($sformatf("APB access to %h took %0d wait cycles; pclk registers answer at once",
+                             apb_current.addr, apb_waits));
+            apb_check(apb_current, apb_prdata, apb_pslverr);
+            apb_completed++;
+            apb_state = 3;
+          end else if (apb_waits == APB_CORE_LIMIT + 1) begin
+            fail($sformatf("APB access to %h not answered within %0d pclk cycles", apb_current.addr,
+                           APB_CORE_LIMIT));
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic apb_wait_all(int limit_ns);
+    int waited;
+    waited = 0;
+    while ((apb_queue.size() > 0 || apb_state != 0) && waited < limit_ns) begin
+      #(10.0);
+      waited += 10;
+    end
+    if (waited >= limit_ns)
+      fail("APB script did not finish");
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish(0);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    core_in_reset = 1;
+    traffic = 0;
+    wait_cycles(cycles);
+    @(negedge clk);
+    rst_n = 1;
+    core_release_cycle = cycle + 2;
+    @(posedge clk);
+    @(posedge clk);
+    core_in_reset = 0;
+  endtask
+
+  task automatic forget_core_state();
+    pending.delete();
+    allocated.delete();
+    diverged = 0;
+    expect_first = 0;
+    expect_miss = 0;
+    latency_armed = 0;
+    last_checkpoint = -1;
+    flush_until = -1;
+    stream_active = 0;
+    answer_due = -1;
+    beat_offered = 0;
+    fill_valid <= 0;
+    clear_cache_model();
+    lines_taken = 0;
+    misses = 0;
+    redirects = 0;
+    kills = 0;
+    error_expected = 0;
+  endtask
+
+  task automatic wait_fill_ready();
+    int waited;
+    waited = 0;
+    while (fill_ready !== 1'b1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      fail("fill_ready never rose after the invalidate walk");
+  endtask
+
+  task automatic start_traffic();
+    wait_fill_ready();
+    @(posedge clk);
+    if (prefill) begin
+      start_stream(path_address(position), PATH_LIMIT);
+      traffic = 1;
+      while (stream_active || beat_offered)
+        @(posedge clk);
+      wait_cycles(40);
+    end
+    traffic = 1;
+    @(posedge clk);
+    send_boot_redirect();
+  endtask
+
+  task automatic wait_halt(int limit);
+    int start;
+    start = cycle;
+    while (!halted && cycle - start < limit && !finished)
+      @(posedge clk);
+    if (!halted)
+      fail($sformatf("the true path was not finished after %0d cycles (at micro-op %0d of %0d)", limit, position,
+                     path_length));
+    wait_cycles(30);
+    if (!finished && misses_expected > 0 && expect_miss)
+      fail("no miss request for the halt address");
+    while (allocated.size() > 0 && !finished)
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  task automatic final_checks();
+    apb_push(APB_READ, 12'h018, 0, 0, CHECK_STATUS, 0, 32'hFFFF_FFFF, 0);
+    apb_push(APB_READ, 12'h020, 0, 0, CHECK_LINES, 0, 32'hFFFF_FFFF, 0);
+    apb_push(APB_READ, 12'h028, 0, 0, CHECK_MISSES, 0, 32'hFFFF_FFFF, 0);
+    apb_push(APB_READ, 12'h02C, 0, 0, CHECK_REDIRECTS, 0, 32'hFFFF_FFFF, 0);
+    apb_push(APB_READ, 12'h024, 0, 0, CHECK_OVERRIDES, 0, 32'hFFFF_FFFF, 0);
+    apb_wait_all(5000);
+  endtask
+
+  task automatic report();
+    $display("lines: taken %0d, committed %0d, wrong path %0d, discarded at redirects %0d, killed %0d",
+             lines_taken, lines_committed, lines_wrong, lines_stale, lines_killed);
+    $display("micro-ops committed %0d of %0d; misses %0d; redirects %0d (%0d on divergence, %0d exceptions, %0d fetch faults); kills %0d; retires %0d",
+             uops_committed, path_length, misses, redirects, redirects_divergence, redirects_exception, redirects_fault,
+             kills, retires);
+    $display("lines built %0d (eight %0d, before a third branch %0d, after an indirect %0d), beats closing two lines %0d",
+             lines_built, lines_built_eight, lines_built_third, lines_built_indirect, beats_closing_two);
+    $display("largest kill latency %0d cycles; largest checked redirect latency %0d cycles; %0d illegal numbers sent",
+             kill_latency_max, redirect_latency_max_seen, illegal_events);
+  endtask
+
+  // TESTS
+  task automatic configure();
+    case (test_name)
+      "workload": begin
+        stream_limit = 400;
+        measure_from_uop = 40 * 128;
+        measure_cycles = 3000;
+        check_redirect_latency = 1;
+        max_cycles = 12000;
+      end
+      "training": begin
+        stream_limit = 200;
+        training_lines = 13;
+        check_redirect_latency = 1;
+        max_cycles = 12000;
+      end
+      "backpressure": begin
+        ready_drop_percent = 35;
+        long_drop_permille = 4;
+        retire_percent = 80;
+        beat_min = 1;
+        stream_limit = 64;
+        max_cycles = 40000;
+      end
+      "fill_replace": begin
+        stream_limit = 300;
+        foreign_permille = 40;
+        max_cycles = 40000;
+      end
+      "overrides", "redirect_offsets": begin
+        stream_limit = 100;
+        minimum_kills = 100;
+        max_cycles = 40000;
+        if (test_name == "redirect_offsets") begin
+          exception_permille = 8;
+          minimum_offsets = 1;
+        end
+      end
+      "resets": begin
+        ready_drop_percent = 10;
+        beat_min = 1;
+        stream_limit = 48;
+        max_cycles = 40000;
+      end
+      "misses": begin
+        decode_latency_min = 1;
+        decode_latency_max = 24;
+        restart_permille = 30;
+        exception_permille = 3;
+        beat_min = 1;
+        stream_limit = 24;
+        max_cycles = 40000;
+      end
+      "lines": begin
+        prefill = 1;
+        beat_min = 1;
+        beat_codes = 1;
+        stream_limit = 64;
+        check_redirect_latency = 1;
+        max_cycles = 20000;
+      end
+      "registers": begin
+        stream_limit = 200;
+        max_cycles = 30000;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic boot();
+    rst_n = 0;
+    presetn = 0;
+    core_in_reset = 1;
+    #(25.0);
+    presetn = 1;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1;
+    core_release_cycle = cycle + 2;
+    @(posedge clk);
+    @(posedge clk);
+    core_in_reset = 0;
+  endtask
+
+  task automatic run_path_test();
+    boot();
+    start_traffic();
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  task automatic check_status_error(bit expect_set);
+    error_expected = expect_set;
+    apb_push(APB_READ, 12'h018, 0, 0, CHECK_DATA, {30'h0, expect_set, 1'b0}, 32'h2, 0);
+    apb_wait_all(2000);
+  endtask
+
+  task automatic clear_status_error();
+    apb_push(APB_WRITE, 12'h014, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    error_expected = 0;
+  endtask
+
+  task automatic run_overrides();
+    boot();
+    // first cycle after the core leaves reset: a retire with nothing allocated
+    inject_retire_cycle = core_release_cycle;
+    inject_retire_checkpoint = 6'd0;
+    traffic = 1;
+    wait_cycles(4);
+    check_status_error(1);
+    clear_status_error();
+    check_status_error(0);
+    start_traffic();
+    for (int round = 0; round < 6 && !halted; round++) begin
+      wait_cycles(random_range(300, 700));
+      if (halted)
+        break;
+      if (round % 2 == 0) begin
+        inject_retire_cycle = cycle + 2;
+        inject_retire_checkpoint = allocated.size() > 1 ? allocated[1].checkpoint : 6'(DEPTH + 3);
+      end else begin
+        inject_redirect_cycle = cycle + 2;
+        inject_redirect_checkpoint = round % 4 == 1 ? 6'd63 : 6'(DEPTH + round % 8);
+      end
+      wait_cycles(4);
+      check_status_error(1);
+      clear_status_error();
+    end
+    wait_halt(max_cycles);
+    final_checks();
+    if (kills < minimum_kills)
+      fail($sformatf("only %0d overrides, fewer than %0d", kills, minimum_kills));
+  endtask
+
+  task automatic run_registers();
+    boot();
+    for (int i = 0; i < 256 && apb_script[i][127:124] != APB_END; i++) begin
+      apb_op_t item;
+      item = '0;
+      item.op = apb_script[i][127:124];
+      item.flags = apb_script[i][123:120];
+      item.addr = apb_script[i][119:108];
+      item.strobe = apb_script[i][107:104];
+      item.data = apb_script[i][103:72];
+      item.expect_data = apb_script[i][71:40];
+      item.mask = apb_script[i][39:8];
+      item.check = CHECK_DATA;
+      apb_queue.push_back(item);
+    end
+    apb_wait_all(20000);
+    start_traffic();
+    wait_cycles(1500);
+
+    // pointer_enable off: no line follows its predecessor in the next cycle
+    if (back_to_back == 0)
+      fail("no line followed its predecessor in the next cycle before pointer_enable was cleared");
+    apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    no_back_to_back_from = cycle + 12;
+    no_back_to_back = 1;
+    wait_cycles(800);
+    no_back_to_back = 0;
+
+    // override_enable off: no kills
+    if (kills == 0)
+      fail("no override before override_enable was cleared, so the check below proves nothing");
+    apb_push(APB_WRITE, 12'h010, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    no_kills_from = cycle + 12;
+    no_kills = 1;
+    wait_cycles(800);
+    no_kills = 0;
+    apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, 32'h3, 32'h3, 0);
+    apb_wait_all(2000);
+
+    // invalidate walk in mid-traffic, then a restart that must miss
+    decode_quiet();
+    quiet_until = cycle + 100000;
+    wait_cycles(30);
+    apb_push(APB_WRITE, 12'h014, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    traffic = 0;
+    wait_cycles(10);
+    lines_stale += pending.size();
+    pending.delete();
+    clear_cache_model();
+    wait_fill_ready();
+    quiet_until = cycle;
+    traffic = 1;
+    @(posedge clk);
+    send_boot_redirect();
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  logic [31:0] control_after_reset;
+
+  task automatic run_resets();
+    boot();
+    start_traffic();
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(random_range(600, 1200));
+      if (halted)
+        break;
+
+      // core reset alone, with an APB access to a core register during it
+      fork
+        core_reset(120);
+        begin
+          #(40.0);
+          apb_push(APB_READ, 12'h018, 0, 0, CHECK_DATA, 0, 0, 1);
+          apb_push(APB_READ, 12'h004, 0, 0, CHECK_NONE, 0, 0, 0);
+        end
+      join
+      // first cycle after the core leaves reset: a retire with nothing
+      // allocated, the redirect that restarts fetch, a beat, rename ready
+      // and an APB access to a core register
+      forget_core_state();
+      traffic = 1;
+      inject_retire_cycle = core_release_cycle;
+      inject_retire_checkpoint = 6'd0;
+      begin
+        retire_t none;
+        none = '0;
+        schedule_redirect(path_address(position), none, 0, 1, 0);
+        boot_cycle = cycle;
+      end
+      start_stream(path_address(position), stream_limit);
+      quiet_until = cycle;
+      apb_push(APB_READ, 12'h020, 0, 0, CHECK_ANY_ERROR, 0, 0, 0);
+      wait_cycles(100);
+      apb_wait_all(2000);
+      check_status_error(1);
+      clear_status_error();
+
+      wait_cycles(random_range(400, 900));
+      if (halted)
+        break;
+
+      // APB reset alone, dropping a CONTROL write in progress
+      apb_push(APB_WRITE, 12'h004, 32'hA5A5_5A5A, 4'hF, CHECK_NONE, 0, 0, 0);
+      apb_wait_all(2000);
+      apb_push(APB_WRITE, 12'h010, 32'h1, 4'h1, CHECK_ANY_ERROR, 0, 0, 0);
+      #(12.0 + 3.0 * round);
+      presetn = 0;
+      #(35.0);
+      presetn = 1;
+      @(negedge pclk);
+      @(negedge pclk);
+      apb_push(APB_READ, 12'h000, 0, 0, CHECK_DATA, ID_VALUE, 32'hFFFF_FFFF, 0);
+      apb_push(APB_READ, 12'h004, 0, 0, CHECK_DATA, 32'h0, 32'hFFFF_FFFF, 0);
+      apb_push(APB_READ, 12'h010, 0, 0, CHECK_NONE, 0, 0, 0);
+      apb_wait_all(3000);
+      control_after_reset = apb_last_data;
+      if (control_after_reset[1:0] != 2'b11 && control_after_reset[1:0] != 2'b01)
+        fail($sformatf("CONTROL reads %h after the dropped write of 1", control_after_reset));
+      #(300.0);
+      apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, control_after_reset, 32'h3, 0);
+      apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
+      apb_wait_all(3000);
+    end
+    wait_halt(max_cycles);
+    final_checks();
+    if (apb_dropped == 0)
+      fail("no APB access was in progress when presetn fell");
+
+    // last core reset: a redirect naming a number beyond every depth in the
+    // first cycle after it, which names no allocated entry and must be ignored
+    core_reset(40);
+    forget_core_state();
+    observe_only = 1;
+    traffic = 1;
+    inject_redirect_cycle = core_release_cycle;
+    inject_redirect_checkpoint = 6'd63;
+    wait_cycles(300);
+    if (lines_taken != 0 || misses != 0)
+      fail($sformatf("a redirect naming checkpoint 63 with nothing allocated started fetch: %0d misses, %0d lines",
+                     misses, lines_taken));
+    check_status_error(1);
+  endtask
+
+  initial begin
+    configure();
+    load_vectors();
+    case (test_name)
+      "overrides", "redirect_offsets": run_overrides();
+      "registers": run_registers();
+      "resets": run_resets();
+      default: run_path_test();
+    endcase
+    if (measure_from_uop >= 0) begin
+      if (measure_start < 0)
+        fail("the steady phase never started");
+      else
+        $display("FIGURE uops_per_cycle %0.3f", real'(measure_uops) / real'(measure_cycles));
+      $display("FIGURE steady_start_ns %0.1f", real'(measure_start) * period_ns);
+      $display("FIGURE steady_end_ns %0.1f", real'(measure_start + measure_cycles) * period_ns);
+    end
+    if (training_lines > 0) begin
+      if (training_done_cycle < 0)
+        fail("the loop never reached one line a cycle");
+      else
+        $display("FIGURE training_cycles %0d", training_done_cycle - boot_cycle);
+    end
+    if (test_name == "lines" && model_line_position < expected_lines)
+      fail($sformatf("the fill model built %0d of the reference model's %0d lines", model_line_position, expected_lines));
+    if (minimum_offsets > 0) begin
+      string after_kill;
+      string after_line;
+      after_kill = "";
+      after_line = "";
+      for (int o = 0; o < 8; o++) begin
+        after_kill = {after_kill, $sformatf(" %0d:%0d", o, offset_after_kill[o])};
+        after_line = {after_line, $sformatf(" %0d:%0d", o, offset_after_line[o])};
+        if (offset_after_kill[o] < minimum_offsets || offset_after_line[o] < minimum_offsets)
+          fail($sformatf("no redirect %0d cycles after a kill or after a line that overrides", o));
+      end
+      $display("redirects by cycles after a kill:%s", after_kill);
+      $display("redirects by cycles after a line that overrode before:%s", after_line);
+    end
+    report();
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #(1.0);
+    wait (cycle > 0);
+    while (cycle < max_cycles + 20000 && !finished)
+      @(posedge clk);
+    if (!finished) begin
+      fail($sformatf("watchdog: %0d cycles", cycle));
+      report();
+      finish_run();
+    end
+  end
+
+  // progress
+  int progress_mark = 0;
+  int progress_cycle = 0;
+  always @(posedge clk) begin
+    if (uops_committed != progress_mark || core_in_reset || !traffic || halted) begin
+      progress_mark <= uops_committed;
+      progress_cycle <= cycle;
+    end else if (cycle - progress_cycle > 3000 && !finished) begin
+      fail($sformatf("no micro-op committed for 3000 cycles, at micro-op %0d", position));
+      report();
+      finish_run();
+    end
+  end
+
+endmodule
