@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/bench"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

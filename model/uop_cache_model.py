@@ -590,7 +590,7 @@ def generate(name, seed, outdir):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench's program and path vectors.")
-    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tb" / "vectors"))
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases" / "bench"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("tests", nargs="*", default=sorted(TESTS))
     args = parser.parse_args()

@@ -22,7 +22,7 @@ BENCH_RUNS = "+test=workload" \
 .PHONY: bench bench-build bench-vectors test-depths
 
 bench-vectors:
-	python3 model/uop_cache_model.py --out tb/vectors
+	python3 model/uop_cache_model.py --out tests/cases/bench
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): tb/uop_cache_tb.sv $(BENCH_CELLS) $(BENCH_RTL)
 	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj tb/uop_cache_tb.sv $(BENCH_CELLS) $(BENCH_RTL)

@@ -250,9 +250,9 @@ module uop_cache_tb;
     end
     for (int i = 0; i < RUN_LIMIT; i++)
       path_entry[i] = '0;
-    name = $sformatf("tb/vectors/%s_program.memh", test_name);
+    name = $sformatf("tests/cases/bench/%s_program.memh", test_name);
     $readmemh(name, program_word);
-    name = $sformatf("tb/vectors/%s_path.memh", test_name);
+    name = $sformatf("tests/cases/bench/%s_path.memh", test_name);
     $readmemh(name, path_entry);
 
     runs = 0;
@@ -301,7 +301,7 @@ module uop_cache_tb;
     if (test_name == "lines") begin
       for (int i = 0; i < 1024; i++)
         expected_line[i] = 24'hFFFFFF;
-      $readmemh("tb/vectors/lines_lines.memh", expected_line);
+      $readmemh("tests/cases/bench/lines_lines.memh", expected_line);
       expected_lines = 0;
       while (expected_lines < 1024 && expected_line[expected_lines] != 24'hFFFFFF)
         expected_lines++;
@@ -309,7 +309,7 @@ module uop_cache_tb;
     if (test_name == "registers") begin
       for (int i = 0; i < 256; i++)
         apb_script[i] = {APB_END, 124'h0};
-      $readmemh("tb/vectors/registers_apb.memh", apb_script);
+      $readmemh("tests/cases/bench/registers_apb.memh", apb_script);
     end
   endtask
 
