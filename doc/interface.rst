@@ -119,6 +119,8 @@ The cache drives a kill for an override only, and always with slot 8.
 Lines after a redirect need no kill, because the branch unit that sends the redirect also flushes rename.
 A kill names a line that rename has already received or receives in the same cycle.
 When the overriding line is still in the output queue, the kill waits until rename takes it, and a newer override replaces a kill that is still waiting.
+A waiting kill goes out in the cycle after rename takes its line, and the port offers no line in that cycle, so that no line younger than the named one can be taken ahead of the kill.
+An override that a redirect clears, or that a newer override replaces, is not counted in OVERRIDES.
 
 Redirect from the branch unit (south)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +192,7 @@ offset  name                domain access meaning
 0x014   COMMAND             clk    WO    bit 0: start an invalidate walk; bit 1: clear STATUS.checkpoint_error; reads 0
 0x018   STATUS              clk    RO    bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending, bits 13:8 checkpoint occupancy
 0x020   LINES               clk    RO    lines taken by rename, 32 bits, wraps
-0x024   OVERRIDES           clk    RO    overrides raised, 32 bits, wraps
+0x024   OVERRIDES           clk    RO    overrides whose kill was sent, 32 bits, wraps
 0x028   MISSES              clk    RO    miss requests sent, 32 bits, wraps
 0x02C   REDIRECTS           clk    RO    redirects taken, 32 bits, wraps
 ======= =================== ====== ===== =====================================================
@@ -253,11 +255,15 @@ Resets
 rst_n resets the core clock domain alone.
 From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0, redirect and retire inputs are ignored, and every checkpoint entry is freed.
 After rst_n rises, the reset synchronizer releases the core two clk cycles later, the cache walks all 64 sets in 64 cycles and clears every tag entry, and only then can fill_ready rise.
+In parallel the verify predictor writes zero to all 256 rows of its seven tables, which takes 256 cycles.
+Fetch may start before that clear ends; until then the predictor gives no prediction, raises no override and writes no update.
 A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error, and a redirect starts fetch once the walk has ended.
 The APB registers in the pclk domain keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
 
 presetn resets the APB clock domain alone.
 From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
+The APB block leaves reset on the second pclk edge after presetn rises.
+An access whose setup phase comes before that edge is answered with one wait state, ID and SCRATCH included.
 The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
 The core keeps running with CONTROL as it was, and its counters keep counting.
 A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect; it is never performed after presetn falls.

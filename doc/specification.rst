@@ -111,6 +111,10 @@ Lines of an override that already reached rename are dropped there by rename_kil
 
 After reset and after every invalidate walk, fetch is idle until the first redirect.
 
+After every core reset the verify predictor clears its tables: for 256 cycles, in parallel with the 64-cycle tag walk, it writes zero to every row of the seven predictor memories.
+The memories have no reset, and their first reads would otherwise give unknown predictions.
+While the clear runs it owns every table port, so each prediction read counts as displaced.
+
 Stall and output queue
 ----------------------
 
@@ -256,6 +260,7 @@ Retire reads the oldest entry and, in the next cycle, writes the tables:
 - the target bank of the actual last direction: a row with the line's tag and the same successor gets its hysteresis raised, a different successor lowers the hysteresis or, at 0, is replaced with hysteresis 1, and any other row is replaced by the line's own with hysteresis 1.
 
 A row that would be written unchanged is not written, and a table whose read was displaced for this line is not written.
+Note that a line retires with only its predicted target bank marked, so a line fetched during the clear after reset still writes the bank of its other direction.
 An update takes the port of each table that it writes in that cycle, and the prediction read that it displaces is lost.
 At one retire a cycle in well-predicted code almost every row is unchanged, so few reads are lost; in code that trains continuously the remaining loss is accepted.
 

@@ -45,7 +45,8 @@ module apb_regs (
   );
 
   // ADDRESS DECODE
-  logic        setup_phase;
+  logic        ready;
+  logic        access_start;
   logic        id_selected;
   logic        scratch_selected;
   logic        local_selected;
@@ -53,7 +54,9 @@ module apb_regs (
   logic [31:0] scratch;
   logic [31:0] local_read_data;
 
-  assign setup_phase = apb_psel & ~apb_penable;
+  // An access starts in its setup phase, or in its access phase when the setup phase fell in the last cycle of reset.
+  // Without the second case an access that begins while the synchronized reset is still releasing would never end.
+  assign access_start = apb_psel & (~apb_penable | ~ready);
   assign id_selected = apb_paddr[11:2] == ID_WORD;
   assign scratch_selected = apb_paddr[11:2] == SCRATCH_WORD;
   assign local_selected = id_selected | scratch_selected;
@@ -63,7 +66,7 @@ module apb_regs (
   // SCRATCH REGISTER
   logic scratch_write;
 
-  assign scratch_write = setup_phase & scratch_selected & apb_pwrite;
+  assign scratch_write = access_start & scratch_selected & apb_pwrite;
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
@@ -111,7 +114,7 @@ module apb_regs (
         request_next = 1'b1;
       end
     end
-    else if (setup_phase) begin
+    else if (access_start) begin
       if (local_selected) begin
         respond = 1'b1;
         response_error = local_error;
@@ -149,8 +152,6 @@ module apb_regs (
   end
 
   // RESPONSE
-  logic ready;
-
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       ready <= 1'b0;

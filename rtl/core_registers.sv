@@ -16,7 +16,7 @@ module core_registers (
   output logic [31:0] core_read_data,
   output logic        core_error,
   input  logic        line_taken,
-  input  logic        override_raised,
+  input  logic        kill_sent,
   input  logic        miss_sent,
   input  logic        redirect_taken,
   input  logic        walk_busy,
@@ -87,7 +87,7 @@ module core_registers (
 
   // EVENT INPUTS
   logic line_taken_q;
-  logic override_raised_q;
+  logic kill_sent_q;
   logic miss_sent_q;
   logic redirect_taken_q;
   logic checkpoint_error_event_q;
@@ -95,14 +95,14 @@ module core_registers (
   always_ff @(posedge clk) begin
     if (reset) begin
       line_taken_q <= 1'b0;
-      override_raised_q <= 1'b0;
+      kill_sent_q <= 1'b0;
       miss_sent_q <= 1'b0;
       redirect_taken_q <= 1'b0;
       checkpoint_error_event_q <= 1'b0;
     end
     else begin
       line_taken_q <= line_taken;
-      override_raised_q <= override_raised;
+      kill_sent_q <= kill_sent;
       miss_sent_q <= miss_sent;
       redirect_taken_q <= redirect_taken;
       checkpoint_error_event_q <= checkpoint_error_event;
@@ -124,11 +124,12 @@ module core_registers (
     end
   end
 
+  // Overrides are counted at their kills, so one that a redirect or a newer override cleared is left out.
   always_ff @(posedge clk) begin
     if (reset) begin
       overrides_count <= '0;
     end
-    else if (override_raised_q) begin
+    else if (kill_sent_q) begin
       overrides_count <= overrides_count + 32'd1;
     end
   end

@@ -89,6 +89,10 @@ module line_output (
   logic                 line_in;
   logic [3:0]           shifted_valid;
   logic [2:0]           kept_count;
+  logic                 kill_pending;
+  logic [5:0]           kill_number;
+  logic                 kill_match;
+  logic                 kill_release;
 
   assign port_checkpoint = port[LINE_BITS-1 -: 6];
   assign flush = redirect_flush | override_flush;
@@ -99,10 +103,10 @@ module line_output (
   end
 
   // An override keeps its own line and every older one, and clears the rest.
-  assign entry_keep[0] = ~port_is_named & entry_is_named[0];
-  assign entry_keep[1] = entry_keep[0] | (~port_is_named & entry_is_named[1]);
-  assign entry_keep[2] = entry_keep[1] | (~port_is_named & entry_is_named[2]);
-  assign entry_keep[3] = entry_keep[2] | (~port_is_named & entry_is_named[3]);
+  assign entry_keep[3] = ~port_is_named & entry_is_named[3];
+  assign entry_keep[2] = entry_keep[3] | (~port_is_named & entry_is_named[2]);
+  assign entry_keep[1] = entry_keep[2] | (~port_is_named & entry_is_named[1]);
+  assign entry_keep[0] = entry_keep[1] | (~port_is_named & entry_is_named[0]);
   assign port_keep = port_is_named | (|entry_is_named);
 
   always_comb begin
@@ -118,9 +122,12 @@ module line_output (
     end
   end
 
+  // A waiting kill goes out in the cycle after rename takes its line, so the port offers nothing in that cycle.
   assign take = port_valid & rename_ready;
+  assign kill_match = kill_pending & ~flush & (port_checkpoint == kill_number);
+  assign kill_release = take & kill_match;
   assign line_in = line_valid & ~flush;
-  assign port_load = ~kept_port | take;
+  assign port_load = ~kept_port | (take & ~kill_match);
   assign from_queue = kept_valid[0];
   assign kept_count = {2'd0, kept_valid[0]} + {2'd0, kept_valid[1]} + {2'd0, kept_valid[2]} + {2'd0, kept_valid[3]};
   assign shifted_valid = (port_load & from_queue) ? {1'b0, kept_valid[3:1]} : kept_valid;
@@ -132,7 +139,10 @@ module line_output (
       queue_count <= 3'd0;
     end
     else begin
-      if (port_load) begin
+      if (kill_release) begin
+        port_valid <= 1'b0;
+      end
+      else if (port_load) begin
         port_valid <= from_queue | line_in;
       end
       else begin
@@ -190,14 +200,12 @@ module line_output (
 
   // KILL
   // A kill waits until rename has taken the overriding line, so that it never names a line that rename has not seen.
-  logic       kill_pending;
-  logic [5:0] kill_number;
   logic       kill_now;
   logic       named_gone;
   logic       kill_q;
 
   assign named_gone = ~port_is_named & ~(|entry_is_named);
-  assign kill_now = ~redirect_flush & ((override_flush & (named_gone | (port_is_named & rename_ready))) | (kill_pending & ~override_flush & port_valid & (port_checkpoint == kill_number) & rename_ready));
+  assign kill_now = (override_flush & ~redirect_flush & (named_gone | (port_is_named & rename_ready))) | kill_release;
 
   always_ff @(posedge clk) begin
     if (reset) begin

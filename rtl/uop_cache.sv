@@ -537,7 +537,7 @@ module uop_cache #(
     .core_read_data         (core_read_data),
     .core_error             (core_error),
     .line_taken             (line_taken),
-    .override_raised        (override_flush),
+    .kill_sent              (rename_kill_valid),
     .miss_sent              (miss_request),
     .redirect_taken         (redirect_event),
     .walk_busy              (walk_busy),

@@ -275,29 +275,58 @@ module verify_predictor (
   assign target_write[0] = update_valid & target_changed & ~actual_direction & ~(same_bank & update_read_lost[5]);
   assign target_write[1] = update_valid & target_changed & actual_direction & ~(same_bank & update_read_lost[5]);
 
+  // TABLE CLEAR
+  // After every core reset each row of the seven tables is written to zero, because the macros power up unknown.
+  // The clear owns every port while it runs, so each prediction read in that time is lost and no update is written.
+  logic       clear_active;
+  logic [7:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_active <= 1'b1;
+      clear_row <= 8'd0;
+    end
+    else if (clear_active) begin
+      clear_row <= clear_row + 8'd1;
+      if (clear_row == 8'd255) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
   // TABLE PORTS
   // An update takes the port of every table that it writes, and the line read in that cycle loses that table.
   logic [7:0] read_row [5];
   logic [7:0] read_target_row;
   logic [6:0] update_write;
+  logic [6:0] port_write;
 
   assign read_row[0] = fetch_address[9:2];
   for (genvar table_index = 1; table_index < 5; table_index++) begin : g_read_hash
     assign read_row[table_index] = fetch_address[9:2] ^ fold_row(history, 4 << table_index);
   end
   assign read_target_row = read_row[2];
-  assign update_write = {target_write, table_write};
+  assign update_write = {target_write, table_write} & {7{~clear_active}};
+  assign port_write = update_write | {7{clear_active}};
 
   for (genvar table_index = 0; table_index < 5; table_index++) begin : g_table_port
-    assign table_address[8*table_index +: 8] = update_write[table_index] ? update_row[table_index] : read_row[table_index];
-    assign table_write_data[32*table_index +: 32] = (table_index == 0) ? bimodal_new_row : ((update_provider == table_index) ? provider_new_row : allocate_row);
+    logic [7:0]  port_row;
+    logic [31:0] port_data;
+
+    assign port_row = update_write[table_index] ? update_row[table_index] : read_row[table_index];
+    assign port_data = (table_index == 0) ? bimodal_new_row : ((update_provider == table_index) ? provider_new_row : allocate_row);
+    assign table_address[8*table_index +: 8] = clear_active ? clear_row : port_row;
+    assign table_write_data[32*table_index +: 32] = port_data & {32{~clear_active}};
   end
   for (genvar bank = 0; bank < 2; bank++) begin : g_target_port
-    assign table_address[8*(5 + bank) +: 8] = update_write[5 + bank] ? update_target_index : read_target_row;
+    logic [7:0] port_row;
+
+    assign port_row = update_write[5 + bank] ? update_target_index : read_target_row;
+    assign table_address[8*(5 + bank) +: 8] = clear_active ? clear_row : port_row;
   end
-  assign table_enable = update_write | {7{fetch_valid}};
-  assign table_write_enable = update_write;
-  assign target_write_data = target_new_row;
+  assign table_enable = port_write | {7{fetch_valid}};
+  assign table_write_enable = port_write;
+  assign target_write_data = target_new_row & {64{~clear_active}};
 
   // STAGE I+2 REGISTERS
   logic        second_valid;
@@ -330,7 +359,7 @@ module verify_predictor (
     second_path <= fetch_path;
     second_pointer <= fetch_pointer;
     second_checkpoint <= fetch_checkpoint;
-    second_lost <= update_write;
+    second_lost <= port_write;
     for (int table_index = 0; table_index < 4; table_index++) begin
       second_tag[table_index] <= fold_tag(history, 8 << table_index) ^ fetch_address[34:10];
     end
