@@ -1,0 +1,106 @@
+include tools/tools.mk
+
+BUILD_DIR ?= build/flow
+LOG_DIR = $(BUILD_DIR)/logs
+RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
+NETLIST ?= $(BUILD_DIR)/synth.v
+CORE_WIDTH ?= 228.0
+CORE_HEIGHT ?= 200.0
+
+export BUILD_DIR NETLIST CORE_WIDTH CORE_HEIGHT
+
+.PHONY: synth units floorplan macros pins taps pdn scan global_place stitch detail place checks check-cases early clean
+
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/5_pdn.odb
+macros: $(BUILD_DIR)/2_macros.odb
+pins: $(BUILD_DIR)/3_pins.odb
+taps: $(BUILD_DIR)/4_taps.odb
+pdn: $(BUILD_DIR)/5_pdn.odb
+scan: $(BUILD_DIR)/6_scan.odb
+global_place: $(BUILD_DIR)/7_global_place.odb
+stitch: $(BUILD_DIR)/8_stitch.odb
+detail: $(BUILD_DIR)/9_detail_place.odb
+place: $(BUILD_DIR)/9_detail_place.odb
+
+# SYNTHESIS
+$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/libraries.tcl
+	mkdir -p $(BUILD_DIR) $(LOG_DIR)
+	$(SYNTHESIZE) $(BUILD_DIR) constraints/func.sdc $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1
+
+units: $(LOG_DIR)/units.log
+
+$(LOG_DIR)/units.log: $(RTL_FILES) constraints/func.sdc tools/units.tcl tools/libraries.tcl
+	mkdir -p $(LOG_DIR)
+	$(COUNT_UNITS) constraints/func.sdc $(RTL_FILES) > $@ 2>&1
+
+# LAYOUT
+layout_stage = $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1
+
+$(BUILD_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/setup.tcl constraints/func.sdc
+	mkdir -p $(LOG_DIR)
+	$(call layout_stage,floorplan)
+
+$(BUILD_DIR)/2_macros.odb: $(BUILD_DIR)/1_floorplan.odb flow/macros.tcl flow/setup.tcl
+	$(call layout_stage,macros)
+
+$(BUILD_DIR)/3_pins.odb: $(BUILD_DIR)/2_macros.odb flow/pins.tcl flow/setup.tcl
+	$(call layout_stage,pins)
+
+$(BUILD_DIR)/4_taps.odb: $(BUILD_DIR)/3_pins.odb flow/taps.tcl flow/setup.tcl
+	$(call layout_stage,taps)
+
+$(BUILD_DIR)/5_pdn.odb: $(BUILD_DIR)/4_taps.odb flow/pdn.tcl flow/setup.tcl
+	$(call layout_stage,pdn)
+
+$(BUILD_DIR)/6_scan.odb: $(BUILD_DIR)/5_pdn.odb flow/scan_swap.tcl flow/setup.tcl
+	$(call layout_stage,scan_swap)
+
+$(BUILD_DIR)/7_global_place.odb: $(BUILD_DIR)/6_scan.odb flow/global_place.tcl flow/setup.tcl
+	$(call layout_stage,global_place)
+
+$(BUILD_DIR)/8_stitch.odb: $(BUILD_DIR)/7_global_place.odb flow/scan_stitch.tcl flow/setup.tcl
+	$(call layout_stage,scan_stitch)
+
+$(BUILD_DIR)/9_detail_place.odb: $(BUILD_DIR)/8_stitch.odb flow/detail_place.tcl flow/setup.tcl
+	$(call layout_stage,detail_place)
+
+# CHECKS
+PLACED_DEF = $(BUILD_DIR)/9_detail_place.def
+
+checks: $(PLACED_DEF)
+	python3 scripts/utilization.py $(PLACED_DEF)
+	python3 scripts/cell_mix.py $(PLACED_DEF)
+	python3 scripts/floorplan_check.py $(PLACED_DEF)
+
+$(PLACED_DEF): $(BUILD_DIR)/9_detail_place.odb
+
+early: $(PLACED_DEF)
+	signoff run signoff/uop_cache.toml --early $(PLACED_DEF)
+
+# Each check must fail on its bad case, and on a layout that is missing.
+expect_fail = python3 scripts/expect_fail.py
+check-cases:
+	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/utilization_low.def
+	$(expect_fail) "SLVT cells" -- python3 scripts/cell_mix.py tests/cases/cell_mix_slvt.def
+	$(expect_fail) "hold buffer area" -- python3 scripts/cell_mix.py tests/cases/cell_mix_hold.def
+	$(expect_fail) "utilization" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "data orientation" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "data order" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "output strip" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "data channel" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "pin channels" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "pin channel rows" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "tag arrays" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "predictor rows" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "channel mouths" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "pin sides" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "pin layers" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "scan chains" -- python3 scripts/floorplan_check.py tests/cases/floorplan_bad.def
+	$(expect_fail) "routing layers" -- python3 scripts/floorplan_check.py --flow tests/cases/flow_bad tests/cases/floorplan_bad.def
+	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/missing.def
+	$(expect_fail) "cell mix" -- python3 scripts/cell_mix.py tests/cases/missing.def
+	$(expect_fail) "floorplan check" -- python3 scripts/floorplan_check.py tests/cases/missing.def
+
+clean:
+	rm -rf $(BUILD_DIR)

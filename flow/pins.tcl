@@ -1,0 +1,36 @@
+source flow/setup.tcl
+load_stage 2_macros
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_name $port }
+}
+
+# WEST
+# Fill from decode in the middle of the edge, beside the fill unit, and the miss request above it.
+set_io_pin_constraint -pin_names [port_names fill_*] -region left:[expr {0.30 * $die_height}]-[expr {0.75 * $die_height}]
+set_io_pin_constraint -pin_names [port_names miss_*] -region left:[expr {0.75 * $die_height}]-[expr {0.90 * $die_height}]
+
+# EAST
+set_io_pin_constraint -pin_names [port_names rename_*] -region right:*
+
+# SOUTH
+# Redirect and retire enter east of the predictor row, under the west data column, so that their
+# registers sit in the free rows along the south edge.
+set_io_pin_constraint -pin_names [port_names {redirect_* retire_*}] \
+    -region bottom:[expr {0.44 * $die_width}]-[expr {0.76 * $die_width}]
+
+# NORTH
+# APB and its clock and reset in the north-west corner, the test ports beside them, and the core
+# clock and reset at the centre of the edge.
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region top:0-[expr {0.22 * $die_width}]
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region top:[expr {0.22 * $die_width}]-[expr {0.42 * $die_width}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region top:[expr {0.48 * $die_width}]-[expr {0.52 * $die_width}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+
+save_stage 3_pins

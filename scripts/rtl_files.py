@@ -1,0 +1,14 @@
+#!/usr/bin/env python3
+import json
+import pathlib
+import sys
+
+root = pathlib.Path(__file__).resolve().parent.parent
+design = root / "design.json"
+if design.exists():
+    files = json.loads(design.read_text())["files"]
+else:
+    files = sorted(str(path.relative_to(root)) for path in (root / "rtl").glob("*.sv"))
+if not files:
+    sys.exit("no RTL files found")
+print(" ".join(files))
