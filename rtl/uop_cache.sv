@@ -1,6 +1,6 @@
 // Micro-op cache of one core, following its own successor pointers to send one line a cycle to rename.
 module uop_cache #(
-  parameter int CHECKPOINT_DEPTH = 32
+  parameter int CHECKPOINT_DEPTH = 24
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk,

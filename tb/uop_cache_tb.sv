@@ -6,7 +6,7 @@ module uop_cache_tb;
 `ifdef UOP_CACHE_TB_DEPTH
   localparam int DEPTH = `UOP_CACHE_TB_DEPTH;
 `else
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 24;
 `endif
   localparam int PROGRAM_WORDS = 4096;
   localparam int PATH_LIMIT = 65536;
