@@ -16,7 +16,7 @@ R1   rename drops ready mid-stream; a registered ready with a   four-entry outpu
      two-entry queue overwrites two of the lines in flight      credit stall on every fetch source                            a cycle
 R2   a fill writes set s, way v in cycle W while the loop       no line of the victim way indexed in W-1 and W; lookup again  bench fill_replace
      indexes (s, v) in W: old tag entry beside new data         by address after W
-R3   an override kills younger lines without freeing their      override frees younger entries like a redirect; a retire or   bench overrides; depths 24 and 48 in the
+R3   an override kills younger lines without freeing their      override frees younger entries like a redirect; a retire or   bench overrides; depths 32 and 48 in the
      checkpoints; retire on an empty queue; redirect beyond     redirect naming an unallocated entry is ignored and sets a    depth test
      the depth                                                  sticky error
 R4   a redirect in cycle R; the wrong-path line indexed in R    a redirect or override clears every younger line and every    bench redirect_offsets
