@@ -262,8 +262,8 @@ The APB registers in the pclk domain keep their values, and an APB access to a c
 
 presetn resets the APB clock domain alone.
 From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
-The APB block leaves reset on the second pclk edge after presetn rises.
-An access whose setup phase comes before that edge is answered with one wait state, ID and SCRATCH included.
+The APB block leaves reset on the second pclk edge after presetn rises, and its response register first loads on the third.
+An access whose setup phase ends on the first edge after presetn rises is therefore answered with two wait states, and one whose setup phase ends on the second edge with one, ID and SCRATCH included.
 The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
 The core keeps running with CONTROL as it was, and its counters keep counting.
 A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect; it is never performed after presetn falls.

@@ -418,12 +418,21 @@ def make_overrides(rng, iterations):
     return program, start
 
 
-def make_random(rng, chunks, blocks_per_chunk, single_pass=False):
+def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1.0):
     """Random code in chunks of blocks: forward branches, counted loops and indirect jumps.
 
     With single_pass every branch runs once at most, so a decode stream from
-    any address follows the same path as the program."""
+    any address follows the same path as the program.  Below a random_share
+    of 1, the other branches keep one direction, so most of the path is
+    predictable and the pointer chain runs at full rate between mispredictions."""
     program = Program(rng)
+
+    def directions(length, taken_share):
+        pattern = [int(rng.random() < taken_share) for _ in range(length)]
+        if random_share < 1.0 and rng.random() >= random_share:
+            pattern = [pattern[0]]
+        return pattern
+
     layout = []
     for number in range(chunks):
         region = number % 4
@@ -448,7 +457,7 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False):
                         taken = int(rng.random() < 0.25)
                         program.branch(word, jump, [taken], hint=taken)
                     else:
-                        program.branch(word, jump, [int(rng.random() < 0.15) for _ in range(31)])
+                        program.branch(word, jump, directions(31, 0.15))
                 else:
                     program.plain(word)
             if b == len(blocks) - 1:
@@ -469,7 +478,7 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False):
                     taken = int(rng.random() < 0.5)
                     program.branch(end, rng.choice(ahead), [taken], hint=taken)
                 else:
-                    program.branch(end, rng.choice(ahead), [int(rng.random() < 0.4) for _ in range(29)])
+                    program.branch(end, rng.choice(ahead), directions(29, 0.4))
             elif choice < 0.75 and not single_pass and b >= 1:
                 trip = rng.randint(2, 4)
                 program.branch(end, blocks[b - rng.randint(0, 1)][0], [1] * (trip - 1) + [0], hint=1)
@@ -534,6 +543,12 @@ def apb_script(rng):
     write(0x02C, 0x0, error=1)
     for addr in (0x008, 0x00C, 0x01C, 0x030, 0x100, 0xFFC):
         read(addr, 0, 0, error=1)
+    # one address bit above those of the map, on ID and on SCRATCH
+    for bit in range(6, 12):
+        read(1 << bit, 0, 0, error=1)
+        read(4 | 1 << bit, 0, 0, error=1)
+        write(4 | 1 << bit, 0xFFFF_FFFF, error=1)
+    read(0x004, scratch)
     read(0x010, 0x3, 0x3)
     read(0x004, scratch)
     return items
@@ -548,7 +563,7 @@ def apb_word(item):
 TESTS = {
     "workload": lambda rng: make_workload(rng),
     "training": lambda rng: make_training(rng),
-    "backpressure": lambda rng: make_random(rng, 3, 14),
+    "backpressure": lambda rng: make_random(rng, 3, 14, random_share=0.15),
     "fill_replace": lambda rng: make_fill_replace(rng),
     "overrides": lambda rng: make_overrides(rng, 120),
     "redirect_offsets": lambda rng: make_overrides(rng, 80),

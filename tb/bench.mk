@@ -1,6 +1,6 @@
 # TESTBENCH
 # make bench runs every sign-off run of the testbench in Verilator;
-# make test-depths runs them again at checkpoint depths 24 and 48.
+# make test-depths runs them again at checkpoint depths 32 and 48.
 
 BENCH_DIR ?= build/bench
 BENCH_TOP = uop_cache_tb
@@ -25,6 +25,7 @@ bench-vectors:
 	python3 model/uop_cache_model.py --out tests/cases/bench
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): tb/uop_cache_tb.sv $(BENCH_CELLS) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)/obj
 	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj tb/uop_cache_tb.sv $(BENCH_CELLS) $(BENCH_RTL)
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)

@@ -148,6 +148,9 @@ module uop_cache_tb;
   int          training_lines = 0;
   int          minimum_kills = 0;
   int          minimum_offsets = 0;
+  int          minimum_full_rate_drops = 0;
+  int          continue_permille = 0;      // decode goes on with its stream across a redirect
+  int          minimum_continued = 0;
 
   // PROGRAM AND TRUE PATH
   logic [87:0] program_word [PROGRAM_WORDS];
@@ -525,6 +528,10 @@ module uop_cache_tb;
   int          idle_since = 0;
   int          last_receive_cycle = -10;
   longint unsigned ready_history = 0;
+  bit [1:0]    taken_recent = 0;             // lines taken in the last two cycles
+  int          full_rate_drops = 0;
+  int          long_drops = 0;
+  int          kills_after_take = 0;
 
   int          lines_taken = 0;
   int          lines_stale = 0;
@@ -583,10 +590,24 @@ module uop_cache_tb;
       next_redirect_checkpoint = named.checkpoint;
       next_redirect_taken = named.actual;
     end else begin
-      next_redirect_checkpoint = '0;
+      // with nothing allocated the number is not read, so any value will do
+      next_redirect_checkpoint = 6'(next_random());
       next_redirect_taken = '0;
     end
-    decode_quiet();
+
+    // Decode pauses around the redirect and then goes on with its stream
+    // without fill_start.  The cache must have dropped the partial line, so
+    // the next beat starts a new one.  The pause lets every beat reach the
+    // line buffer before the redirect does.
+    if (latency > 0 && continue_permille > 0 && stream_active && partial_count > 0 &&
+        answer_due < 0 && chance_permille(continue_permille)) begin
+      if (redirect_due < last_beat_cycle + 10)
+        redirect_due = last_beat_cycle + 10;
+      quiet_until = redirect_due + 4;
+      streams_continued++;
+    end else begin
+      decode_quiet();
+    end
   endtask
 
   task automatic judge(line_t line);
@@ -722,7 +743,7 @@ module uop_cache_tb;
     pending.push_back(line);
   endtask
 
-  task automatic receive_kill(int checkpoint, int slot);
+  task automatic receive_kill(int checkpoint, int slot, bit offered);
     int found;
     if (trace)
       $display("%0d: kill checkpoint %0d slot %0d", cycle, checkpoint, slot);
@@ -748,6 +769,12 @@ module uop_cache_tb;
         return;
       fail($sformatf("kill names checkpoint %0d, which rename does not hold", checkpoint));
       return;
+    end
+    if (int'(pending[found].cycle) == cycle - 1) begin
+      kills_after_take++;
+      if (offered)
+        fail($sformatf("kill of checkpoint %0d in the cycle after rename took its line, with a line offered beside it",
+                       checkpoint));
     end
     if (cycle - int'(pending[found].cycle) > kill_latency_max)
       kill_latency_max = cycle - int'(pending[found].cycle);
@@ -781,6 +808,8 @@ module uop_cache_tb;
   int          stream_first_lines = 0;
   int          unanswerable_since = -1;
   int          redirects_fault = 0;
+  int          last_beat_cycle = -100;
+  int          streams_continued = 0;
 
   task automatic decode_quiet();
     stream_active = 0;
@@ -888,6 +917,10 @@ module uop_cache_tb;
   int inject_redirect_cycle = -1;
   logic [5:0] inject_retire_checkpoint;
   logic [5:0] inject_redirect_checkpoint;
+  logic [47:0] inject_redirect_address = '0;
+  bit         inject_redirect_starts = 0;   // nothing allocated: the redirect starts fetch
+  int         inject_retire_mode = 0;       // 1: an unallocated number below the depth, 2: a younger entry
+  int         inject_redirect_mode = 0;
 
   task automatic send_boot_redirect();
     retire_t none;
@@ -898,6 +931,19 @@ module uop_cache_tb;
       schedule_redirect(path_address(position), none, 0, 1, 1);
     boot_cycle = cycle + 1;
   endtask
+
+  // The cache holds the entries from the oldest that the bench has not
+  // retired up to the youngest line in flight.  Three numbers below the
+  // oldest lie outside them, even with two retires still on their way in,
+  // while the lines that rename holds and those in flight leave room.
+  function automatic bit unallocated_number_known();
+    return !diverged && !halted && !expect_first && allocated.size() > 0 && cycle > last_redirect_cycle + 4 &&
+           allocated.size() + pending.size() + 12 < DEPTH;
+  endfunction
+
+  function automatic logic [5:0] unallocated_number();
+    return 6'((int'(allocated[0].checkpoint) + DEPTH - 3) % DEPTH);
+  endfunction
 
   task automatic drive_redirect();
     if (trace)
@@ -961,8 +1007,31 @@ module uop_cache_tb;
     if (core_in_reset)
       return;
 
-    // accesses in the first cycle after the core leaves reset
+    // retire and redirect numbers set by the test, some in the first cycle after the core leaves reset
+    if (cycle == inject_retire_cycle && inject_retire_mode == 1) begin
+      if (!unallocated_number_known())
+        inject_retire_cycle++;
+      else
+        inject_retire_checkpoint = unallocated_number();
+    end
+    if (cycle == inject_retire_cycle && inject_retire_mode == 2) begin
+      // an allocated entry younger than the oldest
+      if (allocated.size() > 1)
+        inject_retire_checkpoint = allocated[1].checkpoint;
+      else if (allocated.size() == 1 && pending.size() > 0)
+        inject_retire_checkpoint = pending[0].checkpoint;
+      else
+        inject_retire_cycle++;
+    end
+    if (cycle == inject_redirect_cycle && inject_redirect_mode == 1) begin
+      if (!unallocated_number_known())
+        inject_redirect_cycle++;
+      else
+        inject_redirect_checkpoint = unallocated_number();
+    end
     if (cycle == inject_retire_cycle) begin
+      if (trace)
+        $display("%0d: illegal retire of checkpoint %0d", cycle, inject_retire_checkpoint);
       retire_valid <= 1;
       retire_checkpoint <= inject_retire_checkpoint;
       retire_taken <= 2'(next_random());
@@ -971,24 +1040,43 @@ module uop_cache_tb;
       error_expected = 1;
     end
     if (cycle == inject_redirect_cycle) begin
+      if (trace)
+        $display("%0d: redirect naming checkpoint %0d (%0d allocated)", cycle, inject_redirect_checkpoint,
+                 allocated.size());
       redirect_valid <= 1;
-      redirect_address <= word_address(7);
+      redirect_address <= inject_redirect_address;
       redirect_checkpoint <= inject_redirect_checkpoint;
       redirect_taken <= 2'b11;
       redirect_kind <= 2'd0;
-      illegal_events++;
-      error_expected = 1;
+      if (inject_redirect_starts) begin
+        redirects++;
+        last_redirect_cycle = cycle;
+        expect_miss = 1;
+        expect_miss_address = inject_redirect_address;
+        expect_miss_by = core_release_cycle + 64 + 16;
+        misses_expected++;
+      end else begin
+        illegal_events++;
+        error_expected = 1;
+      end
     end
     if (!traffic)
       return;
 
     // rename: this cycle's ready, transfer and kill
-    if (long_drop_permille > 0 && cycle > long_drop_until && chance_permille(long_drop_permille))
+    if (long_drop_permille > 0 && cycle > long_drop_until && chance_permille(long_drop_permille)) begin
       long_drop_until = cycle + random_range(20, 200);
+      long_drops++;
+    end
     ready = cycle < long_drop_until ? 1'b0 :
             (ready_drop_percent > 0 ? int'(next_random() % 100) >= ready_drop_percent : 1'b1);
     rename_ready <= ready;
     ready_history = (ready_history << 1) | longint'(ready);
+
+    // a drop after two lines in two cycles meets the lines already in flight
+    if (rename_valid === 1'b1 && !ready && taken_recent == 2'b11)
+      full_rate_drops++;
+    taken_recent = {taken_recent[0], rename_valid === 1'b1 && ready};
     if (rename_valid === 1'bx || rename_kill_valid === 1'bx || miss_valid === 1'bx || fill_ready === 1'bx)
       fail("a valid or ready output is unknown");
     if (rename_valid && ready) begin
@@ -1004,13 +1092,15 @@ module uop_cache_tb;
       receive_line(line);
     end
     if (rename_kill_valid)
-      receive_kill(int'(rename_kill_checkpoint), int'(rename_kill_slot));
+      receive_kill(int'(rename_kill_checkpoint), int'(rename_kill_slot), rename_valid);
 
     // miss requests
     if (miss_valid) begin
       if (trace)
         $display("%0d: miss %h", cycle, miss_address);
       misses++;
+      if (cycle < core_release_cycle + 64)
+        fail($sformatf("miss request at %h during the invalidate walk after reset", miss_address));
       if (miss_address[1:0] != 0)
         fail($sformatf("miss address %h is not word aligned", miss_address));
       if (expect_miss && cycle > last_redirect_cycle + 1) begin
@@ -1057,8 +1147,11 @@ module uop_cache_tb;
       drive_redirect();
     end else if (!diverged && !halted && !expect_first && exception_permille > 0 && allocated.size() > 0 &&
                pending.size() == 0 && chance_permille(exception_permille)) begin
-      schedule_redirect(path_address(position), allocated[$], 1, random_range(1, 3), 0);
-      drive_redirect();
+      // with decode going on across redirects, an exception is sent in the
+      // next cycle or later, so that decode can pause ahead of it
+      schedule_redirect(path_address(position), allocated[$], 1, random_range(1, 3), continue_permille > 0);
+      if (continue_permille == 0)
+        drive_redirect();
       redirects_exception++;
     end else if (!diverged && !halted && cycle == aimed_redirect_cycle && allocated.size() > 0) begin
       // aimed at an override: the lines in rename are younger than the named one and are dropped
@@ -1123,6 +1216,7 @@ module uop_cache_tb;
                    beat_kinds, beat_taken);
         accept_beat(beat_start, beat_address, beat_count, beat_kinds, beat_taken);
         fill_beats++;
+        last_beat_cycle = cycle;
         beat_offered = 0;
       end
     end else begin
@@ -1183,6 +1277,18 @@ module uop_cache_tb;
   int          apb_state = 0;              // 0 idle, 1 setup, 2 access
   int          apb_waits = 0;
   apb_op_t     apb_current;
+  int          apb_release_edges = 0;      // rising pclk edges since presetn rose
+  int          apb_setup_edge = 0;         // the edge that ends the current setup phase
+  int          apb_release_accesses [3];   // pclk register accesses by that edge, 1, 2 or later
+
+  // The block leaves reset on the second rising edge after presetn rises and
+  // answers from the third, so a setup phase that ends on edge 1 costs two
+  // wait states and one that ends on edge 2 costs one.
+  always @(posedge pclk)
+    if (!presetn)
+      apb_release_edges = 0;
+    else if (apb_release_edges < 1000)
+      apb_release_edges++;
 
   function automatic bit core_register(logic [11:0] addr);
     return addr[11:2] >= 10'h4 && addr[11:2] <= 10'hB;
@@ -1265,6 +1371,7 @@ module uop_cache_tb;
              apb_pwdata <= apb_current.op == APB_WRITE ? apb_current.data : 32'(next_apb_random());
              apb_pstrb <= apb_current.op == APB_WRITE ? apb_current.strobe : 4'h0;
              apb_state = 1;
+             apb_setup_edge = apb_release_edges + 1;
            end
         default: begin
           // pready is a register output, so the value here is the one the
@@ -1278,9 +1385,14 @@ module uop_cache_tb;
           end
           if (apb_pready) begin
             apb_last_data = apb_prdata;
-            if (pclk_register(apb_current.addr) && apb_waits != 0)
-              fail($sformatf("APB access to %h took %0d wait cycles; pclk registers answer at once",
-                             apb_current.addr, apb_waits));
+            if (pclk_register(apb_current.addr)) begin
+              int expect_waits;
+              expect_waits = apb_setup_edge <= 1 ? 2 : apb_setup_edge == 2 ? 1 : 0;
+              apb_release_accesses[apb_setup_edge < 3 ? apb_setup_edge : 0]++;
+              if (apb_waits != expect_waits)
+                fail($sformatf("APB access to %h with its setup phase ending on pclk edge %0d after presetn rose took %0d wait states, expected %0d",
+                               apb_current.addr, apb_setup_edge, apb_waits, expect_waits));
+            end
             apb_check(apb_current, apb_prdata, apb_pslverr);
             apb_completed++;
             apb_state = 3;
@@ -1418,6 +1530,9 @@ module uop_cache_tb;
              lines_built, lines_built_eight, lines_built_third, lines_built_indirect, beats_closing_two);
     $display("largest kill latency %0d cycles; largest checked redirect latency %0d cycles; %0d illegal numbers sent",
              kill_latency_max, redirect_latency_max_seen, illegal_events);
+    $display("rename ready drops after two lines in two cycles %0d; long drops %0d; kills in the cycle after their line %0d",
+             full_rate_drops, long_drops, kills_after_take);
+    $display("decode streams that went on across a redirect %0d", streams_continued);
   endtask
 
   // TESTS
@@ -1442,6 +1557,7 @@ module uop_cache_tb;
         retire_percent = 80;
         beat_min = 1;
         stream_limit = 64;
+        minimum_full_rate_drops = 20;
         max_cycles = 40000;
       end
       "fill_replace": begin
@@ -1465,6 +1581,8 @@ module uop_cache_tb;
         max_cycles = 40000;
       end
       "misses": begin
+        continue_permille = 1000;
+        minimum_continued = 3;
         decode_latency_min = 1;
         decode_latency_max = 24;
         restart_permille = 30;
@@ -1538,13 +1656,21 @@ module uop_cache_tb;
       wait_cycles(random_range(300, 700));
       if (halted)
         break;
+      // retires: not the oldest, beyond the depth, below the depth but free;
+      // redirects: 63, beyond the depth, below the depth but free
       if (round % 2 == 0) begin
         inject_retire_cycle = cycle + 2;
-        inject_retire_checkpoint = allocated.size() > 1 ? allocated[1].checkpoint : 6'(DEPTH + 3);
+        inject_retire_mode = round == 0 ? 2 : (round == 4 ? 1 : 0);
+        inject_retire_checkpoint = 6'(DEPTH + 3);
       end else begin
         inject_redirect_cycle = cycle + 2;
-        inject_redirect_checkpoint = round % 4 == 1 ? 6'd63 : 6'(DEPTH + round % 8);
+        inject_redirect_mode = round == 5;
+        inject_redirect_address = word_address(7);
+        inject_redirect_checkpoint = round == 1 ? 6'd63 : 6'(DEPTH + round % 8);
       end
+      wait_cycles(4);
+      while ((cycle <= inject_retire_cycle || cycle <= inject_redirect_cycle) && !halted)
+        @(posedge clk);
       wait_cycles(4);
       check_status_error(1);
       clear_status_error();
@@ -1668,9 +1794,12 @@ module uop_cache_tb;
       #(12.0 + 3.0 * round);
       presetn = 0;
       #(35.0);
+
+      // The ID read starts at the first falling edge after the release, so its
+      // setup phase ends on the first rising edge in round 0 and on the second in round 1.
+      @(posedge pclk);
+      #(round == 0 ? 1.0 : 6.0);
       presetn = 1;
-      @(negedge pclk);
-      @(negedge pclk);
       apb_push(APB_READ, 12'h000, 0, 0, CHECK_DATA, ID_VALUE, 32'hFFFF_FFFF, 0);
       apb_push(APB_READ, 12'h004, 0, 0, CHECK_DATA, 32'h0, 32'hFFFF_FFFF, 0);
       apb_push(APB_READ, 12'h010, 0, 0, CHECK_NONE, 0, 0, 0);
@@ -1688,19 +1817,48 @@ module uop_cache_tb;
     if (apb_dropped == 0)
       fail("no APB access was in progress when presetn fell");
 
-    // last core reset: a redirect naming a number beyond every depth in the
-    // first cycle after it, which names no allocated entry and must be ignored
+    if (apb_release_accesses[1] == 0 || apb_release_accesses[2] == 0)
+      fail($sformatf("ID and SCRATCH reads with the setup phase on release edge 1: %0d, on edge 2: %0d; both are needed",
+                     apb_release_accesses[1], apb_release_accesses[2]));
+
+    // Last core reset, with only a redirect in the first cycle after it.  It
+    // names checkpoint 63 while nothing is allocated, so it starts fetch with
+    // no error.  Its address lies outside the program and its miss stays open.
     core_reset(40);
     forget_core_state();
     observe_only = 1;
     traffic = 1;
     inject_redirect_cycle = core_release_cycle;
     inject_redirect_checkpoint = 6'd63;
+    inject_redirect_address = HALT_ADDRESS;
+    inject_redirect_starts = 1;
     wait_cycles(300);
-    if (lines_taken != 0 || misses != 0)
-      fail($sformatf("a redirect naming checkpoint 63 with nothing allocated started fetch: %0d misses, %0d lines",
-                     misses, lines_taken));
-    check_status_error(1);
+    if (lines_taken != 0 || misses != 1)
+      fail($sformatf("a redirect to %h with nothing allocated gave %0d misses and %0d lines, expected one miss",
+                     HALT_ADDRESS, misses, lines_taken));
+    final_checks();
+
+    // The same in test mode, where scan_mode bypasses the reset synchronizer
+    // and the core leaves reset with rst_n itself.
+    scan_mode = 1;
+    #(period_ns * 0.3);
+    rst_n = 0;
+    core_in_reset = 1;
+    traffic = 0;
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1;
+    core_release_cycle = cycle + 1;
+    @(posedge clk);
+    core_in_reset = 0;
+    forget_core_state();
+    traffic = 1;
+    inject_redirect_cycle = core_release_cycle;
+    wait_cycles(300);
+    if (lines_taken != 0 || misses != 1)
+      fail($sformatf("in test mode a redirect to %h with nothing allocated gave %0d misses and %0d lines, expected one miss",
+                     HALT_ADDRESS, misses, lines_taken));
+    final_checks();
   endtask
 
   initial begin
@@ -1715,8 +1873,13 @@ module uop_cache_tb;
     if (measure_from_uop >= 0) begin
       if (measure_start < 0)
         fail("the steady phase never started");
-      else
+      else begin
         $display("FIGURE uops_per_cycle %0.3f", real'(measure_uops) / real'(measure_cycles));
+        // the loop's lines hold eight micro-ops each and leave at one a cycle
+        if (real'(measure_uops) < 7.95 * real'(measure_cycles))
+          fail($sformatf("%0d micro-ops in the %0d steady cycles, below one line of eight a cycle", measure_uops,
+                         measure_cycles));
+      end
       $display("FIGURE steady_start_ns %0.1f", real'(measure_start) * period_ns);
       $display("FIGURE steady_end_ns %0.1f", real'(measure_start + measure_cycles) * period_ns);
     end
@@ -1728,6 +1891,10 @@ module uop_cache_tb;
     end
     if (test_name == "lines" && model_line_position < expected_lines)
       fail($sformatf("the fill model built %0d of the reference model's %0d lines", model_line_position, expected_lines));
+    if (streams_continued < minimum_continued)
+      fail($sformatf("decode went on across only %0d redirects, fewer than %0d", streams_continued, minimum_continued));
+    if (full_rate_drops < minimum_full_rate_drops)
+      fail($sformatf("only %0d rename ready drops at full rate, fewer than %0d", full_rate_drops, minimum_full_rate_drops));
     if (minimum_offsets > 0) begin
       string after_kill;
       string after_line;
