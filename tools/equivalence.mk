@@ -1,0 +1,49 @@
+# EQUIVALENCE
+# eqcheck proves the placed netlist, with its scan chains stitched, equal to the RTL in functional mode:
+# scan_en and scan_mode are held at 0, and scan_out, which the RTL ties to 0, is taken off both sides.
+EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_FLOW_DIR ?= build/flow
+EQUIVALENCE_RTL_DIR ?= .
+EQUIVALENCE_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_SRAMS = fakeregfile_64x64 fakeram7_64x256 fakeram7_256x32 fakeram_256x64
+EQUIVALENCE_LIBRARIES = \
+    $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE AO OA,$(EQUIVALENCE_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+      $(EQUIVALENCE_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(EQUIVALENCE_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach sram,$(EQUIVALENCE_SRAMS),$(EQUIVALENCE_NLDM)/$(sram).lib)
+
+EQUIVALENCE_COMMA := ,
+EQUIVALENCE_LIBRARY_LIST = $(subst ' ','$(EQUIVALENCE_COMMA) ',$(strip $(foreach library,$(EQUIVALENCE_LIBRARIES),'$(library)')))
+
+# The RTL instantiates only sequential kit cells and the SRAMs.
+REFERENCE_LIBRARIES = $(EQUIVALENCE_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach sram,$(EQUIVALENCE_SRAMS),$(EQUIVALENCE_NLDM)/$(sram).lib)
+
+.PHONY: equivalence equivalence-cases
+
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder
+# with its inputs in in/. Only exit 0 passes.
+equivalence:
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	NETLIST_DB=$(EQUIVALENCE_FLOW_DIR)/9_detail_place.odb NETLIST_OUT=$(EQUIVALENCE_DIR)/placed.v BUILD_DIR=$(EQUIVALENCE_FLOW_DIR) \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
+	python3 scripts/remove_ports.py $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/in/netlist.v --port scan_out
+	gatesyn ref --top uop_cache $(addprefix --lib ,$(REFERENCE_LIBRARIES)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/reference_findings.txt -o $(EQUIVALENCE_DIR)/in/reference.v $(addprefix $(EQUIVALENCE_RTL_DIR)/,$(RTL_FILES)) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1
+# Findings of a kind that the job does not provide for (undriven nets, z, latches, initial values) stop the
+# check until the job is set for them.
+	@unexpected=$$(awk '$$1 !~ /^(wire|memory|module|file|box|warning|x)$$/' $(EQUIVALENCE_DIR)/reference_findings.txt); \
+	  [ -z "$$unexpected" ] || { echo "$$unexpected" | head -n 20; echo "FAIL equivalence: the reference has findings of a new kind"; exit 1; }
+	cp -r $(EQUIVALENCE_FLOW_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	sed "s|@LIBRARIES@|$(EQUIVALENCE_LIBRARY_LIST)|" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out eqcheck.log | tail -n 1; \
+	  [ $$status -eq 0 ] || { echo "FAIL equivalence: eqcheck exit $$status, see $(EQUIVALENCE_DIR)/eqcheck.log"; exit 1; }; }
+
+# An RTL copy whose APB error response is inverted must be found unequal to the same netlist.
+equivalence-cases:
+	rm -rf $(EQUIVALENCE_DIR)_cases && mkdir -p $(EQUIVALENCE_DIR)_cases/inverted_pslverr
+	cp -r rtl $(EQUIVALENCE_DIR)_cases/inverted_pslverr/
+	patch -s -d $(EQUIVALENCE_DIR)_cases/inverted_pslverr -p1 < tests/cases/equivalence/inverted_pslverr.patch
+	$(expect_fail) "eqcheck exit 1" -- $(MAKE) --no-print-directory equivalence \
+	    EQUIVALENCE_DIR=$(EQUIVALENCE_DIR)_cases/check EQUIVALENCE_RTL_DIR=$(EQUIVALENCE_DIR)_cases/inverted_pslverr
