@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tb/bench.mk
+include signoff/signoff.mk
 
 BUILD_DIR ?= build/flow
 LOG_DIR = $(BUILD_DIR)/logs
