@@ -47,3 +47,10 @@ equivalence-cases:
 	patch -s -d $(EQUIVALENCE_DIR)_cases/inverted_pslverr -p1 < tests/cases/equivalence/inverted_pslverr.patch
 	$(expect_fail) "eqcheck exit 1" -- $(MAKE) --no-print-directory equivalence \
 	    EQUIVALENCE_DIR=$(EQUIVALENCE_DIR)_cases/check EQUIVALENCE_RTL_DIR=$(EQUIVALENCE_DIR)_cases/inverted_pslverr
+
+# The tools that the flow names, present on the machine.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
