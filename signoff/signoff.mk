@@ -9,8 +9,7 @@ CI_FLOW_DIR ?= $(CI_DIR)/flow
 CI_FLOW = BUILD_DIR=$(CI_FLOW_DIR) NETLIST=$(CI_FLOW_DIR)/synth.v
 FINAL_TARGET ?= gds
 
-# Mutants join the list once the testbench passes.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
 CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths
@@ -28,6 +27,8 @@ ci:
 	  [ $$verdict = pass ] || tail -n 15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
 	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
 	[ -z "$$failed" ] || { echo "ci failed:$$failed"; exit 1; }
 
 # CI STEPS
