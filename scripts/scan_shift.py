@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import re
+import shlex
 import subprocess
 import sys
 
@@ -289,8 +290,11 @@ def main():
     parser.add_argument("--netlist", type=pathlib.Path, required=True, help="netlist under test")
     parser.add_argument("--stitch-log", type=pathlib.Path, help="log of the stitching stage, for the chain lengths")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--simulate", help="simulator command, with {files} for the file list and {top} for the bench")
     parser.add_argument("--trace-only", action="store_true", help="write the chain listing without simulating")
     args = parser.parse_args()
+    if not args.simulate and not args.trace_only:
+        fail("no simulator command given")
 
     for path in (args.def_file, args.netlist):
         if not path.is_file():
@@ -322,16 +326,13 @@ def main():
     write_bench(chains, port_list(netlist_text), bench)
     cells = write_cell_models(args.out)
 
-    binary = args.out / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", str(bench), str(args.netlist),
-                       *map(str, cells), *map(str, SRAM_MODELS)]
-    result = subprocess.run(compile_command, capture_output=True, text=True)
-    (args.out / "compile.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        print(result.stderr[-3000:])
-        fail(f"the bench did not compile, see {args.out / 'compile.log'}")
-
-    result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True)
+    files = args.out / "files.f"
+    files.write_text("".join(f"{path}\n" for path in (bench, args.netlist, *cells, *SRAM_MODELS)))
+    command = [word.format(files=files, top="scan_shift_tb") for word in shlex.split(args.simulate)]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+    except FileNotFoundError:
+        fail(f"no simulator {command[0]}")
     log = result.stdout + result.stderr
     (args.out / "simulation.log").write_text(log)
 
@@ -340,7 +341,9 @@ def main():
         print(f"FAIL chain {chain} position {position}: {names[int(chain)][int(position)]}")
     print("\n".join(line for line in log.splitlines() if line.startswith(("MISMATCH", "checks"))))
     if result.returncode != 0 or "SCAN SHIFT SIMULATION PASS" not in log:
-        fail(f"see {args.out / 'simulation.log'}")
+        if not re.search(r"^checks \d+ errors \d+", log, re.M):
+            print(log[-3000:])
+        fail(f"simulator exit {result.returncode}, see {args.out / 'simulation.log'}")
     print(f"SCAN SHIFT PASS: {len(chains)} chains, {sum(len(names_) for names_ in names)} flops")
 
 

@@ -1,6 +1,7 @@
 # SIGN-OFF AND CONTINUOUS INTEGRATION
 include tools/equivalence.mk
 include tools/four_state.mk
+include tools/scan_shift.mk
 
 CI_DIR ?= build/ci
 CI_FLOW_DIR ?= $(CI_DIR)/flow
@@ -85,7 +86,7 @@ flow-stop-cases:
 SCAN_DIR ?= build/scan
 SCAN_FLOW_DIR ?= build/flow
 scan_shift = python3 scripts/scan_shift.py --def $(SCAN_FLOW_DIR)/9_detail_place.def \
-    --stitch-log $(SCAN_FLOW_DIR)/logs/scan_stitch.log
+    --stitch-log $(SCAN_FLOW_DIR)/logs/scan_stitch.log --simulate "$(SCAN_SIMULATE)"
 
 $(SCAN_DIR)/placed.v: $(SCAN_FLOW_DIR)/9_detail_place.odb scripts/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
