@@ -64,7 +64,8 @@
       "+test=resets +seed=6",
       "+test=misses +seed=7",
       "+test=lines +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=predictor +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -226,7 +226,7 @@ For a line of address A with history h before it, where foldN is the XOR of the 
 ============== ============================================ ============================================
 table          row                                          tag or entry
 ============== ============================================ ============================================
-bimodal        A[9:2]                                       entry A[12:10], bits 4e+3:4e (two 2-bit counters)
+bimodal        A[9:2]                                       entry e = A[12:10]: slot 0 in bits 4e+1:4e, slot 1 in 4e+3:4e+2
 T1 to T4       A[9:2] XOR fold8(h[Hi-1:0])                  fold25 of h[Hi-1:0] XOR A[34:10]
 target banks   A[9:2] XOR fold8(h[15:0])                    A[24:10], 15 bits
 ============== ============================================ ============================================

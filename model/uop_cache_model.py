@@ -418,6 +418,71 @@ def make_overrides(rng, iterations):
     return program, start
 
 
+def make_history(rng, iterations, gap, start=64, skip=0, prologue=0):
+    """A loop whose last line's branch repeats the direction of its first line's.
+
+    The two sides of the first branch meet again after one line, and a gap of
+    straight lines follows, so only a table whose history reaches back over
+    the gap tells the directions apart: T1 to T4 see 4, 8, 16 and 32 lines.
+    Both branches follow one pattern, and skip leaves out the generator's first
+    draws, which gives another pattern for the same seed.  The loop stays in
+    the first 256 words of region 0, where address bits 12:10 are zero, so
+    every line uses bimodal entry 0.  The netlist that the sign-off mutant
+    runs simulate drops the bimodal updates of the other seven entries.
+
+    A prologue of straight lines just below the loop runs three times first.
+    Its last micro-op jumps back twice and then on to the next word, where the
+    loop starts."""
+    program = Program(rng)
+    for _ in range(skip):
+        rng.random()
+    pattern = [int(rng.random() < 0.5) for _ in range(29)]
+    ends = []
+    cursor = start
+    for first in (True, False):
+        for word in range(cursor, cursor + 7):
+            program.plain(word)
+        program.branch(cursor + 7, cursor + 12, pattern)
+        join = cursor + 16
+        for side in (cursor + 8, cursor + 12):
+            for word in range(side, side + 3):
+                program.plain(word)
+            if first:
+                program.indirect(side + 3, join)
+            else:
+                ends.append(side + 3)
+        cursor = join
+        if first:
+            for word in range(cursor, cursor + 8 * gap):
+                program.plain(word)
+            cursor += 8 * gap
+    assert cursor <= 256
+    add_exit(program)
+    passes = [0]
+
+    def chooser(done, budget):
+        passes[0] += 1
+        return start if passes[0] < iterations else EXIT_INDEX
+
+    for end in ends:
+        program.indirect(end, start, chooser)
+    if not prologue:
+        return program, start
+
+    entry = start - 8 * prologue
+    assert entry >= 0
+    for word in range(entry, start - 1):
+        program.plain(word)
+    rounds = [0]
+
+    def again(done, budget):
+        rounds[0] += 1
+        return entry if rounds[0] < 3 else start
+
+    program.indirect(start - 1, start, again)
+    return program, entry
+
+
 def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1.0):
     """Random code in chunks of blocks: forward branches, counted loops and indirect jumps.
 
@@ -571,6 +636,7 @@ TESTS = {
     "misses": lambda rng: make_random(rng, 4, 10),
     "lines": lambda rng: make_random(rng, 4, 60, single_pass=True),
     "registers": lambda rng: make_overrides(rng, 40),
+    "predictor": lambda rng: make_history(rng, 150, 19, skip=1, prologue=7),
 }
 
 

@@ -17,7 +17,8 @@ BENCH_RUNS = "+test=workload" \
              "+test=resets +seed=6" \
              "+test=misses +seed=7" \
              "+test=lines +seed=8" \
-             "+test=registers +seed=9"
+             "+test=registers +seed=9" \
+             "+test=predictor +seed=10"
 
 .PHONY: bench bench-build bench-vectors test-depths
 

@@ -503,6 +503,298 @@ module uop_cache_tb;
       fail($sformatf("line at %h was built before the last invalidation", line.address));
   endtask
 
+  // VERIFY PREDICTOR MODEL
+  // The tables change only at retire.  With retire_when_full set, the branch
+  // unit retires only while fetch is stalled on a full checkpoint queue, so
+  // no update displaces a prediction read and every prediction is exact.
+  bit          predictor_check = 0;
+  bit          retire_when_full = 0;
+  logic [31:0] model_table [5][256];       // bimodal, T1 to T4
+  logic [63:0] model_bank [2][256];
+  logic [63:0] model_history = '0;         // history before the next line
+  logic [63:0] entry_history [64];
+  logic [47:0] entry_address [64];
+  logic [1:0]  entry_taken [64];
+  logic [1:0]  entry_mask [64];
+  logic [1:0]  entry_predicted [64];
+  int          entry_provider [64];
+  logic [31:0] entry_provider_row [64];
+  logic [63:0] entry_target_row [64];
+  bit          entry_target [64];
+  logic [47:0] entry_successor [64];
+  bit          entry_killed [64];
+  bit          entry_restarted [64];       // first line after a redirect
+  bit          entry_waited [64];          // fetched with pointer_enable at 0
+  logic [3:0]  entry_count [64];
+  int          pointer_off_from = -1;
+  int          model_waits = 0;
+  int          model_checks = 0;
+  int          model_overrides = 0;
+  int          model_agreements = 0;
+  int          model_providers [5];
+  int          model_allocations = 0;
+  int          prologue_lines = 0;         // straight lines that run three times before the loop
+  int          prologue_pass = 0;          // by the first line's commit
+  int          prologue_entries = 0;       // by the first line's arrival
+  int          prologue_checks = 0;
+  int          prologue_redirect_cycle = -1;
+  logic [47:0] last_committed_address = '0;
+
+  function automatic logic [1:0] fold_two(logic [47:0] address);
+    logic [1:0] result;
+    result = '0;
+    for (int s = 0; s < 8; s++)
+      result ^= address[2 + 2*s +: 2];
+    return result;
+  endfunction
+
+  function automatic logic [7:0] fold_eight(logic [63:0] history, int length);
+    logic [7:0] result;
+    result = '0;
+    for (int s = 0; s < length / 8; s++)
+      result ^= history[8*s +: 8];
+    return result;
+  endfunction
+
+  function automatic logic [24:0] fold_tag(logic [63:0] history, int length);
+    logic [24:0] result;
+    result = '0;
+    for (int b = 0; b < length; b++)
+      result[b % 25] ^= history[b];
+    return result;
+  endfunction
+
+  // T1 to T4 read 8, 16, 32 and 64 bits of history, the target banks 16
+  function automatic logic [7:0] table_row(int number, logic [47:0] address, logic [63:0] history);
+    if (number == 0)
+      return address[9:2];
+    return address[9:2] ^ fold_eight(history, 4 << number);
+  endfunction
+
+  function automatic logic [24:0] table_tag(int number, logic [47:0] address, logic [63:0] history);
+    return fold_tag(history, 4 << number) ^ address[34:10];
+  endfunction
+
+  function automatic logic [63:0] shifted_history(logic [63:0] history, logic [47:0] address, logic [1:0] taken,
+                                                  logic [1:0] mask);
+    return {history[61:0], fold_two(address) ^ (taken & mask)};
+  endfunction
+
+  function automatic logic [1:0] step_counter(logic [1:0] counter, bit taken);
+    if (taken)
+      return counter == 2'd3 ? counter : counter + 2'd1;
+    return counter == 2'd0 ? counter : counter - 2'd1;
+  endfunction
+
+  function automatic logic [2:0] step_tagged(logic [2:0] counter, bit taken);
+    if (taken)
+      return counter == 3'd7 ? counter : counter + 3'd1;
+    return counter == 3'd0 ? counter : counter - 3'd1;
+  endfunction
+
+  task automatic model_reset();
+    for (int t = 0; t < 5; t++)
+      for (int r = 0; r < 256; r++)
+        model_table[t][r] = '0;
+    for (int b = 0; b < 2; b++)
+      for (int r = 0; r < 256; r++)
+        model_bank[b][r] = '0;
+    model_history = '0;
+    for (int t = 0; t < 5; t++)
+      model_providers[t] = 0;
+  endtask
+
+  task automatic model_predict(int number);
+    logic [47:0] address;
+    logic [63:0] history;
+    logic [31:0] row;
+    logic [63:0] target_row;
+    logic [1:0]  directions;
+    int          provider;
+    int          entry;
+    bit          last;
+
+    address = entry_address[number];
+    history = entry_history[number];
+    provider = 0;
+    for (int t = 1; t <= 4; t++) begin
+      row = model_table[t][table_row(t, address, history)];
+      if (row[31] && row[24:0] == table_tag(t, address, history))
+        provider = t;
+    end
+    row = model_table[provider][table_row(provider, address, history)];
+    entry = int'(address[12:10]);
+    if (provider == 0)
+      directions = {row[4*entry + 3], row[4*entry + 1]};
+    else
+      directions = {row[30], row[27]};
+    last = entry_mask[number][1] ? directions[1] : entry_mask[number][0] & directions[0];
+    target_row = model_bank[last][table_row(2, address, history)];
+    entry_predicted[number] = directions;
+    entry_provider[number] = provider;
+    entry_provider_row[number] = row;
+    entry_target_row[number] = target_row;
+    entry_target[number] = target_row[63] && target_row[60:46] == address[24:10];
+    entry_successor[number] = {target_row[45:0], 2'b00};
+    model_providers[provider]++;
+    if (trace)
+      $display("%0d: model prediction for %h checkpoint %0d: provider %0d, directions %b, bank %0d row %h, %s %h", cycle,
+               address, number, provider, directions, last, table_row(2, address, history),
+               entry_target[number] ? "target" : "no target", entry_successor[number]);
+  endtask
+
+  task automatic model_receive(line_t line, bit restarted);
+    int number;
+    number = int'(line.checkpoint);
+    entry_history[number] = model_history;
+    entry_address[number] = line.address;
+    entry_taken[number] = line.taken;
+    entry_mask[number] = line.mask;
+    entry_killed[number] = 0;
+    entry_restarted[number] = restarted;
+    entry_waited[number] = pointer_off_from >= 0 && cycle >= pointer_off_from;
+    entry_count[number] = line.count;
+    model_predict(number);
+    model_history = shifted_history(model_history, line.address, line.taken, line.mask);
+  endtask
+
+  task automatic model_restore(int number, logic [1:0] taken);
+    model_history = shifted_history(entry_history[number], entry_address[number], taken, entry_mask[number]);
+  endtask
+
+  // line is the committed line after the line in entry number
+  task automatic model_check(int number, line_t line);
+    logic [47:0] expected;
+    if (entry_restarted[line.checkpoint] || int'(line.checkpoint) != (number + 1) % DEPTH)
+      return;
+    model_checks++;
+
+    // With pointers off the loop restarts after every line at the predicted
+    // successor, or at the sequential address when the tables hold none.
+    if (entry_waited[number]) begin
+      expected = entry_target[number] ? entry_successor[number] : entry_address[number] + 48'(4 * entry_count[number]);
+      if (entry_killed[number])
+        fail($sformatf("line at %h checkpoint %0d overrode with pointer_enable at 0", entry_address[number], number));
+      else if (line.address != expected)
+        fail($sformatf("line at %h checkpoint %0d is followed by %h with pointer_enable at 0; the tables give %s %h",
+                       entry_address[number], number, line.address,
+                       entry_target[number] ? "the successor" : "no target, so the sequential address", expected));
+      else
+        model_waits++;
+      return;
+    end
+    if (entry_killed[number]) begin
+      if (!entry_target[number])
+        fail($sformatf("line at %h checkpoint %0d overrode, but the tables hold no target for it",
+                       entry_address[number], number));
+      else if (entry_successor[number] != line.address)
+        fail($sformatf("line at %h checkpoint %0d overrode and fetch went on at %h, the tables predict %h",
+                       entry_address[number], number, line.address, entry_successor[number]));
+      else
+        model_overrides++;
+    end else if (entry_target[number]) begin
+      if (entry_successor[number] != line.address)
+        fail($sformatf("line at %h checkpoint %0d did not override: the tables predict %h, the next line is at %h",
+                       entry_address[number], number, entry_successor[number], line.address));
+      else
+        model_agreements++;
+    end
+  endtask
+
+  // The prologue runs before the first retire, so every restart after a wait
+  // takes the sequential address.  Pointers get confidence 1 in the first
+  // pass and 2 in the second, and are followed in the third.  After the last
+  // line the restart finds the sequential line, and the redirect of kind 0
+  // back to the prologue leaves that line's pointer at confidence 1.
+  task automatic check_prologue(line_t line);
+    int previous;
+    int gap;
+    if (line.address == path_address(0))
+      prologue_pass++;
+    previous = (word_index(last_committed_address) - path_index[0]) / 8;
+    if (entry_restarted[line.checkpoint] || last_committed_address < path_address(0) ||
+        previous >= prologue_lines || prologue_pass > 3)
+      return;
+    gap = int'(line.cycle) - last_committed_receive;
+    if (prologue_pass < 3 && gap == 1)
+      fail($sformatf("pass %0d of the prologue: line at %h came in the cycle after the line at %h, whose pointer can have confidence 1 at most",
+                     prologue_pass, line.address, last_committed_address));
+    if (prologue_pass == 3 && previous > 0 && previous < prologue_lines - 1 && gap != 1)
+      fail($sformatf("third pass of the prologue: line at %h came %0d cycles after the line at %h, whose pointer two restarts trained",
+                     line.address, gap, last_committed_address));
+    if (prologue_pass == 3 && previous == prologue_lines - 1 && gap == 1)
+      fail($sformatf("third pass of the prologue: line at %h came in the cycle after the last line, whose pointer the redirect of the second pass left at confidence 1",
+                     line.address));
+    prologue_checks++;
+  endtask
+
+  task automatic model_update(int number, logic [1:0] taken, logic [47:0] successor);
+    logic [47:0] address;
+    logic [63:0] history;
+    logic [1:0]  mask;
+    logic [31:0] row;
+    logic [31:0] new_row;
+    logic [63:0] old_target;
+    logic [63:0] new_target;
+    int          provider;
+    int          entry;
+    bit          actual;
+    bit          predicted;
+    bit          write;
+
+    address = entry_address[number];
+    history = entry_history[number];
+    mask = entry_mask[number];
+    provider = entry_provider[number];
+    row = entry_provider_row[number];
+
+    // provider counters
+    new_row = row;
+    if (provider == 0) begin
+      entry = int'(address[12:10]);
+      for (int slot = 0; slot < 2; slot++)
+        if (mask[slot])
+          new_row[4*entry + 2*slot +: 2] = step_counter(row[4*entry + 2*slot +: 2], taken[slot]);
+    end else begin
+      if (mask[0])
+        new_row[27:25] = step_tagged(row[27:25], taken[0]);
+      if (mask[1])
+        new_row[30:28] = step_tagged(row[30:28], taken[1]);
+    end
+    if (new_row != row)
+      model_table[provider][table_row(provider, address, history)] = new_row;
+
+    // a wrong direction allocates in the next longer table
+    if ((mask & (entry_predicted[number] ^ taken)) != 0 && provider < 4) begin
+      model_table[provider + 1][table_row(provider + 1, address, history)] =
+        {1'b1, (mask[1] & taken[1]) ? 3'd4 : 3'd3, (mask[0] & taken[0]) ? 3'd4 : 3'd3,
+         table_tag(provider + 1, address, history)};
+      model_allocations++;
+    end
+
+    // target bank of the actual last direction
+    actual = mask[1] ? taken[1] : mask[0] & taken[0];
+    predicted = mask[1] ? entry_predicted[number][1] : mask[0] & entry_predicted[number][0];
+    old_target = entry_target_row[number];
+    new_target = {1'b1, 2'd1, address[24:10], successor[47:2]};
+    write = 1;
+    if (actual == predicted && old_target[63] && old_target[60:46] == address[24:10]) begin
+      if (old_target[45:0] == successor[47:2]) begin
+        if (old_target[62:61] == 2'd3)
+          write = 0;
+        else
+          new_target = {old_target[63], old_target[62:61] + 2'd1, old_target[60:0]};
+      end else if (old_target[62:61] != 2'd0) begin
+        new_target = {old_target[63], old_target[62:61] - 2'd1, old_target[60:0]};
+      end
+    end
+    if (write)
+      model_bank[actual][table_row(2, address, history)] = new_target;
+    if (trace)
+      $display("%0d: model update of %h: provider %0d, bank %0d row %h %s", cycle, address, provider, actual,
+               table_row(2, address, history), write ? "written" : "unchanged");
+  endtask
+
   // RENAME AND BRANCH UNIT
   line_t       pending [$];
   retire_t     allocated [$];
@@ -665,6 +957,10 @@ module uop_cache_tb;
     entry.checkpoint = line.checkpoint;
     entry.actual = actual;
     entry.successor = path_address(position);
+    if (predictor_check && allocated.size() > 0)
+      model_check(int'(allocated[$].checkpoint), line);
+    if (prologue_lines > 0)
+      check_prologue(line);
     allocated.push_back(entry);
     lines_committed++;
     uops_committed += diverge_at < 0 ? int'(line.count) : diverge_at;
@@ -685,6 +981,7 @@ module uop_cache_tb;
       end
     end
     last_committed_receive = int'(line.cycle);
+    last_committed_address = line.address;
     if (diverge_at > 0) begin
       schedule_redirect(path_address(position), entry, 1, 0, random_range(redirect_latency_min, redirect_latency_max));
       redirects_divergence++;
@@ -708,6 +1005,18 @@ module uop_cache_tb;
     if (cycle <= flush_until) begin
       lines_stale++;
       return;
+    end
+    if (predictor_check)
+      model_receive(line, expect_first);
+
+    // After the last line of the first two passes of the prologue, rename
+    // stops taking lines, so that the loop stalls on a full output queue, and
+    // the branch unit sends the redirect back to the prologue while it does.
+    if (prologue_lines > 0 && line.address == path_address(0))
+      prologue_entries++;
+    if (prologue_lines > 0 && prologue_entries < 3 && word_index(line.address) == path_index[0] + 8 * prologue_lines - 8) begin
+      long_drop_until = cycle + 64;
+      prologue_redirect_cycle = cycle + 60;
     end
     if (expect_first) begin
       if (line.address != first_address)
@@ -767,8 +1076,26 @@ module uop_cache_tb;
     if (found < 0) begin
       if (cycle <= flush_until || halted)
         return;
+      // While fetch waits for a free checkpoint, a line compares with its
+      // successor only once that is fetched, which can be after the branch
+      // unit has judged it: the youngest committed line, or a wrong-path line
+      // ahead of the redirect that is due.
+      if (retire_when_full && diverged)
+        return;
+      if (retire_when_full && allocated.size() > 0 && int'(allocated[$].checkpoint) == checkpoint) begin
+        entry_killed[checkpoint] = 1;
+        model_restore(checkpoint, entry_taken[checkpoint]);
+        lines_killed += pending.size();
+        pending.delete();
+        last_checkpoint = checkpoint;
+        return;
+      end
       fail($sformatf("kill names checkpoint %0d, which rename does not hold", checkpoint));
       return;
+    end
+    if (predictor_check) begin
+      entry_killed[checkpoint] = 1;
+      model_restore(checkpoint, entry_taken[checkpoint]);
     end
     if (int'(pending[found].cycle) == cycle - 1) begin
       kills_after_take++;
@@ -965,6 +1292,8 @@ module uop_cache_tb;
     first_any_checkpoint = next_redirect_boot;
     first_checkpoint = 6'((int'(next_redirect_checkpoint) + 1) % DEPTH);
     last_checkpoint = -1;
+    if (predictor_check && !next_redirect_boot)
+      model_restore(int'(next_redirect_checkpoint), next_redirect_taken);
     drop_partial();
     if (fill_generation > 0 && old_lines_allowed)
       old_lines_allowed = 0;
@@ -1143,6 +1472,10 @@ module uop_cache_tb;
     end
     if (cycle == inject_redirect_cycle) begin
       // the injected redirect holds the port this cycle
+    end else if (cycle == prologue_redirect_cycle && !diverged && allocated.size() > 0) begin
+      schedule_redirect(path_address(position), allocated[$], 1, 0, 0);
+      drive_redirect();
+      redirects_divergence++;
     end else if (diverged && cycle >= redirect_due) begin
       drive_redirect();
     end else if (!diverged && !halted && !expect_first && exception_permille > 0 && allocated.size() > 0 &&
@@ -1167,9 +1500,13 @@ module uop_cache_tb;
 
     // retire
     if (cycle != inject_retire_cycle && allocated.size() > 0 && (allocated.size() > 1 || halted) &&
+        (!retire_when_full || halted || (allocated.size() + pending.size() >= DEPTH && cycle >= last_receive_cycle + 4 &&
+                                         cycle >= last_kill_cycle + 4)) &&
         int'(next_random() % 100) < retire_percent) begin
       retire_t entry;
       entry = allocated.pop_front();
+      if (predictor_check)
+        model_update(int'(entry.checkpoint), entry.actual, entry.successor);
       if (trace)
         $display("%0d: retire checkpoint %0d taken %b target %h", cycle, entry.checkpoint, entry.actual,
                  entry.successor);
@@ -1393,6 +1730,9 @@ module uop_cache_tb;
                 fail($sformatf("APB access to %h with its setup phase ending on pclk edge %0d after presetn rose took %0d wait states, expected %0d",
                                apb_current.addr, apb_setup_edge, apb_waits, expect_waits));
             end
+            if (trace)
+              $display("%0d: APB %s of %h answered after %0d wait states, pslverr %b", cycle,
+                       apb_current.op == APB_WRITE ? "write" : "read", apb_current.addr, apb_waits, apb_pslverr);
             apb_check(apb_current, apb_prdata, apb_pslverr);
             apb_completed++;
             apb_state = 3;
@@ -1490,6 +1830,10 @@ module uop_cache_tb;
         @(posedge clk);
       wait_cycles(40);
     end
+    // the predictor clears its tables for 256 cycles after the core reset
+    if (predictor_check)
+      while (cycle < core_release_cycle + 260)
+        @(posedge clk);
     traffic = 1;
     @(posedge clk);
     send_boot_redirect();
@@ -1533,6 +1877,10 @@ module uop_cache_tb;
     $display("rename ready drops after two lines in two cycles %0d; long drops %0d; kills in the cycle after their line %0d",
              full_rate_drops, long_drops, kills_after_take);
     $display("decode streams that went on across a redirect %0d", streams_continued);
+    if (predictor_check)
+      $display("predictor model: %0d lines checked, %0d overrides and %0d agreeing targets as predicted, %0d restarts with pointers off; providers %0d %0d %0d %0d %0d; %0d allocations",
+               model_checks, model_overrides, model_agreements, model_waits, model_providers[0], model_providers[1],
+               model_providers[2], model_providers[3], model_providers[4], model_allocations);
   endtask
 
   // TESTS
@@ -1602,6 +1950,14 @@ module uop_cache_tb;
       "registers": begin
         stream_limit = 200;
         max_cycles = 30000;
+      end
+      "predictor": begin
+        stream_limit = 56;                 // the prologue, so that decode builds no second copy of it
+        predictor_check = 1;
+        retire_when_full = 1;
+        prologue_lines = 7;
+        minimum_kills = 10;
+        max_cycles = 120000;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1697,6 +2053,21 @@ module uop_cache_tb;
       apb_queue.push_back(item);
     end
     apb_wait_all(20000);
+
+    // With clk slowed to 6 ns, a core access that follows another at once
+    // starts while the acknowledge of the first has not yet fallen.
+    begin
+      real saved_period;
+      saved_period = period_ns;
+      period_ns = 6.0;
+      wait_cycles(4);
+      apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, 32'h3, 32'h3, 0);
+      apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
+      apb_push(APB_READ, 12'h028, 0, 0, CHECK_DATA, 32'h0, 32'hFFFF_FFFF, 0);
+      apb_wait_all(3000);
+      period_ns = saved_period;
+      wait_cycles(4);
+    end
     start_traffic();
     wait_cycles(1500);
 
@@ -1739,6 +2110,20 @@ module uop_cache_tb;
     traffic = 1;
     @(posedge clk);
     send_boot_redirect();
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  // Overrides against the model with pointers on, then every successor with
+  // pointers off, in the tables that the first part trained.
+  task automatic run_predictor();
+    boot();
+    start_traffic();
+    while (!halted && !finished && position < path_length * 4 / 5)
+      @(posedge clk);
+    apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    pointer_off_from = cycle + 10;
     wait_halt(max_cycles);
     final_checks();
   endtask
@@ -1864,10 +2249,12 @@ module uop_cache_tb;
   initial begin
     configure();
     load_vectors();
+    model_reset();
     case (test_name)
       "overrides", "redirect_offsets": run_overrides();
       "registers": run_registers();
       "resets": run_resets();
+      "predictor": run_predictor();
       default: run_path_test();
     endcase
     if (measure_from_uop >= 0) begin
@@ -1891,6 +2278,12 @@ module uop_cache_tb;
     end
     if (test_name == "lines" && model_line_position < expected_lines)
       fail($sformatf("the fill model built %0d of the reference model's %0d lines", model_line_position, expected_lines));
+    if (predictor_check && (model_overrides < minimum_kills || model_agreements < minimum_kills ||
+                            model_waits < minimum_kills))
+      fail($sformatf("the predictor model saw %0d overrides, %0d agreeing targets and %0d restarts with pointers off, fewer than %0d each",
+                     model_overrides, model_agreements, model_waits, minimum_kills));
+    if (prologue_lines > 0 && prologue_checks < 3 * prologue_lines - 3)
+      fail($sformatf("only %0d steps of the prologue were checked", prologue_checks));
     if (streams_continued < minimum_continued)
       fail($sformatf("decode went on across only %0d redirects, fewer than %0d", streams_continued, minimum_continued));
     if (full_rate_drops < minimum_full_rate_drops)
