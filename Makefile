@@ -6,12 +6,13 @@ BUILD_DIR ?= build/flow
 LOG_DIR = $(BUILD_DIR)/logs
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 NETLIST ?= $(BUILD_DIR)/synth.v
-CORE_WIDTH ?= 228.0
-CORE_HEIGHT ?= 200.0
+CORE_WIDTH ?= 225.0
+CORE_HEIGHT ?= 197.0
 
 export BUILD_DIR NETLIST CORE_WIDTH CORE_HEIGHT
 
-.PHONY: synth units floorplan macros pins taps pdn scan global_place stitch detail place checks check-cases early clean
+.PHONY: synth units floorplan macros pins taps pdn scan global_place stitch detail place clock_tree hold \
+	global_route detail_route finish route gds picture margins checks routed-checks check-cases early clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/5_pdn.odb
@@ -24,6 +25,14 @@ global_place: $(BUILD_DIR)/7_global_place.odb
 stitch: $(BUILD_DIR)/8_stitch.odb
 detail: $(BUILD_DIR)/9_detail_place.odb
 place: $(BUILD_DIR)/9_detail_place.odb
+clock_tree: $(BUILD_DIR)/10_clock_tree.odb
+hold: $(BUILD_DIR)/11_hold.odb
+global_route: $(BUILD_DIR)/12_global_route.odb
+detail_route: $(BUILD_DIR)/13_route.odb
+finish: $(BUILD_DIR)/14_final.odb
+route: $(BUILD_DIR)/14_final.odb
+gds: $(BUILD_DIR)/uop_cache.gds
+picture: runs/layout.png
 
 # SYNTHESIS
 $(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/libraries.tcl
@@ -67,6 +76,39 @@ $(BUILD_DIR)/8_stitch.odb: $(BUILD_DIR)/7_global_place.odb flow/scan_stitch.tcl 
 $(BUILD_DIR)/9_detail_place.odb: $(BUILD_DIR)/8_stitch.odb flow/detail_place.tcl flow/setup.tcl
 	$(call layout_stage,detail_place)
 
+$(BUILD_DIR)/10_clock_tree.odb: $(BUILD_DIR)/9_detail_place.odb flow/clock_tree.tcl flow/setup.tcl
+	$(call layout_stage,clock_tree)
+
+$(BUILD_DIR)/11_hold.odb: $(BUILD_DIR)/10_clock_tree.odb flow/hold.tcl flow/setup.tcl
+	$(call layout_stage,hold)
+
+$(BUILD_DIR)/12_global_route.odb: $(BUILD_DIR)/11_hold.odb flow/global_route.tcl flow/setup.tcl
+	$(call layout_stage,global_route)
+
+$(BUILD_DIR)/13_route.odb: $(BUILD_DIR)/12_global_route.odb flow/detail_route.tcl flow/setup.tcl
+	$(call layout_stage,detail_route)
+
+$(BUILD_DIR)/14_final.odb: $(BUILD_DIR)/13_route.odb flow/finish.tcl flow/setup.tcl
+	$(call layout_stage,finish)
+
+$(BUILD_DIR)/14_final.def $(BUILD_DIR)/14_final.v: $(BUILD_DIR)/14_final.odb
+
+# Hold and transition margins for a tighter revision, on sign-off's parasitics when SPEF_DIR names them.
+margins: $(BUILD_DIR)/14_final.odb flow/margins.tcl
+	$(call layout_stage,margins)
+	grep MARGIN $(LOG_DIR)/margins.log
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts by KLayout's Python module.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD_DIR)/uop_cache.gds: $(BUILD_DIR)/14_final.def flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(LOG_DIR)/gds.log 2>&1
+
+# The picture of the routed block in runs/ is made by this rule and committed.
+runs/layout.png: $(BUILD_DIR)/14_final.def flow/picture.py
+	$(LAYOUT_PYTHON) flow/picture.py --width 640 $< $@ > $(LOG_DIR)/picture.log 2>&1
+
 # CHECKS
 PLACED_DEF = $(BUILD_DIR)/9_detail_place.def
 
@@ -76,6 +118,14 @@ checks: $(PLACED_DEF)
 	python3 scripts/floorplan_check.py $(PLACED_DEF)
 
 $(PLACED_DEF): $(BUILD_DIR)/9_detail_place.odb
+
+ROUTED_DEF = $(BUILD_DIR)/14_final.def
+
+routed-checks: $(ROUTED_DEF)
+	python3 scripts/utilization.py $(ROUTED_DEF)
+	python3 scripts/cell_mix.py $(ROUTED_DEF)
+	python3 scripts/floorplan_check.py $(ROUTED_DEF)
+	python3 scripts/channel_use.py $(ROUTED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run signoff/uop_cache.toml --early $(PLACED_DEF)
@@ -103,6 +153,8 @@ check-cases:
 	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/missing.def
 	$(expect_fail) "cell mix" -- python3 scripts/cell_mix.py tests/cases/missing.def
 	$(expect_fail) "floorplan check" -- python3 scripts/floorplan_check.py tests/cases/missing.def
+	$(expect_fail) "channel use" -- python3 scripts/channel_use.py tests/cases/missing.def
+	$(expect_fail) "channel use" -- python3 scripts/channel_use.py tests/cases/utilization_low.def
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,6 +1,16 @@
 source flow/setup.tcl
 load_stage 8_stitch
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer. The scan ports are held by case analysis in functional
+# mode, which buffer_ports passes over, so they are buffered one by one.
+buffer_ports -inputs -outputs
+foreach port [get_ports {scan_en scan_mode scan_in[*]}] {
+    set net [get_nets -of_objects $port]
+    set name [regsub -all {[][]} [get_name $port] _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name ${name}_port -net_name ${name}_port
+}
+
 # REPAIR
 # The scan enable and the other high-fanout nets get buffer trees here, and the late paths are sized
 # against ideal clocks before legalization.

@@ -69,7 +69,10 @@ put fakeram7_256x32 u_tagged3 $t3 $core_bottom MY
 put fakeram7_256x32 u_tagged2 $t2 $core_bottom R0
 put fakeram7_256x32 u_tagged1 $t1 $core_bottom MY
 put fakeram7_256x32 u_bimodal $bimodal $core_bottom R0
-set target_row [expr {$core_bottom + $table_height}]
+# The target row stands 1.08 um above the tables, because wires to the tables' top pins break the M4
+# spacing to a macro that abuts them.
+set row_gap 1.08
+set target_row [expr {$core_bottom + $table_height + $row_gap}]
 put fakeram_256x64 u_target0 $bimodal $target_row MY
 put fakeram_256x64 u_target1 $t2 $target_row R0
 
