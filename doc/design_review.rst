@@ -9,34 +9,35 @@ The last column names the bench run (``+test=NAME``) or the layout run that show
 Serious findings
 ----------------
 
-==== ========================================================== ============================================================== ==============================================
-id   failing case                                               fix                                                            covered by
-==== ========================================================== ============================================================== ==============================================
-R1   rename drops ready mid-stream; a registered ready with a   four-entry output queue, rename_ready used in its own cycle,  bench backpressure; workload still 8 micro-ops
-     two-entry queue overwrites two of the lines in flight      credit stall on every fetch source                            a cycle
-R2   a fill writes set s, way v in cycle W while the loop       no line of the victim way indexed in W-1 and W; lookup again  bench fill_replace
-     indexes (s, v) in W: old tag entry beside new data         by address after W
-R3   an override kills younger lines without freeing their      override frees younger entries like a redirect; a retire or   bench overrides; depths 32 and 48 in the
-     checkpoints; retire on an empty queue; redirect beyond     redirect naming an unallocated entry is ignored and sets a    depth test
-     the depth                                                  sticky error
-R4   a redirect in cycle R; the wrong-path line indexed in R    a redirect or override clears every younger line and every    bench redirect_offsets
-     overrides in R+5 back onto the discarded path              override that it would raise
-R5   rst_n alone leaves an APB access unacknowledged; presetn   each reset synchronized into the other domain, handshake      bench resets
-     alone replays a handshake; a registered ready stays high   cleared on either, PSLVERR during core reset, ready and valid
-     after its reset asserts                                    gated by the asynchronously asserting synchronizer output
-R6   nothing ever writes a pointer with confidence 2, so every  a restart installs the successor with confidence 1 and each    bench training
-     line waits for the verify successor: 1.7 G micro-ops/s    agreeing verify raises it
-R7   eight SRAM clock pins of 25 fF on one driver: about 120    SRAM clock pins on leaf buffers of at most three pins, the    clock-pin slew at TT after the first clock
-     ps of slew at TT against 60 ps                             tag arrays' eight under one branch point                      tree (not run yet)
-R8   over 3,000 SRAM input pins need 50 ps of hold: BUFx2       HB1xp67 to HB4xp67 freed for hold, write-data nets buffered   hold-buffer share and FF hold after the
-     repair takes 12.9% of cell area                            at their trunk, repair against 10 ps                          first routed pass (not run yet)
-R9   a 35 um data channel has about 1,690 tracks for 1,536      45 um channel, line write on a trunk west of the west column  global-route overflow and congestion map of the
-     wires plus power and cell wiring                           crossing it on M6                                             data channel (not run yet)
-R10  single feed points overstate drop; macro power charged     feeds spread over a 16 um pad at each bump, M8 and M9 widened sign-off ir on the first routed pass (not run
-     twice                                                      over the data columns, macro power less the Liberty clock     yet)
+=== =========================================================== ============================================================= ===============================================
+id  failing case                                                fix                                                            covered by
+=== =========================================================== ============================================================= ===============================================
+R1  rename drops ready mid-stream; a registered ready with a    four-entry output queue, rename_ready used in its own cycle,  bench backpressure; workload still 8 micro-ops
+    two-entry queue overwrites two of the lines in flight       credit stall on every fetch source                            a cycle
+R2  a fill writes set s, way v in cycle W while the loop        no line of the victim way indexed in W-1 and W; lookup again  bench fill_replace
+    indexes (s, v) in W: old tag entry beside new data          by address after W
+R3  an override kills younger lines without freeing their       override frees younger entries like a redirect; a retire or   bench overrides; depths 32 and 48 in the
+    checkpoints; retire on an empty queue; redirect beyond      redirect naming an unallocated entry is ignored and sets a    depth test
+    the depth                                                   sticky error
+R4  a redirect in cycle R; the wrong-path line indexed in R     a redirect or override clears every younger line and every    bench redirect_offsets
+    overrides in R+5 back onto the discarded path               override that it would raise
+R5  rst_n alone leaves an APB access unacknowledged; presetn    each reset synchronized into the other domain, handshake      bench resets
+    alone replays a handshake; a registered ready stays high    cleared on either, PSLVERR during core reset, ready and valid
+    after its reset asserts                                     gated by the asynchronously asserting synchronizer output
+R6  nothing ever writes a pointer with confidence 2, so every   a restart installs the successor with confidence 1 and each    bench training
+    line waits for the verify successor: 1.7 G micro-ops/s    a greeing verify raises it
+R7  eight SRAM clock pins of 25 fF on one driver: about 120     SRAM clock pins on leaf buffers of at most three pins, the    clock-pin slew at TT after the first clock
+    ps of slew at TT against 60 ps                              tag arrays' eight under one branch point                      tree: 30.9 ps (sign-off run full)
+R8  over 3,000 SRAM input pins need 50 ps of hold: BUFx2        HB1xp67 to HB4xp67 freed for hold, write-data nets buffered   hold-buffer share and FF hold after the
+    repair takes 12.9% of cell area                             at their trunk, repair against 10 ps                          first routed pass: 1.4%, +6.3 ps (route2)
+R9  a 35 um data channel has about 1,690 tracks for 1,536       45 um channel, line write on a trunk west of the west column  global-route overflow and congestion map of the
+    wires plus power and cell wiring                            crossing it on M6                                             data channel: 125 edges over by one or two
+                                                                                                                              tracks, closed by the router (route2)
+R10 single feed points overstate drop; macro power charged      feeds spread over a 16 um pad at each bump, M8 and M9 widened sign-off ir on the first routed pass (not run
+    twice                                                       over the data columns, macro power less the Liberty clock     yet)
                                                                 power, SRAM clocks never gated
-R11  a 12 um strip east of the data column gets no taps         strip of at least 16 um, taps checked at placement            sign-off early taps on the placed design
-==== ========================================================== ============================================================== ==============================================
+R11 a 12 um strip east of the data column gets no taps          strip of at least 16 um, taps checked at placement            sign-off placement taps: passed (run full)
+=== =========================================================== ============================================================= ===============================================
 
 Minor findings
 --------------

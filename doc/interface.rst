@@ -183,19 +183,19 @@ While the core is in reset, an access to a core register completes with apb_pslv
 Registers
 ---------
 
-======= =================== ====== ===== =====================================================
-offset  name                domain access meaning
-======= =================== ====== ===== =====================================================
-0x000   ID                  pclk   RO    0x554F_4301
-0x004   SCRATCH             pclk   RW    32 bits, reset 0, byte strobes honoured
-0x010   CONTROL             clk    RW    bit 0 pointer_enable (reset 1), bit 1 override_enable (reset 1)
-0x014   COMMAND             clk    WO    bit 0: start an invalidate walk; bit 1: clear STATUS.checkpoint_error; reads 0
-0x018   STATUS              clk    RO    bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending, bits 13:8 checkpoint occupancy
-0x020   LINES               clk    RO    lines taken by rename, 32 bits, wraps
-0x024   OVERRIDES           clk    RO    overrides whose kill was sent, 32 bits, wraps
-0x028   MISSES              clk    RO    miss requests sent, 32 bits, wraps
-0x02C   REDIRECTS           clk    RO    redirects taken, 32 bits, wraps
-======= =================== ====== ===== =====================================================
+======= =================== ====== ====== =====================================================
+offset  name                domain access  meaning
+======= =================== ====== ====== =====================================================
+0x000   ID                  pclk   RO     0x554F_4301
+0x004   SCRATCH             pclk   RW     32 bits, reset 0, byte strobes honoured
+0x010   CONTROL             clk    RW     bit 0 pointer_enable (reset 1), bit 1 override_enable (reset 1)
+0x014   COMMAND             clk    WO     bit 0: start an invalidate walk; bit 1: clear STATUS.checkpoint_error; reads 0
+0x018   STATUS              clk    RO     bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending, bits 13:8 checkpoint occupancy
+0x020   LINES               clk    RO     lines taken by rename, 32 bits, wraps
+0x024   OVERRIDES           clk    RO     overrides whose kill was sent, 32 bits, wraps
+0x028   MISSES              clk    RO     miss requests sent, 32 bits, wraps
+0x02C   REDIRECTS           clk    RO     redirects taken, 32 bits, wraps
+======= =================== ====== ====== =====================================================
 
 COMMAND is write-only, so a read of COMMAND returns 0 without an error.
 A checkpoint error in the same cycle as a COMMAND clear leaves STATUS.checkpoint_error set.
