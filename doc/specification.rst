@@ -351,3 +351,13 @@ Pins follow the data flow: fill and miss on the west, rename on the east, redire
 
 Signals route on M1 to M7.
 The power grid has M1 and M2 rails, M5 and M6 straps over the logic, macro grids to each SRAM's M4 supply pins, and M7 to M9 straps on top; the block's supply pins are its M9 straps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 28b5d2f, after every bench run passed, lines and branches were fully covered and the routed design met timing in both modes.
+From here an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+The outline was fixed from the measured areas of the routed design (sign-off run ``full``): 8,434 um2 of placed cells, 213 um2 of taps and end caps, and 16,545 um2 of macros, 25,192 um2 in all.
+At 56% that asks for a core of 44,986 um2, and the core of 225.0 x 196.8 um (44,280 um2, aspect 1.14) gives 56.9%.
+The die, with a margin of 2.2 um on each side of the core, is 229.3 x 201.3 um (46,167 um2).
