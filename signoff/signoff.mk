@@ -15,7 +15,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
 CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths
 
-.PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
+.PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases ir-drop ir-drop-cases signoff
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -101,6 +101,22 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 	python3 tests/cases/scan/bad_netlists.py $< $(SCAN_DIR)/cases/chains.txt $(SCAN_DIR)/cases
 	$(expect_fail) "chain 5 position 100" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/broken_chain.v --out $(SCAN_DIR)/cases/broken
 	$(expect_fail) "chain 12 position 40" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/misordered_chain.v --out $(SCAN_DIR)/cases/misordered
+
+# STATIC IR DROP
+# The sign-off command cannot estimate the drop while the macro power of some macros is 0.0 mW, so this
+# script does, at the specification's macro estimates and the configuration's feed points.
+IR_DIR ?= build/ir
+ir_drop = mkdir -p $(3) && IR_CONFIG=$(1) IR_DB=$(2) IR_DIR=$(3) $(LAYOUT) scripts/ir_drop.tcl > $(3)/ir_drop.log 2>&1; \
+    status=$$?; grep -E "^(FAIL|Error|IR DROP|worst|power|macro)" $(3)/ir_drop.log; exit $$status
+
+ir-drop:
+	$(call ir_drop,signoff/uop_cache.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR))
+
+# Each rail fed at a single far point must exceed the limit, and a missing database must fail.
+ir-drop-cases:
+	$(expect_fail) "VDD drop exceeds" -- bash -c '$(call ir_drop,tests/cases/ir/corner_feed.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR)/corner_feed)'
+	$(expect_fail) "VSS drop exceeds" -- bash -c '$(call ir_drop,tests/cases/ir/corner_feed.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR)/corner_feed)'
+	$(expect_fail) "no database" -- bash -c '$(call ir_drop,signoff/uop_cache.toml,$(IR_DIR)/missing.odb,$(IR_DIR)/missing)'
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then the sign-off command whole and the project's own checks.
