@@ -125,6 +125,6 @@ signoff:
 	rm -rf build/signoff/uop_cache $(SCAN_DIR) $(FOUR_STATE_DIR)
 	$(MAKE) --no-print-directory $(FINAL_TARGET)
 	signoff run signoff/uop_cache.toml; status=$$?; \
-	$(MAKE) --no-print-directory -k scan-shift four-state checks flow-stops SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow \
+	$(MAKE) --no-print-directory -k scan-shift four-state checks flow-stops ir-drop SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow \
 	  || status=1; \
 	exit $$status
