@@ -2,6 +2,9 @@ include tools/tools.mk
 include tb/bench.mk
 include signoff/signoff.mk
 
+# Plain make builds the placed design.
+.DEFAULT_GOAL := place
+
 BUILD_DIR ?= build/flow
 LOG_DIR = $(BUILD_DIR)/logs
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
