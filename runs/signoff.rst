@@ -72,6 +72,34 @@ utilization            56.9%
 wire length            620,839 um, M2 to M7
 ====================== ==========================================
 
+Third run
+---------
+
+With the mutant row removed we ran the whole sign-off again on the same layout (``--out
+build/signoff/full3 --record``, 46 minutes). It ended OPEN, with only power and IR drop open:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF OPEN uop_cache (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures equal those of the second run above. The project's own IR-drop check (``make ir-drop``),
+which stands in while sign-off's cannot run, gave VDD 3.42% and VSS 2.95% on this layout, so the IR drop
+is a miss as well as open.
+
 Power and IR drop, estimated
 ----------------------------
 
