@@ -19,6 +19,8 @@ route2     routed; slack, electrical        +62.9     0      +5.2      125      
            checked
 signoff    route2's layout; whole sign-off  +62.9     0      +5.2      125       0     56.9%
            (power and IR drop open)
+grid1      routed, denser grid; slack,      +58.7     0      +9.0      n/a       0     56.8%
+           electrical, routing, grid
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks.
@@ -30,6 +32,7 @@ Records
 * ``route1.rst``: the first routed pass, its sign-off misses and their causes.
 * ``route2.rst``: the fixes of route1, the data channel and the margins for revision B.
 * ``signoff.rst``: the whole sign-off of route2's layout, and an estimate of its IR drop.
+* ``grid1.rst``: the power grid over the tag arrays, after the own IR-drop check failed on ``route2``.
 
 ``layout.png`` is the routed block of ``route2`` (signal wiring on M2 to M7 and the macros), drawn by
 ``make picture``.
