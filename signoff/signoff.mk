@@ -10,7 +10,7 @@ CI_FLOW_DIR ?= $(CI_DIR)/flow
 CI_FLOW = BUILD_DIR=$(CI_FLOW_DIR) NETLIST=$(CI_FLOW_DIR)/synth.v
 FINAL_TARGET ?= gds
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
 CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths
