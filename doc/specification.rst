@@ -351,6 +351,7 @@ Pins follow the data flow: fill and miss on the west, rename on the east, redire
 
 Signals route on M1 to M7.
 The power grid has M1 and M2 rails, M5 and M6 straps over the logic, macro grids to each SRAM's M4 supply pins, and M7 to M9 straps on top; the block's supply pins are its M9 straps.
+The tag arrays draw the most power for their width (4.7 mW each in their Liberty view on 8.36 um), so they get M5 straps at 1.08 um of their own, and the M8 and M9 straps stand at an 8.1 um pitch, twice the density of the lower mesh.
 
 RTL freeze
 ----------

@@ -19,8 +19,8 @@ route2     routed; slack, electrical        +62.9     0      +5.2      125      
            checked
 signoff    route2's layout; whole sign-off  +62.9     0      +5.2      125       0     56.9%
            (power and IR drop open)
-grid1      routed, denser grid; slack,      +58.7     0      +9.0      n/a       0     56.8%
-           electrical, routing, grid
+grid1      routed, denser grid; whole       +58.7     0      +9.0      n/a       0     56.8%
+           sign-off (power and IR open)
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks.
@@ -34,5 +34,5 @@ Records
 * ``signoff.rst``: the whole sign-off of route2's layout, and an estimate of its IR drop.
 * ``grid1.rst``: the power grid over the tag arrays, after the own IR-drop check failed on ``route2``.
 
-``layout.png`` is the routed block of ``route2`` (signal wiring on M2 to M7 and the macros), drawn by
+``layout.png`` is the routed block of ``grid1`` (signal wiring on M2 to M7 and the macros), drawn by
 ``make picture``.

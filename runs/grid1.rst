@@ -47,5 +47,23 @@ utilization (routed)     56.9%                56.8%
 
 Setup and hold of ``grid1`` are from ``signoff run ... --only slack,electrical,routing,grid``, which
 passed all four checks; the IR figures are the own check's, with vectorless activity 0.2 at TT and each
-macro at its specification estimate or its larger Liberty power. DRC of the new vias had not been run
-when this record was written; the whole sign-off run that follows judges it.
+macro at its specification estimate or its larger Liberty power. The whole sign-off run on this layout followed (``--out build/signoff/full4 --record``, 46 minutes)
+and ended OPEN, with DRC, LVS, routing, the grid and every timing check passing and only power and IR
+drop open, as before:
+
+::
+
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF OPEN uop_cache (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Sign-off gave setup +58.7 ps at SS, hold +9.0 ps at FF in both modes, a clock skew of 29.5 ps, port
+registers within 11.5 ps of the mean arrival, and a clock-pin slew of 31.6 ps at TT. Its figures are in
+``runs/signoff.csv``.
