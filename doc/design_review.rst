@@ -25,7 +25,7 @@ R5  rst_n alone leaves an APB access unacknowledged; presetn    each reset synch
     alone replays a handshake; a registered ready stays high    cleared on either, PSLVERR during core reset, ready and valid
     after its reset asserts                                     gated by the asynchronously asserting synchronizer output
 R6  nothing ever writes a pointer with confidence 2, so every   a restart installs the successor with confidence 1 and each    bench training
-    line waits for the verify successor: 1.7 G micro-ops/s    a greeing verify raises it
+    line waits for the verify successor: 1.7 G micro-ops/s      agreeing verify raises it
 R7  eight SRAM clock pins of 25 fF on one driver: about 120     SRAM clock pins on leaf buffers of at most three pins, the    clock-pin slew at TT after the first clock
     ps of slew at TT against 60 ps                              tag arrays' eight under one branch point                      tree: 30.9 ps (sign-off run full)
 R8  over 3,000 SRAM input pins need 50 ps of hold: BUFx2        HB1xp67 to HB4xp67 freed for hold, write-data nets buffered   hold-buffer share and FF hold after the
@@ -37,6 +37,40 @@ R10 single feed points overstate drop; macro power charged      feeds spread ove
     twice                                                       twice the density and an M5 grid over the tag arrays, macro   power; own check: VDD 1.45%, VSS 1.50%
                                                                 power less the Liberty clock power, SRAM clocks never gated   (grid1)
 R11 a 12 um strip east of the data column gets no taps          strip of at least 16 um, taps checked at placement            sign-off placement taps: passed (run full)
+=== =========================================================== ============================================================= ===============================================
+
+Second review
+-------------
+
+The plan was later reviewed again in the same way, and every case below held for it.
+Each has a directed bench run, which was run on the design before and after the fix.
+
+=== =========================================================== ============================================================= ===============================================
+id  failing case                                                fix                                                            covered by
+=== =========================================================== ============================================================= ===============================================
+R20 an override predicts a branch inside its own line taken     a line is never cut short: an exit-0 line predicts the next    bench override_wait
+    while the line waits for rename; the line goes out whole    address, an exit-1 line's ending branch alone chooses a
+    and the taken target follows its not-taken micro-ops        target bank, and a bank is trained only by a line followed
+                                                                whole
+R21 a restart compares a tag a cycle after reading it, so a     the compare and the data bank address fall in one cycle, and  bench lookup_fill
+    fill can replace the line between the tag read and the      no lookup starts in the write cycle or the one before
+    data read
+R22 a line continues past a taken branch or a direct jump, so   a line also closes after a taken conditional branch and a     bench jumps
+    address plus count is no fall-through and a restart goes    direct jump or call (new fill kind 3, exit 3)
+    wrong after a plain micro-op, where nothing checks it
+R23 a trap or interrupt redirect with no allocated checkpoint   redirect kinds 2 and 3 name no line, free every entry and     bench trap_redirect
+    is ignored, so the cache goes on down the old path          restore the retired history
+R24 rename takes a younger line in the cycle after a redirect   rename discards lines taken in the redirect's pin cycle and   bench redirect_flush
+    and keeps it ahead of the new path                          the cycle after; from the next cycle only the new path is
+                                                                offered
+R25 a one-cycle redirect during an invalidate walk or a fill    a redirect is held until its lookup starts, a walk keeps a    bench walk_redirect
+    write is dropped and fetch stops for good                   held redirect, and a redirect after a walk request waits for
+                                                                the walk to end
+R26 found by the bench's wrong-path check on the fixed          exit-0 lines take no bank and are always checked against the  bench predictor, workload and every run's
+    design: two lines of one 1 KiB block meet in a target row   next address, with override_enable at 0 too; the target tag   wrong-path check
+    and take each other's successor, and a pointer into a       mixes in A[9:2]
+    replaced way follows a plain micro-op, both unseen by the
+    branch unit
 === =========================================================== ============================================================= ===============================================
 
 Minor findings

@@ -35,7 +35,8 @@ Fill from decode (west)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A beat carries one to four micro-ops that decode took from consecutive 4-byte instructions, so micro-op j of the beat comes from fill_address + 4j.
-A taken conditional branch, an indirect branch, a return or a trap is always the last micro-op of its beat, and the next beat starts at the address that it goes to.
+A taken conditional branch, a direct jump or call, an indirect branch, a return or a trap is always the last micro-op of its beat, and the next beat starts at the address that it goes to.
+Every other beat is followed by the beat at the next address, unless the next beat has fill_start set.
 A beat is transferred in a cycle in which fill_valid and fill_ready are both 1.
 
 =============== ===== ====== ==========================================================
@@ -58,7 +59,7 @@ kind    micro-op
 0       plain
 1       conditional branch
 2       indirect branch, return or trap
-3       plain (reserved code)
+3       direct jump or call
 ======= ==================================================
 
 Beats enter a two-beat queue at the pins.
@@ -106,16 +107,20 @@ rename_kill_slot       out   4      first micro-op of that line to drop, 0 to 7,
 ======= ==================================================================
 exit    the line ends
 ======= ==================================================================
-0       at eight micro-ops, or before a third conditional branch
-1       after a conditional branch in its last slot
+0       after a plain micro-op, at eight micro-ops or before a third conditional branch
+1       after a conditional branch that is taken, is the eighth micro-op, or comes before a third one
 2       after an indirect branch, return or trap
-3       because decode started a new stream (the line holds fewer micro-ops)
+3       after a direct jump or call
 ======= ==================================================================
 
-Note that exit 3 never reaches rename, since a partial line is dropped, and is listed only because the tag entry can hold it.
+The micro-ops of a line lie at consecutive addresses, micro-op k at rename_address + 4k.
+A conditional branch inside a line was not taken on the path that built the line, and only a line's last micro-op can change the flow.
+The line that rename takes next is the cache's prediction of where that last micro-op goes.
+The branch unit checks every branch, conditional or not, against the address of the micro-op that follows it on the port.
+A plain micro-op is always followed by the micro-op at the next address, so the branch unit never needs to check one.
 
 On rename_kill_valid, rename drops micro-op rename_kill_slot and every later micro-op of the line with checkpoint rename_kill_checkpoint, and every line that it received after that line.
-The cache drives a kill for an override only, and always with slot 8.
+The cache drives a kill for an override only, and always with slot 8, because an override never changes the line that raises it.
 Lines after a redirect need no kill, because the branch unit that sends the redirect also flushes rename.
 A kill names a line that rename has already received or receives in the same cycle.
 When the overriding line is still in the output queue, the kill waits until rename takes it, and a newer override replaces a kill that is still waiting.
@@ -130,17 +135,32 @@ port                  dir   width  meaning
 ===================== ===== ====== ==================================================
 redirect_valid        in    1      one-cycle pulse: fetch restarts at redirect_address
 redirect_address      in    48     address of the first correct micro-op
-redirect_checkpoint   in    6      the last line of which some micro-ops were correct
-redirect_taken        in    2      actual directions of that line's two branch slots
-redirect_kind         in    2      0: branch, train the line's successor pointer; 1 to 3: exception, no training
+redirect_checkpoint   in    6      kinds 0 and 1: the last line of which some micro-ops were correct
+redirect_taken        in    2      kinds 0 and 1: actual directions of that line's two branch slots
+redirect_kind         in    2      see the table below
 ===================== ===== ====== ==================================================
 
-The named line must be one that rename has already received, and it stays allocated.
+====== ===============================================================================
+kind   redirect
+====== ===============================================================================
+0      branch at the named line; its successor pointer is trained
+1      exception at the named line; nothing is trained
+2, 3   restart that names no line (trap, interrupt, first fetch); nothing is trained
+====== ===============================================================================
+
+For kinds 0 and 1, the named line must be one that rename has already received, and it stays allocated.
 Every younger checkpoint entry is freed, history is rebuilt from the named entry with redirect_taken, and fetch restarts at redirect_address.
-For kind 0, the successor pointer of the named line is rewritten to the line that the restart finds.
-A redirect that names an entry that is not allocated is ignored and sets STATUS.checkpoint_error, except while no entry is allocated at all.
-Such a redirect, the first after reset or after a walk, starts fetch: its checkpoint number is not read, history stays as it is, and nothing is trained.
-Lines on the rename port in the redirect's pin cycle and the cycle after it are still transferred, and rename discards them as younger than the named line.
+For kind 0, the successor pointer of the named line is rewritten to the line that the restart finds, provided that the redirect leaves the line after its last micro-op, that is, every branch slot other than a branch that ends the line has redirect_taken equal to its built direction.
+A redirect of kind 0 or 1 that names an entry that is not allocated, while some entry is, is ignored and sets STATUS.checkpoint_error.
+
+A redirect of kind 2 or 3 reads neither redirect_checkpoint nor redirect_taken.
+It frees every checkpoint entry, rebuilds history from the lines retired so far, including one that retires in the same cycle, and restarts fetch at redirect_address.
+A redirect of kind 0 or 1 while no entry is allocated is taken the same way, which lets the first redirect after reset or after a walk start fetch.
+
+Lines on the rename port in the redirect's pin cycle and the cycle after it are still transferred, and rename discards them as younger than the named line, or for kinds 2 and 3 as younger than every retired line.
+From the second cycle after the pin cycle, the port offers only lines of the new path.
+A redirect is never lost.
+One that arrives while an invalidate walk is pending or running, or while the fill unit's write or a stall holds fetch back, is held and restarts fetch as soon as that ends, and a newer redirect replaces it.
 
 Retire (south)
 ~~~~~~~~~~~~~~
@@ -202,7 +222,8 @@ A checkpoint error in the same cycle as a COMMAND clear leaves STATUS.checkpoint
 Every address other than ID and SCRATCH is passed to the core, so an unmapped address answers with its error after the handshake.
 Byte strobes apply to SCRATCH and CONTROL; a write to COMMAND acts on the bits whose strobes are set.
 With pointer_enable at 0, the loop never follows a pointer and waits for the verify predictor's successor after every line.
-With override_enable at 0, the verify predictor still trains but never overrides.
+With override_enable at 0, the verify predictor still trains but never overrides a line that ends with a branch.
+A line that ends with a plain micro-op is still corrected when the line fetched after it is not at the next address, because the branch unit cannot see that fault.
 
 Timing at the ports
 -------------------
@@ -238,13 +259,18 @@ Requests that meet
 requests                                           outcome
 ================================================== =================================================================
 fill write and a read of the same set and way      the loop indexes no line of the victim way in the write cycle or the cycle before, and a line wanted there is looked up again by address after the write
+fill write and a restart lookup of the same set    a lookup compares its tags in the cycle that its set goes to the data banks, and none starts in the write cycle or the cycle before, so its tags and data are both read before the write or both after it
+override raised by a line that waits for rename    the line is delivered whole, and its kill with slot 8 waits until rename takes it
+pointer into a way that a fill has since replaced  the new line is fetched; after a line that ends with a plain micro-op the verify predictor overrides it, after any other line the branch unit redirects
 pointer write and fill write to one tag entry      the fill wins the write port; a pointer write to a set and way that a fill wrote since the pointer write was queued is dropped
 pointer writes with the pointer queue full          the new pointer write is dropped
 predictor update and prediction read of one table  the update takes the table's port; that table gives no prediction for the line whose read was lost, and a line without a target prediction is never overridden
 redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
 redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
-invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until the next redirect
+invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until a redirect
+redirect while a walk is pending or running        the redirect is held and restarts fetch when the walk ends
 retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)
+retire and a redirect of kind 2 or 3 in one cycle  the retire acts first, so the rebuilt history includes the retired line
 retire and redirect in one cycle                   both act; a retire of the entry that the redirect names still frees it
 APB access to a core register and core reset       completes with apb_pslverr
 ================================================== =================================================================

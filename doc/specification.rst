@@ -39,8 +39,9 @@ Line and tag entry
 
 A line is identified by the address of its first micro-op.
 Its set is address bits 7:2 and its tag is address bits 47:8, so the whole address is kept and two lines never alias.
-Micro-ops are stored in the order that decode delivered them, which may cross taken conditional branches.
-The directions of up to two conditional branches are stored with the line, which makes the line a trace of one path.
+A line holds micro-ops of consecutive addresses, so its address plus four times its count is the address after its last micro-op.
+A conditional branch inside a line was not taken when the line was built, and only the last micro-op can change the flow (a taken conditional branch, a direct jump or call, an indirect branch, a return or a trap).
+The directions of up to two conditional branches are stored with the line.
 
 Half 0 of a line holds micro-ops 0 to 3 in bits 223:0 and immediate bytes 0 to 3 in bits 255:224.
 Half 1 holds micro-ops 4 to 7 and immediate bytes 4 to 7 in the same places.
@@ -58,7 +59,7 @@ pointer_way   11:10    successor way
 confidence    9:8      2-bit saturating confidence of the pointer
 path_tag      7:6      path hash under which the pointer was trained
 count         5:2      micro-ops in the line, 1 to 8 (the fall-through offset in words)
-exit          1:0      how the line ends, as in the interface document
+exit          1:0      how the line ends, as in the interface document (1: the line ends with a conditional branch)
 ============= ======== ===============================================================
 
 Branch slot 0 is the line's first conditional branch and slot 1 its second.
@@ -107,6 +108,7 @@ The path hash for line L is bits 1:0 XOR 3:2 XOR 5:4 of the set of the line fetc
 A restart reads the four ways of the restart address's set and compares their tags in the cycle that they are valid.
 Because the hit way is known only from that compare, a restart enables the data banks of all four ways, while a pointer fetch enables only its own way's.
 The first valid way, lowest first, whose tag equals the address's tag is the hit way, and the loop continues from it as if it had been fetched by a pointer.
+A lookup's tag compare and its data bank read address fall in the same cycle, so a fill write cannot land between its tag read and its data read as long as no lookup starts in the write cycle or the cycle before (see Fill unit).
 A restart that finds no line sends a miss request with the restart address and delivers nothing until the fill unit writes that address or a redirect arrives.
 
 A redirect or override clears the valid bit of every younger line in the data and verify stages and in the output queue, together with any override that those lines would raise.
@@ -114,6 +116,9 @@ It also drops the fill unit's partial line and any pending restart or miss.
 Lines of an override that already reached rename are dropped there by rename_kill.
 
 After reset and after every invalidate walk, fetch is idle until the first redirect.
+A redirect is held in the pending restart register until its lookup starts, so one that arrives while a walk is pending or running, during a fill write window or during a stall is never lost.
+A walk drops a pending override or fill restart when it starts, because the lines they came from are gone, but keeps a pending redirect.
+A redirect that arrives once the walk has been requested waits for the walk to end, so it always starts the path that fetch follows after the walk.
 
 After every core reset the verify predictor clears its tables: for 256 cycles, in parallel with the 64-cycle tag walk, it writes zero to every row of the seven predictor memories.
 The memories have no reset, and their first reads would otherwise give unknown predictions.
@@ -148,12 +153,13 @@ and path that P's pointer already names       write)
 P's pointer is followed and the verify of P   confidence raised by one, up to 3
 agrees with the line fetched after it
 an override of P, once its restart finds X    pointer to X, confidence 1
-a redirect of kind 0 naming P, once its       pointer to X, confidence 1
-restart finds X
+a redirect of kind 0 naming P that leaves P   pointer to X, confidence 1
+after its last micro-op, once its restart
+finds X
 ============================================= ==================================================================
 
 A restart after a miss trains the line that preceded the miss.
-A redirect of kind 1 to 3, and a restart after a walk, train nothing.
+A redirect of kind 1, 2 or 3, and a restart after a walk, train nothing.
 A queued write to a set and way that a fill has written since the write was queued is dropped, and so is a new write that finds the queue full.
 
 A line of correctly predicted code therefore gets confidence 1 from the first restart and 2 from the second, and is followed at one line a cycle from its third visit.
@@ -169,7 +175,11 @@ A line closes:
 
 - when its eighth micro-op is added;
 - before a third conditional branch, which then starts the next line;
+- after a taken conditional branch;
+- after a direct jump or call;
 - after an indirect branch, a return or a trap.
+
+Every point where decode's stream leaves the next address therefore ends a line, and the micro-ops of a line lie at consecutive addresses.
 
 A beat with fill_start set drops the partial line and starts a new one.
 A beat may close one line and start the next.
@@ -200,10 +210,12 @@ provider                3      0 bimodal, 1 to 4 tagged table
 provider_row            32     the provider's row as read
 target_row              64     the row of the chosen target bank as read
 read_lost               6      which of the six reads an update displaced
+exit                    2      how the line ends, as in the tag entry
 ======================= ====== ==============================================================
 
 Redirect and override read an entry chosen by number, and retire reads the oldest.
-A redirect restores history from the named entry, frees every younger entry and keeps the named one.
+A redirect of kind 0 or 1 restores history from the named entry, frees every younger entry and keeps the named one.
+A redirect of kind 2 or 3, and any redirect while no entry is allocated, frees every entry and restores the retired history.
 An override does the same from the overriding line's entry.
 Retire frees the oldest entry and sends one update to the predictor tables.
 
@@ -217,6 +229,7 @@ The global history is 64 bits.
 Each fetched line L shifts two bits into it: fold2(address bits 17:2) XOR (taken AND branch_mask), where fold2 is the XOR of the 2-bit slices of its argument.
 A redirect rebuilds history as the named entry's history shifted by the same two bits, with redirect_taken in place of taken.
 An override rebuilds it from the overriding line's entry with the line's own taken bits.
+The retired history is kept the same way from the retiring line's entry with retire_taken, one shift a retire, and a redirect that names no line takes it, with the line that retires in the same cycle included.
 
 Table addresses
 ~~~~~~~~~~~~~~~
@@ -228,7 +241,7 @@ table          row                                          tag or entry
 ============== ============================================ ============================================
 bimodal        A[9:2]                                       entry e = A[12:10]: slot 0 in bits 4e+1:4e, slot 1 in 4e+3:4e+2
 T1 to T4       A[9:2] XOR fold8(h[Hi-1:0])                  fold25 of h[Hi-1:0] XOR A[34:10]
-target banks   A[9:2] XOR fold8(h[15:0])                    A[24:10], 15 bits
+target banks   A[9:2] XOR fold8(h[15:0])                    {A[24:18], A[17:10] XOR A[9:2]}, 15 bits
 ============== ============================================ ============================================
 
 The history lengths Hi are 8, 16, 32 and 64 bits for T1 to T4.
@@ -240,10 +253,15 @@ Prediction
 
 The provider is the highest tagged table whose row is valid with a matching tag, or else the bimodal table.
 The predicted direction of each slot in branch_mask is the top bit of the provider's counter for that slot.
-The line's last branch slot is slot 1 if branch_mask bit 1 is set, otherwise slot 0, and target bank b holds the successor for the last slot going in direction b.
-A line without a conditional branch uses bank 0.
+A line that ends with a plain micro-op (exit 0) has one successor, the next address A + 4 x count, and that is its prediction, without any table.
+A line that ends with a conditional branch (exit 1) has two successors, and target bank b holds the one for that branch going in direction b.
+Its last branch slot is slot 1 if branch_mask bit 1 is set, otherwise slot 0, and the predicted direction of that slot chooses the bank.
+A line that ends with an indirect branch, a return, a trap, a direct jump or a call (exits 2 and 3) uses bank 0.
+The predicted directions of branches inside a line choose nothing.
+A line is never cut short after it is fetched, so where the tables disagree with a built direction inside the line, the line is still delivered whole with its built successor, and the branch unit finds the wrong direction.
+The target tag mixes A[9:2] into the block address, so two lines of one 1 KiB block that meet in a row never take each other's successor.
 
-The predicted successor is the chosen bank's address when its row is valid with a matching tag and its read was not displaced.
+For exits 1 to 3, the predicted successor is the chosen bank's address when its row is valid with a matching tag and its read was not displaced.
 Otherwise there is no target prediction, and the sequential address A + 4 x count stands in, only for a loop that waits for a successor.
 
 Override
@@ -251,6 +269,9 @@ Override
 
 The predicted successor of L is compared with the address of the line that the loop fetched after L.
 When L has a target prediction, CONTROL.override_enable is 1, and the two differ, L overrides: fetch restarts at the predicted successor, every line younger than L is cleared, checkpoints younger than L are freed, and rename_kill names L with slot 8.
+The predicted successor always follows L's last micro-op, so the override leaves L whole, wherever L waits.
+An exit-0 line always has a target prediction, and it overrides with CONTROL.override_enable at 0 too.
+The branch unit cannot see a wrong line after a plain micro-op, so this compare is what keeps a stale pointer (one into a way that a fill has since replaced) from sending the core down a wrong path.
 When the loop waits after L for a successor, the predicted successor (or the sequential address) is the restart address, and nothing is killed.
 When a stall delays the line after L beyond I+4, L's verify result is held and compared when that line is fetched, so under stalls an override can come later than I+5.
 
@@ -261,7 +282,9 @@ Retire reads the oldest entry and, in the next cycle, writes the tables:
 
 - the provider's counters for the slots in branch_mask move one step towards retire_taken, and the provider's row is written with them if it changed;
 - when a predicted direction was wrong and the provider is not T4, the next longer table gets a new row with the line's tag and counters at weak values (4 for taken, 3 for not taken);
-- the target bank of the actual last direction: a row with the line's tag and the same successor gets its hysteresis raised, a different successor lowers the hysteresis or, at 0, is replaced with hysteresis 1, and any other row is replaced by the line's own with hysteresis 1.
+- when the line ends with a branch (exits 1 to 3) and was followed whole, that is, every branch slot inside it went its built direction: the target bank of the actual direction of a conditional branch that ends the line, or bank 0 for exits 2 and 3, where a row with the line's tag and the same successor gets its hysteresis raised, a different successor lowers the hysteresis or, at 0, is replaced with hysteresis 1, and any other row is replaced by the line's own with hysteresis 1.
+
+A line left at a branch inside it has retire_target at that branch's target, which is no successor of the whole line, so it updates no target bank.
 
 A row that would be written unchanged is not written, and a table whose read was displaced for this line is not written.
 Note that a line retires with only its predicted target bank marked, so a line fetched during the clear after reset still writes the bank of its other direction.
