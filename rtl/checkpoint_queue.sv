@@ -16,6 +16,7 @@ module checkpoint_queue #(
   input  logic [1:0]  allocate_taken,
   input  logic [1:0]  allocate_mask,
   input  logic [1:0]  allocate_path,
+  input  logic [1:0]  allocate_exit,
   output logic [5:0]  allocate_number,
 
   // VERIFY FIELDS, CYCLE I+3
@@ -30,6 +31,7 @@ module checkpoint_queue #(
   // REDIRECT AND OVERRIDE
   input  logic        redirect_request,
   input  logic [5:0]  redirect_checkpoint,
+  input  logic        redirect_unnamed,       // kind 2 or 3
   output logic        redirect_legal,
   output logic        redirect_named,
   input  logic        override_flush,
@@ -40,6 +42,7 @@ module checkpoint_queue #(
   output logic [1:0]  named_taken,
   output logic [1:0]  named_mask,
   output logic [1:0]  named_path,
+  output logic [1:0]  named_exit,
 
   // RETIRE PINS
   input  logic        retire_valid,
@@ -52,6 +55,8 @@ module checkpoint_queue #(
   output logic [63:0] oldest_history,
   output logic [34:2] oldest_address,
   output logic [1:0]  oldest_mask,
+  output logic [1:0]  oldest_taken,
+  output logic [1:0]  oldest_exit,
   output logic [1:0]  oldest_predicted,
   output logic [2:0]  oldest_provider,
   output logic [31:0] oldest_provider_row,
@@ -103,9 +108,9 @@ module checkpoint_queue #(
 
   assign redirect_age = age(redirect_checkpoint, head);
   assign override_age = age(override_checkpoint, head);
-  // With no entry allocated, a redirect names nothing and is taken without a checkpoint, so that fetch can start after reset.
-  assign redirect_named = redirect_request & (redirect_checkpoint < DEPTH) & (redirect_age < occupancy);
-  assign redirect_legal = redirect_named | (redirect_request & (occupancy == 6'd0));
+  // Kinds 2 and 3 name no line, and with no entry allocated any redirect is taken that way, so that fetch can start after reset.
+  assign redirect_named = redirect_request & ~redirect_unnamed & (redirect_checkpoint < DEPTH) & (redirect_age < occupancy);
+  assign redirect_legal = redirect_named | (redirect_request & (redirect_unnamed | (occupancy == 6'd0)));
   assign override_allocated = (override_checkpoint < DEPTH) & (override_age < occupancy);
   assign retire_go = retire_q_valid & (occupancy != 6'd0) & (retire_q_checkpoint == head);
   assign checkpoint_error = (retire_q_valid & ~retire_go) | (redirect_request & ~redirect_legal);
@@ -127,7 +132,7 @@ module checkpoint_queue #(
       cut_tail = advance(redirect_checkpoint);
       cut_occupancy = redirect_age + 6'd1;
     end
-    else if (override_allocated) begin
+    else if (override_allocated & ~redirect_legal) begin
       cut_tail = advance(override_checkpoint);
       cut_occupancy = override_age + 6'd1;
     end
@@ -162,6 +167,7 @@ module checkpoint_queue #(
   logic [1:0]  entry_taken [CHECKPOINT_DEPTH];
   logic [1:0]  entry_mask [CHECKPOINT_DEPTH];
   logic [1:0]  entry_path [CHECKPOINT_DEPTH];
+  logic [1:0]  entry_exit [CHECKPOINT_DEPTH];
   logic [1:0]  entry_predicted [CHECKPOINT_DEPTH];
   logic [2:0]  entry_provider [CHECKPOINT_DEPTH];
   logic [31:0] entry_provider_row [CHECKPOINT_DEPTH];
@@ -177,6 +183,7 @@ module checkpoint_queue #(
     logic [1:0]  taken_q;
     logic [1:0]  mask_q;
     logic [1:0]  path_q;
+    logic [1:0]  exit_q;
     logic [1:0]  predicted_q;
     logic [2:0]  provider_q;
     logic [31:0] provider_row_q;
@@ -204,6 +211,7 @@ module checkpoint_queue #(
       taken_q <= allocate_taken;
       mask_q <= allocate_mask;
       path_q <= allocate_path;
+      exit_q <= allocate_exit;
     end
 
     always_ff @(posedge verify_clock) begin
@@ -220,6 +228,7 @@ module checkpoint_queue #(
     assign entry_taken[index] = taken_q;
     assign entry_mask[index] = mask_q;
     assign entry_path[index] = path_q;
+    assign entry_exit[index] = exit_q;
     assign entry_predicted[index] = predicted_q;
     assign entry_provider[index] = provider_q;
     assign entry_provider_row[index] = provider_row_q;
@@ -239,6 +248,7 @@ module checkpoint_queue #(
     named_taken = 2'd0;
     named_mask = 2'd0;
     named_path = 2'd0;
+    named_exit = 2'd0;
     for (int index = 0; index < CHECKPOINT_DEPTH; index++) begin
       if (named_number == 6'(index)) begin
         named_history = entry_history[index][61:0];
@@ -247,6 +257,7 @@ module checkpoint_queue #(
         named_taken = entry_taken[index];
         named_mask = entry_mask[index];
         named_path = entry_path[index];
+        named_exit = entry_exit[index];
       end
     end
   end
@@ -256,6 +267,8 @@ module checkpoint_queue #(
     oldest_history = 64'd0;
     oldest_address = 33'd0;
     oldest_mask = 2'd0;
+    oldest_taken = 2'd0;
+    oldest_exit = 2'd0;
     oldest_predicted = 2'd0;
     oldest_provider = 3'd0;
     oldest_provider_row = 32'd0;
@@ -266,6 +279,8 @@ module checkpoint_queue #(
         oldest_history = entry_history[index];
         oldest_address = entry_address[index];
         oldest_mask = entry_mask[index];
+        oldest_taken = entry_taken[index];
+        oldest_exit = entry_exit[index];
         oldest_predicted = entry_predicted[index];
         oldest_provider = entry_provider[index];
         oldest_provider_row = entry_provider_row[index];

@@ -110,6 +110,7 @@ module fill_unit (
 
   // SEGMENT OF THE HEAD BEAT
   // Each cycle takes micro-ops from the head beat up to the first point that closes the line, so at most one line closes.
+  // Every micro-op that leaves the next address closes its line, so a line's micro-ops lie at consecutive addresses.
   logic        head_valid;
   logic        head_start;
   logic [47:2] head_address;
@@ -171,6 +172,18 @@ module fill_unit (
           if (head_kind[2*index +: 2] == 2'd2) begin
             close = 1'b1;
             close_exit = 2'd2;
+            segment_end = 3'(index + 1);
+            done = 1'b1;
+          end
+          else if (head_kind[2*index +: 2] == 2'd3) begin
+            close = 1'b1;
+            close_exit = 2'd3;
+            segment_end = 3'(index + 1);
+            done = 1'b1;
+          end
+          else if ((head_kind[2*index +: 2] == 2'd1) & head_taken[index]) begin
+            close = 1'b1;
+            close_exit = 2'd1;
             segment_end = 3'(index + 1);
             done = 1'b1;
           end

@@ -25,6 +25,7 @@ module next_line #(
   output logic         redirect_request,       // registered redirect, before its checkpoint check
   output logic [5:0]   redirect_request_checkpoint,
   output logic [1:0]   redirect_request_taken,
+  output logic         redirect_request_unnamed,
   input  logic         redirect_legal,
   input  logic         redirect_named,
   output logic         redirect_flush,
@@ -33,6 +34,9 @@ module next_line #(
   input  logic [7:2]   named_set,
   input  logic [1:0]   named_way,
   input  logic [1:0]   named_path,
+  input  logic [1:0]   named_taken,
+  input  logic [1:0]   named_mask,
+  input  logic [1:0]   named_exit,
 
   // VERIFY PREDICTOR
   input  logic         restart_valid,
@@ -113,6 +117,7 @@ module next_line #(
   assign redirect_request = redirect_q_valid;
   assign redirect_request_checkpoint = redirect_q_checkpoint;
   assign redirect_request_taken = redirect_q_taken;
+  assign redirect_request_unnamed = redirect_q_kind[1];
 
   // FLUSH
   logic redirect_accept;
@@ -124,6 +129,16 @@ module next_line #(
   assign override_flush = override_pulse;
   assign flush = redirect_accept | override_pulse;
   assign redirect_event = redirect_accept;
+
+  // A branch redirect trains the named line only when it leaves that line after its last micro-op, since a
+  // pointer must name a successor of the whole line. A line that the walk will clear is not trained either.
+  logic [1:0] named_end_slot;
+  logic [1:0] named_inside;
+  logic       redirect_trains;
+
+  assign named_end_slot = (named_exit == 2'd1) ? (named_mask[1] ? 2'b10 : 2'b01) : 2'b00;
+  assign named_inside = named_mask & ~named_end_slot;
+  assign redirect_trains = redirect_named & (redirect_q_kind == 2'd0) & ~|(named_inside & (redirect_q_taken ^ named_taken)) & ~walk_busy & ~walk_request;
 
   // INVALIDATE WALK
   // A walk waits for the fill unit's write window to close, because both write the tag arrays.
@@ -227,7 +242,8 @@ module next_line #(
   assign checkpoints_due = {1'b0, checkpoint_occupancy} + {6'b0, stage_fetch | stage_lookup} + {6'b0, fetch_valid_q};
   assign checkpoint_stall = checkpoints_due >= 7'(CHECKPOINT_DEPTH);
   assign fetch_stall = credit_stall | checkpoint_stall;
-  assign lookup_stall = fetch_stall | fill_block | walk_active;
+  // A restart waits while a walk is requested or pending too, so that a redirect held over the walk starts the path after it.
+  assign lookup_stall = fetch_stall | fill_block | walk_busy | walk_request;
 
   // NEXT-ADDRESS PRIORITY
   // The pointer is the last choice, so the tag read data passes only the final select on its way back to the address pins.
@@ -374,23 +390,30 @@ module next_line #(
 
   assign verify_restart = restart_valid & ~flush & ~walk_active;
 
+  // A walk drops a pending override or fill restart, whose lines it clears, but keeps a pending redirect.
+  logic pending_redirect;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid <= 1'b0;
+      pending_redirect <= 1'b0;
       override_pulse <= 1'b0;
     end
     else begin
       if (redirect_accept) begin
         pending_valid <= ~redirect_go;
+        pending_redirect <= ~redirect_go;
       end
       else if (walk_start) begin
-        pending_valid <= 1'b0;
+        pending_valid <= pending_redirect;
       end
       else if (verify_restart | fill_restart) begin
         pending_valid <= 1'b1;
+        pending_redirect <= 1'b0;
       end
       else if (pending_go) begin
         pending_valid <= 1'b0;
+        pending_redirect <= 1'b0;
       end
       override_pulse <= verify_restart & restart_kill;
     end
@@ -399,11 +422,14 @@ module next_line #(
   always_ff @(posedge clk) begin
     if (redirect_accept) begin
       pending_address <= redirect_q_address;
-      pending_trainee_valid <= redirect_named & (redirect_q_kind == 2'd0);
+      pending_trainee_valid <= redirect_trains;
       pending_trainee_set <= named_set;
       pending_trainee_way <= named_way;
       pending_trainee_path <= named_path;
       pending_agree <= 1'b0;
+    end
+    else if (walk_start) begin
+      pending_trainee_valid <= 1'b0;
     end
     else if (verify_restart) begin
       pending_address <= restart_address;
@@ -436,7 +462,7 @@ module next_line #(
 
   always_ff @(posedge clk) begin
     if (redirect_go) begin
-      lookup_trainee_valid <= redirect_named & (redirect_q_kind == 2'd0);
+      lookup_trainee_valid <= redirect_trains;
       lookup_trainee_set <= named_set;
       lookup_trainee_way <= named_way;
       lookup_trainee_path <= named_path;

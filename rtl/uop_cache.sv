@@ -115,6 +115,7 @@ module uop_cache #(
   logic          redirect_request;
   logic [5:0]    redirect_request_checkpoint;
   logic [1:0]    redirect_request_taken;
+  logic          redirect_request_unnamed;
   logic          redirect_legal;
   logic          redirect_named;
   logic          redirect_flush;
@@ -127,6 +128,7 @@ module uop_cache #(
   logic [1:0]    named_taken;
   logic [1:0]    named_mask;
   logic [1:0]    named_path;
+  logic [1:0]    named_exit;
 
   logic          restart_valid;
   logic          restart_kill;
@@ -185,6 +187,8 @@ module uop_cache #(
   logic [63:0]   oldest_history;
   logic [34:2]   oldest_address;
   logic [1:0]    oldest_mask;
+  logic [1:0]    oldest_taken;
+  logic [1:0]    oldest_exit;
   logic [1:0]    oldest_predicted;
   logic [2:0]    oldest_provider;
   logic [31:0]   oldest_provider_row;
@@ -232,6 +236,7 @@ module uop_cache #(
     .redirect_request            (redirect_request),
     .redirect_request_checkpoint (redirect_request_checkpoint),
     .redirect_request_taken      (redirect_request_taken),
+    .redirect_request_unnamed    (redirect_request_unnamed),
     .redirect_legal              (redirect_legal),
     .redirect_named              (redirect_named),
     .redirect_flush              (redirect_flush),
@@ -240,6 +245,9 @@ module uop_cache #(
     .named_set                   (named_address[7:2]),
     .named_way                   (named_way),
     .named_path                  (named_path),
+    .named_taken                 (named_taken),
+    .named_mask                  (named_mask),
+    .named_exit                  (named_exit),
     .restart_valid               (restart_valid),
     .restart_kill                (restart_kill),
     .restart_address             (restart_address),
@@ -391,6 +399,7 @@ module uop_cache #(
     .fetch_count             (fetch_count),
     .fetch_taken             (fetch_taken),
     .fetch_mask              (fetch_mask),
+    .fetch_exit              (fetch_exit),
     .fetch_path              (fetch_path),
     .fetch_pointer           (fetch_pointer),
     .fetch_checkpoint        (fetch_checkpoint),
@@ -412,6 +421,8 @@ module uop_cache #(
     .oldest_history          (oldest_history),
     .oldest_address          (oldest_address),
     .oldest_mask             (oldest_mask),
+    .oldest_taken            (oldest_taken),
+    .oldest_exit             (oldest_exit),
     .oldest_predicted        (oldest_predicted),
     .oldest_provider         (oldest_provider),
     .oldest_provider_row     (oldest_provider_row),
@@ -460,6 +471,7 @@ module uop_cache #(
     .allocate_taken      (fetch_taken),
     .allocate_mask       (fetch_mask),
     .allocate_path       (fetch_path),
+    .allocate_exit       (fetch_exit),
     .allocate_number     (fetch_checkpoint),
     .verify_write        (verify_write),
     .verify_checkpoint   (verify_checkpoint),
@@ -470,6 +482,7 @@ module uop_cache #(
     .verify_read_lost    (verify_read_lost),
     .redirect_request    (redirect_request),
     .redirect_checkpoint (redirect_request_checkpoint),
+    .redirect_unnamed    (redirect_request_unnamed),
     .redirect_legal      (redirect_legal),
     .redirect_named      (redirect_named),
     .override_flush      (override_flush),
@@ -480,6 +493,7 @@ module uop_cache #(
     .named_taken         (named_taken),
     .named_mask          (named_mask),
     .named_path          (named_path),
+    .named_exit          (named_exit),
     .retire_valid        (retire_valid),
     .retire_checkpoint   (retire_checkpoint),
     .retire_taken        (retire_taken),
@@ -490,6 +504,8 @@ module uop_cache #(
     .oldest_history      (oldest_history),
     .oldest_address      (oldest_address),
     .oldest_mask         (oldest_mask),
+    .oldest_taken        (oldest_taken),
+    .oldest_exit         (oldest_exit),
     .oldest_predicted    (oldest_predicted),
     .oldest_provider     (oldest_provider),
     .oldest_provider_row (oldest_provider_row),

@@ -10,6 +10,7 @@ module verify_predictor (
   input  logic [3:0]   fetch_count,
   input  logic [1:0]   fetch_taken,
   input  logic [1:0]   fetch_mask,
+  input  logic [1:0]   fetch_exit,
   input  logic [1:0]   fetch_path,
   input  logic [12:0]  fetch_pointer,
   input  logic [5:0]   fetch_checkpoint,
@@ -37,6 +38,8 @@ module verify_predictor (
   input  logic [63:0]  oldest_history,
   input  logic [34:2]  oldest_address,
   input  logic [1:0]   oldest_mask,
+  input  logic [1:0]   oldest_taken,
+  input  logic [1:0]   oldest_exit,
   input  logic [1:0]   oldest_predicted,
   input  logic [2:0]   oldest_provider,
   input  logic [31:0]  oldest_provider_row,
@@ -105,6 +108,11 @@ module verify_predictor (
     return result;
   endfunction
 
+  // The target tag mixes in the row's address bits, so two lines of one 1 KiB block never share a row's entry.
+  function automatic logic [14:0] target_tag(input logic [24:2] address);
+    return {address[24:18], address[17:10] ^ address[9:2]};
+  endfunction
+
   function automatic logic [2:0] step_three(input logic [2:0] counter, input logic taken);
     logic [2:0] result;
     result = counter;
@@ -136,9 +144,23 @@ module verify_predictor (
   assign live = ~flush & ~walk_active;
 
   // GLOBAL HISTORY
-  logic [1:0] named_bits;
+  logic [1:0]  named_bits;
+  logic [63:0] retired_history;
+  logic [63:0] retired_next;
 
   assign named_bits = fold_address(named_address) ^ ((redirect_flush ? redirect_taken : named_taken) & named_mask);
+
+  // A redirect that names no line takes the retired history, with a line retiring in the same cycle already in it.
+  assign retired_next = retire_go ? {oldest_history[61:0], fold_address(oldest_address[17:2]) ^ (retire_taken & oldest_mask)} : retired_history;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired_history <= 64'd0;
+    end
+    else begin
+      retired_history <= retired_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -146,6 +168,9 @@ module verify_predictor (
     end
     else if (redirect_named | (override_flush & ~redirect_flush)) begin
       history <= {named_history[61:0], named_bits};
+    end
+    else if (redirect_flush) begin
+      history <= retired_next;
     end
     else if (fetch_valid) begin
       history <= {history[61:0], fold_address(fetch_address[17:2]) ^ (fetch_taken & fetch_mask)};
@@ -157,6 +182,8 @@ module verify_predictor (
   logic [63:0] update_history;
   logic [34:2] update_address;
   logic [1:0]  update_mask;
+  logic [1:0]  update_built;
+  logic [1:0]  update_exit;
   logic [1:0]  update_predicted;
   logic [2:0]  update_provider;
   logic [31:0] update_provider_row;
@@ -178,6 +205,8 @@ module verify_predictor (
     update_history <= oldest_history;
     update_address <= oldest_address;
     update_mask <= oldest_mask;
+    update_built <= oldest_taken;
+    update_exit <= oldest_exit;
     update_predicted <= oldest_predicted;
     update_provider <= oldest_provider;
     update_provider_row <= oldest_provider_row;
@@ -243,6 +272,12 @@ module verify_predictor (
   end
 
   // TARGET UPDATE
+  // Only a line that ends with a conditional branch has two successors, and one that ends with a plain micro-op
+  // needs no bank at all. A line left at a branch inside it has the branch's target as retire_target, which is
+  // no successor of the whole line, so it trains no bank.
+  logic [1:0] end_slot;
+  logic [1:0] inside_mask;
+  logic       followed_whole;
   logic       actual_direction;
   logic       predicted_direction;
   logic       same_bank;
@@ -253,15 +288,18 @@ module verify_predictor (
   logic       target_changed;
   logic [1:0] target_write;
 
-  assign actual_direction = update_mask[1] ? update_taken[1] : (update_mask[0] & update_taken[0]);
-  assign predicted_direction = update_mask[1] ? update_predicted[1] : (update_mask[0] & update_predicted[0]);
+  assign end_slot = (update_exit == 2'd1) ? (update_mask[1] ? 2'b10 : 2'b01) : 2'b00;
+  assign inside_mask = update_mask & ~end_slot;
+  assign followed_whole = ~|(inside_mask & (update_taken ^ update_built)) & (update_exit != 2'd0);
+  assign actual_direction = |(end_slot & update_taken);
+  assign predicted_direction = |(end_slot & update_predicted);
   assign same_bank = actual_direction == predicted_direction;
-  assign target_match = same_bank & update_target_row[63] & (update_target_row[60:46] == update_address[24:10]);
+  assign target_match = same_bank & update_target_row[63] & (update_target_row[60:46] == target_tag(update_address[24:2]));
   assign same_successor = update_target_row[45:0] == update_target;
   assign hysteresis = update_target_row[62:61];
 
   always_comb begin
-    target_new_row = {1'b1, 2'd1, update_address[24:10], update_target};
+    target_new_row = {1'b1, 2'd1, target_tag(update_address[24:2]), update_target};
     target_changed = 1'b1;
     if (target_match & same_successor) begin
       target_new_row = {update_target_row[63], hysteresis + {1'b0, hysteresis != 2'd3}, update_target_row[60:0]};
@@ -272,8 +310,8 @@ module verify_predictor (
     end
   end
 
-  assign target_write[0] = update_valid & target_changed & ~actual_direction & ~(same_bank & update_read_lost[5]);
-  assign target_write[1] = update_valid & target_changed & actual_direction & ~(same_bank & update_read_lost[5]);
+  assign target_write[0] = update_valid & followed_whole & target_changed & ~actual_direction & ~(same_bank & update_read_lost[5]);
+  assign target_write[1] = update_valid & followed_whole & target_changed & actual_direction & ~(same_bank & update_read_lost[5]);
 
   // TABLE CLEAR
   // After every core reset each row of the seven tables is written to zero, because the macros power up unknown.
@@ -334,7 +372,8 @@ module verify_predictor (
   logic [1:0]  second_way;
   logic [3:0]  second_count;
   logic [1:0]  second_taken;
-  logic [1:0]  second_mask;
+  logic [1:0]  second_end_slot;
+  logic        second_plain_end;
   logic [1:0]  second_path;
   logic [12:0] second_pointer;
   logic [5:0]  second_checkpoint;
@@ -355,7 +394,8 @@ module verify_predictor (
     second_way <= fetch_way;
     second_count <= fetch_count;
     second_taken <= fetch_taken;
-    second_mask <= fetch_mask;
+    second_end_slot <= (fetch_exit == 2'd1) ? (fetch_mask[1] ? 2'b10 : 2'b01) : 2'b00;
+    second_plain_end <= fetch_exit == 2'd0;
     second_path <= fetch_path;
     second_pointer <= fetch_pointer;
     second_checkpoint <= fetch_checkpoint;
@@ -377,7 +417,7 @@ module verify_predictor (
   end
   for (genvar bank = 0; bank < 2; bank++) begin : g_target_hit
     assign target_row[bank] = target_read_data[64*bank +: 64];
-    assign target_hit[bank] = target_row[bank][63] & (target_row[bank][60:46] == second_address[24:10]) & ~second_lost[5 + bank];
+    assign target_hit[bank] = target_row[bank][63] & (target_row[bank][60:46] == target_tag(second_address[24:2])) & ~second_lost[5 + bank];
   end
 
   // STAGE I+3 REGISTERS
@@ -386,7 +426,8 @@ module verify_predictor (
   logic [1:0]  third_way;
   logic [3:0]  third_count;
   logic [1:0]  third_taken;
-  logic [1:0]  third_mask;
+  logic [1:0]  third_end_slot;
+  logic        third_plain_end;
   logic [1:0]  third_path;
   logic [12:0] third_pointer;
   logic [5:0]  third_checkpoint;
@@ -411,7 +452,8 @@ module verify_predictor (
     third_way <= second_way;
     third_count <= second_count;
     third_taken <= second_taken;
-    third_mask <= second_mask;
+    third_end_slot <= second_end_slot;
+    third_plain_end <= second_plain_end;
     third_path <= second_path;
     third_pointer <= second_pointer;
     third_checkpoint <= second_checkpoint;
@@ -454,9 +496,11 @@ module verify_predictor (
     end
   end
 
-  assign last_direction = third_mask[1] ? directions[1] : (third_mask[0] & directions[0]);
+  // Branches inside a line were built not taken and choose nothing, because a line is never cut short.
+  assign last_direction = |(third_end_slot & directions);
   assign chosen_target_row = third_target_row[last_direction];
-  assign target_valid = third_target_hit[last_direction];
+  // A line that ends with a plain micro-op has one successor, the next address, so it takes no bank.
+  assign target_valid = third_target_hit[last_direction] & ~third_plain_end;
   assign successor = target_valid ? chosen_target_row[45:0] : (third_address + 46'(third_count));
 
   assign verify_write = third_valid & ~flush;
@@ -476,6 +520,7 @@ module verify_predictor (
   logic [12:0] fourth_pointer;
   logic [5:0]  fourth_checkpoint;
   logic        fourth_target;
+  logic        fourth_plain_end;
   logic [47:2] fourth_successor;
   logic        held_valid;
   logic [47:2] held_address;
@@ -484,6 +529,7 @@ module verify_predictor (
   logic [12:0] held_pointer;
   logic [5:0]  held_checkpoint;
   logic        held_target;
+  logic        held_plain_end;
   logic [47:2] held_successor;
 
   always_ff @(posedge clk) begin
@@ -501,7 +547,8 @@ module verify_predictor (
     fourth_path <= third_path;
     fourth_pointer <= third_pointer;
     fourth_checkpoint <= third_checkpoint;
-    fourth_target <= target_valid;
+    fourth_target <= target_valid | third_plain_end;
+    fourth_plain_end <= third_plain_end;
     fourth_successor <= successor;
   end
 
@@ -513,6 +560,7 @@ module verify_predictor (
   logic [12:0] candidate_pointer;
   logic [5:0]  candidate_checkpoint;
   logic        candidate_target;
+  logic        candidate_plain_end;
   logic [47:2] candidate_successor;
   logic        next_known;
   logic [47:2] next_address;
@@ -531,6 +579,7 @@ module verify_predictor (
   assign candidate_pointer = fourth_valid ? fourth_pointer : held_pointer;
   assign candidate_checkpoint = fourth_valid ? fourth_checkpoint : held_checkpoint;
   assign candidate_target = fourth_valid ? fourth_target : held_target;
+  assign candidate_plain_end = fourth_valid ? fourth_plain_end : held_plain_end;
   assign candidate_successor = fourth_valid ? fourth_successor : held_successor;
 
   assign next_known = third_valid | second_valid | fetch_valid;
@@ -539,7 +588,8 @@ module verify_predictor (
 
   assign compare = candidate_valid & next_known & live;
   assign mismatch = candidate_successor != next_address;
-  assign override = compare & candidate_target & mismatch & override_enable;
+  // The branch unit cannot see a wrong line after a plain micro-op, so that override never waits for override_enable.
+  assign override = compare & candidate_target & mismatch & (override_enable | candidate_plain_end);
   assign agree = compare & candidate_target & ~mismatch & candidate_pointer[12] & (candidate_pointer[3:2] != 2'd3) & (candidate_pointer[11:6] == next_address[7:2]) & (candidate_pointer[5:4] == next_way);
   assign wait_restart = candidate_valid & ~next_known & loop_waiting & live;
   assign hold = candidate_valid & ~next_known & ~loop_waiting & live;
@@ -561,6 +611,7 @@ module verify_predictor (
       held_pointer <= candidate_pointer;
       held_checkpoint <= candidate_checkpoint;
       held_target <= candidate_target;
+      held_plain_end <= candidate_plain_end;
       held_successor <= candidate_successor;
     end
   end
