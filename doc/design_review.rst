@@ -66,8 +66,8 @@ R24 rename takes a younger line in the cycle after a redirect   rename discards 
 R25 a one-cycle redirect during an invalidate walk or a fill    a redirect is held until its lookup starts, a walk keeps a    bench walk_redirect
     write is dropped and fetch stops for good                   held redirect, and a redirect after a walk request waits for
                                                                 the walk to end
-R26 found by the bench's wrong-path check on the fixed          exit-0 lines take no bank and are always checked against the  bench predictor, workload and every run's
-    design: two lines of one 1 KiB block meet in a target row   next address, with override_enable at 0 too; the target tag   wrong-path check
+R26 found by the bench's wrong-path check on the fixed          exit-0 lines take no bank and are always checked against the  bench stale_pointer, predictor, workload and
+    design: two lines of one 1 KiB block meet in a target row   next address, with override_enable at 0 too; the target tag   every run's wrong-path check
     and take each other's successor, and a pointer into a       mixes in A[9:2]
     replaced way follows a plain micro-op, both unseen by the
     branch unit

@@ -64,6 +64,7 @@ kind    micro-op
 
 Beats enter a two-beat queue at the pins.
 fill_ready is 0 while rst_n is asserted, while an invalidate walk is pending or running, and while the queue is full.
+It falls in the first cycle of a pending walk, the cycle in which STATUS.walk_busy first reads 1.
 The queue fills when the fill unit's write register holds a closed line that waits for the data bank port, or when a beat closes more than one line, which takes a cycle for each line.
 
 Miss request (west)

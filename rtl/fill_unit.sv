@@ -16,7 +16,7 @@ module fill_unit (
 
   // LOOP STATE
   input  logic         walk_active,
-  input  logic         walk_busy,
+  input  logic         walk_busy,              // walk requested, pending or running
   input  logic         drop_partial,
   input  logic         loop_fetching,
   input  logic         fetch_valid,

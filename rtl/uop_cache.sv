@@ -344,7 +344,7 @@ module uop_cache #(
     .fill_kind          (fill_kind),
     .fill_taken         (fill_taken),
     .walk_active        (walk_active),
-    .walk_busy          (walk_busy),
+    .walk_busy          (walk_busy | walk_request),
     .drop_partial       (redirect_flush | override_flush | walk_active),
     .loop_fetching      (loop_fetching),
     .fetch_valid        (fetch_valid),
