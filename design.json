@@ -57,15 +57,15 @@
       "+test=workload",
       "+test=training",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=fill_replace +seed=3",
       "+test=overrides +seed=4",
-      "+test=redirect_offsets +seed=5",
       "+test=resets +seed=6",
-      "+test=misses +seed=7",
       "+test=lines +seed=8",
       "+test=registers +seed=9",
-      "+test=predictor +seed=10"
+      "+test=predictor +seed=10",
+      "+test=override_wait +seed=11",
+      "+test=trap_redirect +seed=14",
+      "+test=walk_redirect +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

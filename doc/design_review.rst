@@ -19,7 +19,7 @@ R2  a fill writes set s, way v in cycle W while the loop        no line of the v
 R3  an override kills younger lines without freeing their       override frees younger entries like a redirect; a retire or   bench overrides; depths 32 and 48 in the
     checkpoints; retire on an empty queue; redirect beyond      redirect naming an unallocated entry is ignored and sets a    depth test
     the depth                                                   sticky error
-R4  a redirect in cycle R; the wrong-path line indexed in R     a redirect or override clears every younger line and every    bench redirect_offsets
+R4  a redirect in cycle R; the wrong-path line indexed in R     a redirect or override clears every younger line and every    bench overrides (its redirect-offset phase)
     overrides in R+5 back onto the discarded path               override that it would raise
 R5  rst_n alone leaves an APB access unacknowledged; presetn    each reset synchronized into the other domain, handshake      bench resets
     alone replays a handshake; a registered ready stays high    cleared on either, PSLVERR during core reset, ready and valid
@@ -52,23 +52,23 @@ R20 an override predicts a branch inside its own line taken     a line is never 
     while the line waits for rename; the line goes out whole    address, an exit-1 line's ending branch alone chooses a
     and the taken target follows its not-taken micro-ops        target bank, and a bank is trained only by a line followed
                                                                 whole
-R21 a restart compares a tag a cycle after reading it, so a     the compare and the data bank address fall in one cycle, and  bench lookup_fill
+R21 a restart compares a tag a cycle after reading it, so a     the compare and the data bank address fall in one cycle, and  bench walk_redirect (its lookup sweep)
     fill can replace the line between the tag read and the      no lookup starts in the write cycle or the one before
     data read
-R22 a line continues past a taken branch or a direct jump, so   a line also closes after a taken conditional branch and a     bench jumps
+R22 a line continues past a taken branch or a direct jump, so   a line also closes after a taken conditional branch and a     bench lines (its jumps loop)
     address plus count is no fall-through and a restart goes    direct jump or call (new fill kind 3, exit 3)
     wrong after a plain micro-op, where nothing checks it
 R23 a trap or interrupt redirect with no allocated checkpoint   redirect kinds 2 and 3 name no line, free every entry and     bench trap_redirect
     is ignored, so the cache goes on down the old path          restore the retired history
-R24 rename takes a younger line in the cycle after a redirect   rename discards lines taken in the redirect's pin cycle and   bench redirect_flush
+R24 rename takes a younger line in the cycle after a redirect   rename discards lines taken in the redirect's pin cycle and   bench backpressure (its flush windows)
     and keeps it ahead of the new path                          the cycle after; from the next cycle only the new path is
                                                                 offered
 R25 a one-cycle redirect during an invalidate walk or a fill    a redirect is held until its lookup starts, a walk keeps a    bench walk_redirect
     write is dropped and fetch stops for good                   held redirect, and a redirect after a walk request waits for
                                                                 the walk to end
-R26 found by the bench's wrong-path check on the fixed          exit-0 lines take no bank and are always checked against the  bench stale_pointer, predictor, workload and
-    design: two lines of one 1 KiB block meet in a target row   next address, with override_enable at 0 too; the target tag   every run's wrong-path check
-    and take each other's successor, and a pointer into a       mixes in A[9:2]
+R26 found by the bench's wrong-path check on the fixed          exit-0 lines take no bank and are always checked against the  bench fill_replace (its stale-pointer
+    design: two lines of one 1 KiB block meet in a target row   next address, with override_enable at 0 too; the target tag   phase), predictor, workload and every
+    and take each other's successor, and a pointer into a       mixes in A[9:2]                                               run's wrong-path check
     replaced way follows a plain micro-op, both unseen by the
     branch unit
 === =========================================================== ============================================================= ===============================================
@@ -90,4 +90,4 @@ R18  17 chains need 17 scan ports; flip-flops nearer 14,000          scan_in and
 R19  seven predictor macros in one row leave channels under 5 um     two rows, every pin channel at least 15 um
 ==== ============================================================== ==================================================================
 
-The tests of the minor findings are the bench runs that exercise them: R12 and R14 in resets and misses, R13 and R15 in training and workload, R17 in every run that checks micro-op contents.
+The tests of the minor findings are the bench runs that exercise them: R12 and R14 in resets, R13 and R15 in training and workload, R17 in every run that checks micro-op contents.

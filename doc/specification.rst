@@ -381,7 +381,7 @@ RTL freeze
 
 The RTL was first frozen at commit 28b5d2f, after every bench run passed, lines and branches were fully covered and the routed design met timing in both modes.
 A second review of the plan then found the cases R20 to R25 of the design review, and the bench's new wrong-path check found R26.
-Their fixes change the line closing rules, the target banks, the redirect kinds and the pending restart, and the RTL is frozen again with them at commit 314d4fe.
+Their fixes change the line closing rules, the target banks, the redirect kinds and the pending restart, and the RTL is frozen again with them at commit 29135b6.
 From here an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 The outline was fixed from the measured areas of the routed design (sign-off run ``full``): 8,434 um2 of placed cells, 213 um2 of taps and end caps, and 16,545 um2 of macros, 25,192 um2 in all.

@@ -14,11 +14,11 @@ PROGRAM_WORDS = 4 * REGION_WORDS
 HALT_ADDRESS = 0x0000_0000_0F00
 EXIT_INDEX = 3 * REGION_WORDS + 1000
 
-PLAIN, BRANCH, INDIRECT, RESERVED = 0, 1, 2, 3
+PLAIN, BRANCH, INDIRECT, JUMP = 0, 1, 2, 3
 MASK56 = (1 << 56) - 1
 MASK64 = (1 << 64) - 1
 
-EXIT_EIGHT, EXIT_BRANCH, EXIT_INDIRECT = 0, 1, 2
+EXIT_PLAIN, EXIT_BRANCH, EXIT_INDIRECT, EXIT_JUMP = 0, 1, 2, 3
 
 
 def address(index):
@@ -56,8 +56,6 @@ class Program:
 
     def put(self, index, kind, target=0, hint=0):
         assert 0 <= index < PROGRAM_WORDS and index not in self.words, index
-        if kind == PLAIN and self.rng.random() < 0.06:
-            kind = RESERVED
         self.words[index] = Instruction(self.rng.getrandbits(56), self.rng.getrandbits(8), kind, hint, target)
 
     def plain(self, index):
@@ -69,6 +67,10 @@ class Program:
             hint = int(sum(pattern) * 2 >= len(pattern))
         self.put(index, BRANCH, target, hint)
         self.pattern[index] = list(pattern)
+
+    def jump(self, index, target):
+        assert target != index + 1
+        self.put(index, JUMP, target, 0)
 
     def indirect(self, index, default_target, chooser=None):
         self.put(index, INDIRECT, default_target, 0)
@@ -102,6 +104,8 @@ class Program:
                     following = self.choose[index](len(path), budget)
                 else:
                     following = instruction.target
+            elif instruction.kind == JUMP:
+                following = instruction.target
             else:
                 following = index + 1
             path.append((index, taken, following))
@@ -121,7 +125,11 @@ def add_exit(program):
 
 # LINE BUILDING
 def build_lines(program, stream):
-    """Fill unit rules on one decode stream of (index, taken); the partial line at its end stays open."""
+    """Fill unit rules on one decode stream of (index, taken); the partial line at its end stays open.
+
+    A line closes at eight micro-ops, before a third conditional branch, and
+    after a taken conditional branch, a jump, an indirect branch, a return or
+    a trap, so its micro-ops lie at consecutive addresses."""
     lines = []
     current = []
     branches = 0
@@ -132,13 +140,14 @@ def build_lines(program, stream):
         slots = [t for (i, t), k in zip(current, kinds) if k == BRANCH]
         mask = (1 << len(slots)) - 1
         taken = sum(t << s for s, t in enumerate(slots))
-        if kinds[-1] == INDIRECT:
-            exit_code = EXIT_INDIRECT
-        elif kinds[-1] == BRANCH:
-            exit_code = EXIT_BRANCH
+        exit_code = (EXIT_PLAIN, EXIT_BRANCH, EXIT_INDIRECT, EXIT_JUMP)[kinds[-1]]
+        last_taken = kinds[-1] == BRANCH and current[-1][1]
+        if kinds[-1] in (INDIRECT, JUMP):
+            reason = "indirect" if kinds[-1] == INDIRECT else "jump"
+        elif last_taken:
+            reason = "taken"
         else:
-            exit_code = EXIT_EIGHT
-        reason = "indirect" if kinds[-1] == INDIRECT else ("eight" if len(current) == 8 else "third")
+            reason = "eight" if len(current) == 8 else "third"
         lines.append(dict(start=current[0][0], count=len(current), mask=mask, taken=taken,
                           exit=exit_code, reason=reason, uops=list(current)))
         current = []
@@ -151,7 +160,7 @@ def build_lines(program, stream):
         current.append((index, taken))
         if kind == BRANCH:
             branches += 1
-        if len(current) == 8 or kind == INDIRECT:
+        if len(current) == 8 or kind in (INDIRECT, JUMP) or (kind == BRANCH and taken):
             close()
     return lines
 
@@ -225,13 +234,15 @@ def write_memh(path, header, words, digits, sparse=None):
 def line_loop(program, rng, start, shapes, gaps, iterations):
     """A loop of lines given as shapes (count, branches with directions, end kind).
 
-    Each shape is (count, [(slot, taken)], last_indirect).  Lines are laid out
-    forward from start, a taken branch or an indirect jumping over a gap of
-    filler words.  The last line's final micro-op returns to the start."""
+    Each shape is (count, [(slot, taken)], end), where end is "plain",
+    "indirect" or "jump".  A conditional branch is taken only in the line's
+    last slot, since a taken branch ends a line.  Lines are laid out forward
+    from start, and a taken branch, jump or indirect skips a gap of filler
+    words.  The last line's final micro-op returns to the start."""
     cursor = start
     line_starts = []
     back_edge = None
-    for number, (count, branches, last_indirect) in enumerate(shapes):
+    for number, (count, branches, end) in enumerate(shapes):
         line_starts.append(cursor)
         directions = dict(branches)
         for slot in range(count):
@@ -242,8 +253,8 @@ def line_loop(program, rng, start, shapes, gaps, iterations):
                 break
             if slot in directions:
                 if directions[slot]:
-                    gap = rng.randint(*gaps)
-                    target = here + 1 + gap
+                    assert last
+                    target = here + 1 + rng.randint(*gaps)
                     program.branch(here, target, [1])
                     for filler in range(here + 1, target):
                         program.plain(filler)
@@ -252,10 +263,12 @@ def line_loop(program, rng, start, shapes, gaps, iterations):
                     far = here + 2 + rng.randint(0, 6)
                     program.branch(here, far, [0])
                     cursor = here + 1
-            elif last and last_indirect:
-                gap = rng.randint(*gaps)
-                target = here + 1 + gap
-                program.indirect(here, target)
+            elif last and end != "plain":
+                target = here + 1 + rng.randint(*gaps)
+                if end == "jump":
+                    program.jump(here, target)
+                else:
+                    program.indirect(here, target)
                 for filler in range(here + 1, target):
                     program.plain(filler)
                 cursor = target
@@ -279,7 +292,7 @@ def loop_shapes(rng, lines, varied):
     for number in range(lines):
         reason = "eight"
         if varied:
-            reason = rng.choice(["eight", "eight", "third", "indirect"])
+            reason = rng.choice(["eight", "eight", "third", "indirect", "jump"])
         if number == lines - 1:
             reason = "eight" if not varied else rng.choice(["eight", "indirect"])
         if reason == "eight":
@@ -297,8 +310,10 @@ def loop_shapes(rng, lines, varied):
         force_branch_first = reason == "third"
         if number == lines - 1:
             slots = [s for s in slots if s != count - 1]
-        branches = [(s, int(rng.random() < 0.35)) for s in slots]
-        shapes.append((count, branches, reason == "indirect"))
+        # only a branch in the last slot may be taken
+        branches = [(s, int(s == count - 1 and rng.random() < 0.35)) for s in slots]
+        end = reason if reason in ("indirect", "jump") else "plain"
+        shapes.append((count, branches, end))
     return shapes
 
 
@@ -316,6 +331,8 @@ def program_path_preview(program, start, length):
             following = instruction.target if taken else index + 1
         elif instruction.kind == INDIRECT:
             following = instruction.target if index not in program.choose else start
+        elif instruction.kind == JUMP:
+            following = instruction.target
         else:
             following = index + 1
         path.append((index, taken, following))
@@ -344,6 +361,8 @@ def loop_test(rng, lines, varied, iterations, start, max_per_set):
 
 
 def make_workload(rng):
+    # Every line holds eight micro-ops, with a taken branch only in its last
+    # slot, because the steady phase counts eight micro-ops a cycle.
     program = loop_test(rng, 16, False, 250, 64, 2)
     return program, 64
 
@@ -353,7 +372,7 @@ def make_training(rng):
     return program, 200
 
 
-def make_fill_replace(rng):
+def make_fill_replace(rng, passes):
     # 32 lines of eight micro-ops at set-aligned words: sets 0, 8 .. 56 hold
     # four loop lines each, so every fill into them evicts a loop line.
     program = Program(rng)
@@ -367,11 +386,11 @@ def make_fill_replace(rng):
         else:
             program.plain(word)
     add_exit(program)
-    passes = [0]
+    done_passes = [0]
 
     def chooser(done, budget):
-        passes[0] += 1
-        return start if passes[0] < 70 else EXIT_INDEX
+        done_passes[0] += 1
+        return start if done_passes[0] < passes else EXIT_INDEX
 
     program.indirect(start + 255, start, chooser)
     return program, start
@@ -483,11 +502,12 @@ def make_history(rng, iterations, gap, start=64, skip=0, prologue=0):
     return program, entry
 
 
-def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1.0):
+def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1.0, exit_to=EXIT_INDEX):
     """Random code in chunks of blocks: forward branches, counted loops and indirect jumps.
 
     With single_pass every branch runs once at most, so a decode stream from
-    any address follows the same path as the program.  Below a random_share
+    any address follows the same path as the program, which then goes on at
+    exit_to.  Chunks stay below word 900 of their region.  Below a random_share
     of 1, the other branches keep one direction, so most of the path is
     predictable and the pointer chain runs at full rate between mispredictions."""
     program = Program(rng)
@@ -517,7 +537,9 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1
             end = base + length - 1
             for word in range(base, end):
                 jump = word + 2 + rng.randint(0, 2)
-                if rng.random() < 0.12 and jump < chunk_end:
+                if rng.random() < 0.03 and jump < chunk_end:
+                    program.jump(word, jump)
+                elif rng.random() < 0.12 and jump < chunk_end:
                     if single_pass:
                         taken = int(rng.random() < 0.25)
                         program.branch(word, jump, [taken], hint=taken)
@@ -529,7 +551,7 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1
                 if number < len(layout) - 1:
                     program.indirect(end, chunk_starts[number + 1])
                 elif single_pass:
-                    program.indirect(end, EXIT_INDEX, lambda done, total: EXIT_INDEX)
+                    program.indirect(end, exit_to, lambda done, total: exit_to)
                 else:
                     program.indirect(end, chunk_starts[0],
                                      lambda done, total: chunk_starts[0] if done < total else EXIT_INDEX)
@@ -547,7 +569,7 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1
             elif choice < 0.75 and not single_pass and b >= 1:
                 trip = rng.randint(2, 4)
                 program.branch(end, blocks[b - rng.randint(0, 1)][0], [1] * (trip - 1) + [0], hint=1)
-            elif choice < 0.92:
+            elif choice < 0.84:
                 targets = rng.sample(ahead, min(2, len(ahead)))
                 if single_pass:
                     program.indirect(end, targets[0])
@@ -558,9 +580,159 @@ def make_random(rng, chunks, blocks_per_chunk, single_pass=False, random_share=1
                         turn[0] += 1
                         return targets[turn[0] % len(targets)]
                     program.indirect(end, targets[0], pick)
-            else:
+            elif choice < 0.92:
                 program.indirect(end, blocks[b + 1][0])
+            else:
+                program.jump(end, rng.choice(ahead))
     return program, chunk_starts[0]
+
+
+# DIRECTED PROGRAMS
+def make_override_wait(rng, iterations):
+    """Line A holds eight micro-ops with a conditional branch in slot 2.
+
+    The branch is not taken on the first pass, which builds A whole, and
+    taken on most later passes, so the tables predict it taken.  Its target
+    line returns to the line after A, so both paths meet there."""
+    program = Program(rng)
+    start = 64
+    head = start
+    for word in range(head, head + 8):
+        program.plain(word)
+    line_a = head + 8
+    target = 160
+    pattern = [0] + [int(rng.random() < 0.8) for _ in range(30)]
+    for word in range(line_a, line_a + 8):
+        if word == line_a + 2:
+            program.branch(word, target, pattern)
+        else:
+            program.plain(word)
+    after = line_a + 8
+    for word in range(target, target + 7):
+        program.plain(word)
+    program.indirect(target + 7, after)
+    for word in range(after, after + 15):
+        program.plain(word)
+    add_exit(program)
+    passes = [0]
+
+    def chooser(done, budget):
+        passes[0] += 1
+        return start if passes[0] < iterations else EXIT_INDEX
+
+    program.indirect(after + 15, start, chooser)
+    return program, start
+
+
+LOOKUP_WORD = 512 + 16                    # set 16, above the loops that start at word 64
+
+
+def lookup_pool():
+    """Lines of eight plain micro-ops in one set, two in each region."""
+    return [region * REGION_WORDS + offset for region in range(4) for offset in (LOOKUP_WORD, LOOKUP_WORD + 64)]
+
+
+def add_lookup_pool(program):
+    for first in lookup_pool():
+        for word in range(first, first + 8):
+            program.plain(word)
+    add_exit(program)
+    entry = lookup_pool()[0]
+    program.words.pop(entry + 7)
+    program.indirect(entry + 7, EXIT_INDEX, lambda done, budget: EXIT_INDEX)
+
+
+def make_walk_lookup(rng):
+    """The lookup pool, which the first phase visits by redirects alone, and
+    the loop that the second phase follows across invalidate walks."""
+    program = loop_test(rng, 24, False, 400, 64, 2)
+    add_lookup_pool(program)
+    return program, 64
+
+
+def make_jumps(rng, segments, iterations, program=None, base=40):
+    """Short runs of plain micro-ops, each ending in a jump or a taken branch.
+
+    Segments alternate between two regions from word base, so no jump goes
+    to the next word.  A conditional branch that is not taken falls into a
+    stub that jumps to the same place.  The first segment is one plain
+    micro-op and a jump, followed in the other region by a long run."""
+    program = program or Program(rng)
+    cursors = [0 * REGION_WORDS + base, 1 * REGION_WORDS + base]
+    starts = []
+    plans = []
+    for number in range(segments):
+        length = 1 if number == 0 else (9 if number == 1 else rng.randint(0, 9))
+        end = "jump" if number == 0 else rng.choice(["jump", "branch", "branch"])
+        region = number % 2
+        starts.append(cursors[region])
+        plans.append((cursors[region], length, end))
+        cursors[region] += length + (4 if end == "branch" else 1) + rng.randint(1, 3)
+    add_exit(program)
+    for number, (first, length, end) in enumerate(plans):
+        for word in range(first, first + length):
+            program.plain(word)
+        here = first + length
+        last = number == segments - 1
+        following = starts[(number + 1) % segments]
+        if last:
+            passes = [0]
+
+            def chooser(done, budget):
+                passes[0] += 1
+                return starts[0] if passes[0] < iterations else EXIT_INDEX
+            program.indirect(here, starts[0], chooser)
+        elif end == "jump":
+            program.jump(here, following)
+        else:
+            program.branch(here, following, [int(rng.random() < 0.7) for _ in range(23)])
+            program.plain(here + 1)
+            program.plain(here + 2)
+            program.jump(here + 3, following)
+    assert max(cursors) < 2 * REGION_WORDS and cursors[0] < REGION_WORDS
+    return program, starts[0]
+
+
+JUMPS_WORD = 900
+
+
+def make_lines(rng):
+    """Single-pass random code, whose exit leads into the jumps loop above it."""
+    program, entry = make_random(rng, 4, 60, single_pass=True, exit_to=JUMPS_WORD)
+    make_jumps(rng, 14, 60, program, JUMPS_WORD)
+    return program, entry
+
+
+def make_trap_loop(rng):
+    """A loop whose lines mostly end in an indirect or a taken branch.
+
+    With pointers off the loop restarts after every line at the target
+    prediction, whose row depends on history, so a restart that rebuilds the
+    wrong history sends the following line elsewhere.  A taken branch stands
+    only in the eighth slot, so the lines are the same under the line rules
+    that let a line run on past a taken branch."""
+    for _attempt in range(200):
+        program = Program(rng)
+        shapes = []
+        for number in range(14):
+            count = rng.randint(3, 8)
+            end = rng.choice(["indirect", "indirect", "taken", "plain"])
+            if number == 13:
+                end = "indirect"
+            if end != "indirect":
+                count = 8
+            slots = sorted(rng.sample(range(count - 1), min(count - 1, rng.randint(0, 1))))
+            branches = [(s, 0) for s in slots]
+            if end == "taken":
+                branches.append((count - 1, 1))
+            shapes.append((count, branches, "indirect" if end == "indirect" else "plain"))
+        line_starts = line_loop(program, rng, 64, shapes, (1, 4), 70)
+        preview = program_path_preview(program, 64, 2 * sum(s[0] for s in shapes) + 1)
+        built = build_lines(program, [(i, t) for i, t, _ in preview])
+        if [l["start"] for l in built[:len(shapes)]] == line_starts and line_starts[-1] + 8 < 256:
+            program.count = {}
+            return program, 64
+    raise RuntimeError("no trap loop layout met the line rules")
 
 
 # APB SCRIPT
@@ -629,18 +801,21 @@ TESTS = {
     "workload": lambda rng: make_workload(rng),
     "training": lambda rng: make_training(rng),
     "backpressure": lambda rng: make_random(rng, 3, 14, random_share=0.15),
-    "fill_replace": lambda rng: make_fill_replace(rng),
-    "overrides": lambda rng: make_overrides(rng, 120),
-    "redirect_offsets": lambda rng: make_overrides(rng, 80),
-    "resets": lambda rng: make_random(rng, 2, 14),
-    "misses": lambda rng: make_random(rng, 4, 10),
-    "lines": lambda rng: make_random(rng, 4, 60, single_pass=True),
+    "fill_replace": lambda rng: make_fill_replace(rng, 70 + 120),
+    "overrides": lambda rng: make_overrides(rng, 120 + 80),
+    "resets": lambda rng: make_random(rng, 4, 10),
+    "lines": lambda rng: make_lines(rng),
     "registers": lambda rng: make_overrides(rng, 40),
     "predictor": lambda rng: make_history(rng, 150, 19, skip=1, prologue=7),
+    "override_wait": lambda rng: make_override_wait(rng, 160),
+    "trap_redirect": lambda rng: make_trap_loop(rng),
+    "walk_redirect": lambda rng: make_walk_lookup(rng),
 }
 
 
-BUDGET = {"backpressure": 14000, "resets": 9000, "misses": 8000, "lines": 0}
+# Micro-ops of random code before its exit.  The resets run spends the first
+# 8000 on misses and the rest on resets.
+BUDGET = {"backpressure": 28000, "resets": 9000 + 8000, "lines": 0}
 
 
 def generate(name, seed, outdir):

@@ -10,15 +10,15 @@ BENCH_FLAGS = --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIT
 BENCH_RUNS = "+test=workload" \
              "+test=training" \
              "+test=backpressure +seed=1" \
-             "+test=backpressure +seed=2" \
              "+test=fill_replace +seed=3" \
              "+test=overrides +seed=4" \
-             "+test=redirect_offsets +seed=5" \
              "+test=resets +seed=6" \
-             "+test=misses +seed=7" \
              "+test=lines +seed=8" \
              "+test=registers +seed=9" \
-             "+test=predictor +seed=10"
+             "+test=predictor +seed=10" \
+             "+test=override_wait +seed=11" \
+             "+test=trap_redirect +seed=14" \
+             "+test=walk_redirect +seed=16"
 
 .PHONY: bench bench-build bench-vectors test-depths
 

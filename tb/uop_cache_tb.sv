@@ -15,9 +15,11 @@ module uop_cache_tb;
   localparam int KILL_LIMIT = 3;           // override kill after the line's rename cycle, no contention
   localparam int REDIRECT_LIMIT = 7;       // first line after a redirect, no contention
   localparam int APB_CORE_LIMIT = 12;      // pclk cycles for a core register
+  localparam int WALK_KEEP_LIMIT = 12;     // a line closed this close to a walk request may survive it
   localparam logic [47:0] HALT_ADDRESS = 48'h0000_0000_0F00;
+  localparam logic [47:0] HANDLER_ADDRESS = 48'h0000_0000_0E00;   // outside the program, so it never fills
   localparam logic [31:0] ID_VALUE = 32'h554F_4301;
-  localparam int PLAIN = 0, BRANCH = 1, INDIRECT = 2;
+  localparam int PLAIN = 0, BRANCH = 1, INDIRECT = 2, JUMP = 3;
 
   localparam logic [47:0] REGION_BASE [4] = '{48'h0000_0001_0000, 48'h7FFF_8042_3000,
                                               48'hA5A5_0000_1000, 48'hFFFF_FFFF_F000};
@@ -103,6 +105,8 @@ module uop_cache_tb;
     logic [5:0]  checkpoint;
     logic [1:0]  actual;
     logic [47:0] successor;
+    logic [31:0] start;                    // true-path position of its first micro-op
+    logic [47:0] address;
   } retire_t;
 
   typedef struct packed {
@@ -149,13 +153,14 @@ module uop_cache_tb;
   int          minimum_kills = 0;
   int          minimum_offsets = 0;
   int          minimum_full_rate_drops = 0;
+  int          minimum_flush_windows = 0;
   int          continue_permille = 0;      // decode goes on with its stream across a redirect
   int          minimum_continued = 0;
 
   // PROGRAM AND TRUE PATH
   logic [87:0] program_word [PROGRAM_WORDS];
   logic [39:0] path_entry [RUN_LIMIT];
-  logic [23:0] expected_line [1024];
+  logic [23:0] expected_line [2048];
   logic [127:0] apb_script [256];
   int          path_index [PATH_LIMIT];
   int          path_next [PATH_LIMIT];       // -1 for the halt address
@@ -172,13 +177,33 @@ module uop_cache_tb;
   bit          finished = 0;
   bit          trace = 0;
 
+  int          other_errors = 0;
+  string       first_other_error = "";
+  int          error_limit = 20;
+
   task automatic fail(string message);
     errors++;
+    other_errors++;
     if (errors == 1)
       first_error = message;
+    if (other_errors == 1)
+      first_other_error = message;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20)
+    if (other_errors >= error_limit)
       finish_run();
+  endtask
+
+  // Silent wrong paths are counted apart, so that the other checks go on.
+  int          kept_failures = 0;
+  int          kept_aliases = 0;
+
+  task automatic fail_kept(string message);
+    errors++;
+    kept_failures++;
+    if (errors == 1)
+      first_error = message;
+    if (kept_failures <= 10)
+      $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
   function automatic longint unsigned next_random();
@@ -218,9 +243,7 @@ module uop_cache_tb;
   endfunction
 
   function automatic int word_kind(int index);
-    int kind;
-    kind = int'(program_word[index][65:64]);
-    return kind == 3 ? PLAIN : kind;
+    return int'(program_word[index][65:64]);
   endfunction
 
   function automatic logic [47:0] path_address(int position);
@@ -302,11 +325,11 @@ module uop_cache_tb;
     $display("test %s: %0d micro-ops on the true path, %0d runs", test_name, path_length, runs);
 
     if (test_name == "lines") begin
-      for (int i = 0; i < 1024; i++)
+      for (int i = 0; i < 2048; i++)
         expected_line[i] = 24'hFFFFFF;
       $readmemh("tests/cases/bench/lines_lines.memh", expected_line);
       expected_lines = 0;
-      while (expected_lines < 1024 && expected_line[expected_lines] != 24'hFFFFFF)
+      while (expected_lines < 2048 && expected_line[expected_lines] != 24'hFFFFFF)
         expected_lines++;
     end
     if (test_name == "registers") begin
@@ -322,6 +345,8 @@ module uop_cache_tb;
   int          fill_generation = 0;
   bit          old_lines_allowed = 0;
   int          built_generation [logic [57:0]];
+  int          built_key_cycle [logic [57:0]];
+  int          old_lines_until = -1;
   int          built_cycle [logic [47:0]];
   int          delivered_cycle [logic [47:0]];
   int          set_fill_cycle [64];
@@ -334,6 +359,8 @@ module uop_cache_tb;
   int          lines_built_eight = 0;
   int          lines_built_third = 0;
   int          lines_built_indirect = 0;
+  int          lines_built_jump = 0;
+  int          lines_built_taken = 0;
   int          beats_closing_two = 0;
   int          model_line_position = 0;
   bit          model_lines_match = 1;
@@ -348,9 +375,10 @@ module uop_cache_tb;
     logic [1:0] exit_code;
     logic [57:0] key;
     mask = partial_branches == 0 ? 2'b00 : (partial_branches == 1 ? 2'b01 : 2'b11);
-    exit_code = partial_kind_last == INDIRECT ? 2'd2 : (partial_kind_last == BRANCH ? 2'd1 : 2'd0);
+    exit_code = 2'(partial_kind_last);
     key = line_key(partial_address, partial_count, partial_taken, mask, exit_code);
     built_generation[key] = fill_generation;
+    built_key_cycle[key] = cycle;
     built_cycle[partial_address] = cycle;
     set_fill_cycle[partial_address[7:2]] = cycle;
     lines_built++;
@@ -360,7 +388,9 @@ module uop_cache_tb;
     case (reason)
       0: lines_built_eight++;
       1: lines_built_third++;
-      default: lines_built_indirect++;
+      2: lines_built_indirect++;
+      3: lines_built_jump++;
+      default: lines_built_taken++;
     endcase
     if (test_name == "lines" && model_lines_match) begin
       logic [23:0] expected;
@@ -394,6 +424,30 @@ module uop_cache_tb;
     drop_partial();
   endtask
 
+  // A walk in mid-traffic drops the partial line.  A closed line that still
+  // waits for its write when the walk starts is written after the walk, so
+  // lines closed shortly before the request may stay.  The documents give no
+  // latency from the fill pins to the write register, so the bound is two
+  // cycles for the pins and queue and five for the line and for one line
+  // ahead of it, each written after at most four cycles of waiting.  It
+  // holds for beats of four micro-ops, each of which closes one line at most.
+  task automatic walk_cache_model();
+    if (trace)
+      $display("%0d: walk requested", cycle);
+    fill_generation++;
+    old_lines_allowed = 1;
+    foreach (built_cycle[address])
+      if (built_cycle[address] < cycle - WALK_KEEP_LIMIT)
+        built_cycle.delete(address);
+    foreach (built_generation[key])
+      if (built_generation[key] == fill_generation - 1 && built_key_cycle[key] >= cycle - WALK_KEEP_LIMIT)
+        built_generation[key] = fill_generation;
+    delivered_cycle.delete();
+    for (int s = 0; s < 64; s++)
+      set_fill_cycle[s] = cycle;
+    drop_partial();
+  endtask
+
   task automatic accept_beat(bit start, logic [47:0] address, int count, logic [7:0] kinds, logic [3:0] taken);
     int closes;
     closes = 0;
@@ -402,8 +456,6 @@ module uop_cache_tb;
     for (int j = 0; j < count; j++) begin
       int kind;
       kind = int'(kinds[2*j +: 2]);
-      if (kind == 3)
-        kind = PLAIN;
       if (kind == BRANCH && partial_branches == 2) begin
         close_partial(1);
         closes++;
@@ -416,8 +468,11 @@ module uop_cache_tb;
       end
       partial_count++;
       partial_kind_last = kind;
-      if (partial_count == 8 || kind == INDIRECT) begin
-        close_partial(kind == INDIRECT ? 2 : 0);
+      if (kind == INDIRECT || kind == JUMP || (kind == BRANCH && taken[j])) begin
+        close_partial(kind == INDIRECT ? 2 : (kind == JUMP ? 3 : 4));
+        closes++;
+      end else if (partial_count == 8) begin
+        close_partial(0);
         closes++;
       end
     end
@@ -426,17 +481,22 @@ module uop_cache_tb;
   endtask
 
   // LINE CHECKS
-  // Every line on the rename port, on any path, must be a trace of the
-  // program that the fill unit built from decode's beats.
+  // Every line on the rename port, on any path, must hold micro-ops of
+  // consecutive addresses that the fill unit built from decode's beats, with
+  // a taken branch, a jump or an indirect branch only as its last micro-op.
   int line_checks = 0;
+  int line_exits [4];
+  int lines_taken_end = 0;                 // shorter than eight, ending in a taken branch
+  int lines_pointers_off = 0;
 
   task automatic check_line(line_t line);
     logic [47:0] address;
     int index;
     int kind;
     int branches;
-    logic [47:0] following;
     int last_kind;
+    bit last_taken;
+    bit last;
     logic [1:0] mask;
     logic [1:0] exit_code;
     logic [57:0] key;
@@ -452,7 +512,9 @@ module uop_cache_tb;
     address = line.address;
     branches = 0;
     last_kind = PLAIN;
+    last_taken = 0;
     for (int k = 0; k < int'(line.count); k++) begin
+      last = k == int'(line.count) - 1;
       index = word_index(address);
       if (index < 0) begin
         fail($sformatf("line at %h: micro-op %0d at %h lies outside the program", line.address, k, address));
@@ -466,31 +528,33 @@ module uop_cache_tb;
         return;
       end
       kind = word_kind(index);
-      if (kind == INDIRECT && k != int'(line.count) - 1)
-        fail($sformatf("line at %h holds an indirect branch at micro-op %0d before its end", line.address, k));
-      following = address + 4;
+      if ((kind == INDIRECT || kind == JUMP) && !last)
+        fail($sformatf("line at %h holds a micro-op of kind %0d (jump 3, indirect 2) at micro-op %0d before its end",
+                       line.address, kind, k));
+      last_taken = 0;
       if (kind == BRANCH) begin
         if (branches >= 2) begin
           fail($sformatf("line at %h holds a third conditional branch", line.address));
           return;
         end
-        if (line.taken[branches])
-          following = word_address(int'(program_word[index][79:68]));
+        last_taken = line.taken[branches];
+        if (line.taken[branches] && !last)
+          fail($sformatf("line at %h holds a taken conditional branch at micro-op %0d before its end",
+                         line.address, k));
         branches++;
       end
       last_kind = kind;
-      if (k < int'(line.count) - 1)
-        address = following;
+      address = address + 4;
     end
     mask = branches == 0 ? 2'b00 : (branches == 1 ? 2'b01 : 2'b11);
-    exit_code = last_kind == INDIRECT ? 2'd2 : (last_kind == BRANCH ? 2'd1 : 2'd0);
+    exit_code = 2'(last_kind);
     if (line.mask != mask)
       fail($sformatf("line at %h: branch mask %b, its micro-ops give %b", line.address, line.mask, mask));
     if (line.exit_code != exit_code)
       fail($sformatf("line at %h: exit %0d, its last micro-op gives %0d", line.address, line.exit_code, exit_code));
-    closed = line.count == 8 || last_kind == INDIRECT;
+    closed = line.count == 8 || last_kind == INDIRECT || last_kind == JUMP || last_taken;
     if (!closed && branches == 2) begin
-      index = word_index(following);
+      index = word_index(address);
       closed = index >= 0 && word_kind(index) == BRANCH;
     end
     if (!closed)
@@ -499,8 +563,55 @@ module uop_cache_tb;
     if (!built_generation.exists(key))
       fail($sformatf("line at %h count %0d taken %b was never built from decode's beats",
                      line.address, line.count, line.taken & line.mask));
-    else if (built_generation[key] != fill_generation && !(old_lines_allowed && built_generation[key] == fill_generation - 1))
+    else if (built_generation[key] != fill_generation &&
+             !((old_lines_allowed || cycle <= old_lines_until) && built_generation[key] == fill_generation - 1))
       fail($sformatf("line at %h was built before the last invalidation", line.address));
+  endtask
+
+  // A line after a plain end that is not at the next address opens a window
+  // that only an override of the plain end may close.
+  int          stale_watch [64];           // rename cycle of the plain end, -1 for none
+  int          stale_windows = 0;
+  int          stale_overrides = 0;
+  int          stale_missed = 0;
+  int          plain_overrides_off = 0;    // kills with override_enable at 0
+  logic [1:0]  received_exit [64];
+
+  // The branch unit checks only branches, so a line kept after a line that
+  // ends in a plain micro-op must start at the next address.
+  bit          kept_valid = 0;
+  bit          kept_plain_end = 0;
+  logic [47:0] kept_address;
+  logic [47:0] kept_end;
+  int          kept_sequential = 0;
+  logic [47:0] retired_successor [logic [47:0]];
+
+  task automatic check_kept(line_t line);
+    int index;
+    if (stale_watch[line.checkpoint] == int'(line.cycle)) begin
+      stale_watch[line.checkpoint] = -1;
+      stale_missed++;
+    end
+    if (kept_valid && kept_plain_end) begin
+      kept_sequential++;
+      if (line.address != kept_end) begin
+        string alias_note;
+        alias_note = "";
+        foreach (retired_successor[other])
+          if (other != kept_address && target_tag(other) == target_tag(kept_address) && retired_successor[other] == line.address &&
+              alias_note == "") begin
+            alias_note = $sformatf(" (the retired successor of the line at %h, whose target tag is the same)", other);
+            kept_aliases++;
+          end
+        fail_kept($sformatf("line at %h checkpoint %0d follows the line at %h, which ends in a plain micro-op, so it must start at %h%s",
+                            line.address, line.checkpoint, kept_address, kept_end, alias_note));
+      end
+    end
+    kept_valid = 1;
+    kept_address = line.address;
+    kept_end = line.address + 48'(4 * int'(line.count));
+    index = word_index(kept_end - 4);
+    kept_plain_end = index >= 0 && word_kind(index) == PLAIN;
   endtask
 
   // VERIFY PREDICTOR MODEL
@@ -512,10 +623,14 @@ module uop_cache_tb;
   logic [31:0] model_table [5][256];       // bimodal, T1 to T4
   logic [63:0] model_bank [2][256];
   logic [63:0] model_history = '0;         // history before the next line
+  logic [63:0] model_retired_history = '0; // history after the last retired line
+  bit          restore_retired = 0;        // a redirect that names no line, after this cycle's retire
+  int          retired_restores = 0;
   logic [63:0] entry_history [64];
   logic [47:0] entry_address [64];
   logic [1:0]  entry_taken [64];
   logic [1:0]  entry_mask [64];
+  logic [1:0]  entry_exit [64];
   logic [1:0]  entry_predicted [64];
   int          entry_provider [64];
   logic [31:0] entry_provider_row [64];
@@ -530,7 +645,8 @@ module uop_cache_tb;
   int          model_waits = 0;
   int          model_checks = 0;
   int          model_overrides = 0;
-  int          model_agreements = 0;
+  int          model_agreements = 0;        // lines that end with a branch
+  int          model_plain_agreements = 0;
   int          model_providers [5];
   int          model_allocations = 0;
   int          prologue_lines = 0;         // straight lines that run three times before the loop
@@ -575,6 +691,10 @@ module uop_cache_tb;
     return fold_tag(history, 4 << number) ^ address[34:10];
   endfunction
 
+  function automatic logic [14:0] target_tag(logic [47:0] address);
+    return {address[24:18], address[17:10] ^ address[9:2]};
+  endfunction
+
   function automatic logic [63:0] shifted_history(logic [63:0] history, logic [47:0] address, logic [1:0] taken,
                                                   logic [1:0] mask);
     return {history[61:0], fold_two(address) ^ (taken & mask)};
@@ -600,6 +720,7 @@ module uop_cache_tb;
       for (int r = 0; r < 256; r++)
         model_bank[b][r] = '0;
     model_history = '0;
+    model_retired_history = '0;
     for (int t = 0; t < 5; t++)
       model_providers[t] = 0;
   endtask
@@ -612,7 +733,7 @@ module uop_cache_tb;
     logic [1:0]  directions;
     int          provider;
     int          entry;
-    bit          last;
+    bit          bank;
 
     address = entry_address[number];
     history = entry_history[number];
@@ -628,18 +749,25 @@ module uop_cache_tb;
       directions = {row[4*entry + 3], row[4*entry + 1]};
     else
       directions = {row[30], row[27]};
-    last = entry_mask[number][1] ? directions[1] : entry_mask[number][0] & directions[0];
-    target_row = model_bank[last][table_row(2, address, history)];
+    // only a line that ends with a conditional branch has a second successor
+    bank = entry_exit[number] == 2'd1 ? (entry_mask[number][1] ? directions[1] : directions[0]) : 1'b0;
+    target_row = model_bank[bank][table_row(2, address, history)];
     entry_predicted[number] = directions;
     entry_provider[number] = provider;
     entry_provider_row[number] = row;
     entry_target_row[number] = target_row;
-    entry_target[number] = target_row[63] && target_row[60:46] == address[24:10];
+    entry_target[number] = target_row[63] && target_row[60:46] == target_tag(address);
     entry_successor[number] = {target_row[45:0], 2'b00};
+
+    // a line that ends with a plain micro-op has the next address, without a bank
+    if (entry_exit[number] == 2'd0) begin
+      entry_target[number] = 1;
+      entry_successor[number] = address + 48'(4 * int'(entry_count[number]));
+    end
     model_providers[provider]++;
     if (trace)
       $display("%0d: model prediction for %h checkpoint %0d: provider %0d, directions %b, bank %0d row %h, %s %h", cycle,
-               address, number, provider, directions, last, table_row(2, address, history),
+               address, number, provider, directions, bank, table_row(2, address, history),
                entry_target[number] ? "target" : "no target", entry_successor[number]);
   endtask
 
@@ -650,6 +778,7 @@ module uop_cache_tb;
     entry_address[number] = line.address;
     entry_taken[number] = line.taken;
     entry_mask[number] = line.mask;
+    entry_exit[number] = line.exit_code;
     entry_killed[number] = 0;
     entry_restarted[number] = restarted;
     entry_waited[number] = pointer_off_from >= 0 && cycle >= pointer_off_from;
@@ -671,6 +800,8 @@ module uop_cache_tb;
 
     // With pointers off the loop restarts after every line at the predicted
     // successor, or at the sequential address when the tables hold none.
+    if (entry_restarted[number] && entry_target[number])
+      restart_model_checks++;
     if (entry_waited[number]) begin
       expected = entry_target[number] ? entry_successor[number] : entry_address[number] + 48'(4 * entry_count[number]);
       if (entry_killed[number])
@@ -678,7 +809,8 @@ module uop_cache_tb;
       else if (line.address != expected)
         fail($sformatf("line at %h checkpoint %0d is followed by %h with pointer_enable at 0; the tables give %s %h",
                        entry_address[number], number, line.address,
-                       entry_target[number] ? "the successor" : "no target, so the sequential address", expected));
+                       entry_target[number] ? string'("the successor") : string'("no target, so the sequential address"),
+                       expected));
       else
         model_waits++;
       return;
@@ -694,8 +826,10 @@ module uop_cache_tb;
         model_overrides++;
     end else if (entry_target[number]) begin
       if (entry_successor[number] != line.address)
-        fail($sformatf("line at %h checkpoint %0d did not override: the tables predict %h, the next line is at %h",
+        fail($sformatf("line at %h checkpoint %0d did not override: the prediction is %h, the next line is at %h",
                        entry_address[number], number, entry_successor[number], line.address));
+      else if (entry_exit[number] == 2'd0)
+        model_plain_agreements++;
       else
         model_agreements++;
     end
@@ -738,6 +872,8 @@ module uop_cache_tb;
     logic [63:0] new_target;
     int          provider;
     int          entry;
+    int          ending;
+    bit          whole;
     bit          actual;
     bit          predicted;
     bit          write;
@@ -747,6 +883,7 @@ module uop_cache_tb;
     mask = entry_mask[number];
     provider = entry_provider[number];
     row = entry_provider_row[number];
+    model_retired_history = shifted_history(history, address, taken, mask);
 
     // provider counters
     new_row = row;
@@ -772,13 +909,29 @@ module uop_cache_tb;
       model_allocations++;
     end
 
-    // target bank of the actual last direction
-    actual = mask[1] ? taken[1] : mask[0] & taken[0];
-    predicted = mask[1] ? entry_predicted[number][1] : mask[0] & entry_predicted[number][0];
+    // target bank, only for a line that ends with a branch and was followed whole
+    if (entry_exit[number] == 2'd0) begin
+      if (trace)
+        $display("%0d: model update of %h: provider %0d, plain end, no target written", cycle, address, provider);
+      return;
+    end
+    ending = entry_exit[number] == 2'd1 ? (mask[1] ? 1 : 0) : -1;
+    whole = 1;
+    for (int slot = 0; slot < 2; slot++)
+      if (mask[slot] && slot != ending && taken[slot] != entry_taken[number][slot])
+        whole = 0;
+    if (!whole) begin
+      if (trace)
+        $display("%0d: model update of %h: provider %0d, left inside the line, no target written", cycle, address,
+                 provider);
+      return;
+    end
+    actual = ending >= 0 ? taken[ending] : 1'b0;
+    predicted = ending >= 0 ? entry_predicted[number][ending] : 1'b0;
     old_target = entry_target_row[number];
-    new_target = {1'b1, 2'd1, address[24:10], successor[47:2]};
+    new_target = {1'b1, 2'd1, target_tag(address), successor[47:2]};
     write = 1;
-    if (actual == predicted && old_target[63] && old_target[60:46] == address[24:10]) begin
+    if (actual == predicted && old_target[63] && old_target[60:46] == target_tag(address)) begin
       if (old_target[45:0] == successor[47:2]) begin
         if (old_target[62:61] == 2'd3)
           write = 0;
@@ -807,6 +960,16 @@ module uop_cache_tb;
   logic [1:0]  next_redirect_taken;
   logic [1:0]  next_redirect_kind;
   bit          next_redirect_boot = 0;
+  bit          directed_commit = 0;          // commit every line without a true path
+  bit          next_redirect_resume = 1;     // a redirect that names no line goes on after the last retired line
+  bit          free_all_due = 0;             // a redirect that names no line, after this cycle's retire
+  bit          retire_now = 0;               // retire the oldest line in this cycle
+  int          trap_retire_permille = 300;   // a retire in the same cycle as a redirect that names no line
+  int          restarts_unnamed = 0;
+  int          restarts_unnamed_retire = 0;
+  bit          first_offered = 0;
+  int          first_line_limit = 1500;      // cycles from a redirect to its first line
+  int          lost_redirects = 0;
   int          flush_until = -1;
   bit          expect_first = 0;
   bit          first_any_checkpoint = 0;
@@ -872,13 +1035,19 @@ module uop_cache_tb;
     return 1;
   endfunction
 
+  bit retire_hold = 0;
+
+  function automatic bit retire_allowed();
+    return !retire_hold;
+  endfunction
+
   task automatic schedule_redirect(logic [47:0] address, retire_t named, bit use_named, int kind, int latency);
     diverged = 1;
     redirect_due = cycle + latency;
     next_redirect_address = address;
     next_redirect_kind = 2'(kind);
     next_redirect_boot = !use_named;
-    if (use_named) begin
+    if (use_named && kind < 2) begin
       next_redirect_checkpoint = named.checkpoint;
       next_redirect_taken = named.actual;
     end else begin
@@ -909,12 +1078,29 @@ module uop_cache_tb;
     int branches;
     logic [1:0] actual;
     int diverge_at;
+    int start_position;
     retire_t entry;
 
+    check_kept(line);
+    if (directed_commit) begin
+      entry.checkpoint = line.checkpoint;
+      entry.actual = '0;
+      entry.successor = line.address + 48'(4 * int'(line.count));
+      entry.start = '0;
+      entry.address = line.address;
+      allocated.push_back(entry);
+      lines_committed++;
+      uops_committed += int'(line.count);
+      return;
+    end
     if (diverged || halted) begin
       lines_wrong++;
       return;
     end
+    // the tables decide the line after a committed one, on any path
+    if (predictor_check && allocated.size() > 0)
+      model_check(int'(allocated[$].checkpoint), line);
+    start_position = position;
     address = line.address;
     branches = 0;
     actual = '0;
@@ -936,11 +1122,9 @@ module uop_cache_tb;
             break;
           continue;
         end
-        address = line.taken[branches] ? word_address(int'(program_word[index][79:68])) : address + 4;
         branches++;
-      end else begin
-        address = address + 4;
       end
+      address = address + 4;
     end
     if (diverge_at == 0) begin
       lines_wrong++;
@@ -957,8 +1141,8 @@ module uop_cache_tb;
     entry.checkpoint = line.checkpoint;
     entry.actual = actual;
     entry.successor = path_address(position);
-    if (predictor_check && allocated.size() > 0)
-      model_check(int'(allocated[$].checkpoint), line);
+    entry.start = 32'(start_position);
+    entry.address = line.address;
     if (prologue_lines > 0)
       check_prologue(line);
     allocated.push_back(entry);
@@ -996,6 +1180,7 @@ module uop_cache_tb;
     if (observe_only)
       return;
     check_line(line);
+    received_exit[line.checkpoint] = line.exit_code;
     last_receive_cycle = cycle;
     delivered_cycle[line.address] = cycle;
     if (halted && cycle > flush_until) begin
@@ -1008,6 +1193,14 @@ module uop_cache_tb;
     end
     if (predictor_check)
       model_receive(line, expect_first);
+    if (hold_address_valid && line.address == hold_address && cycle == hold_until + 1 && predictor_check &&
+        entry_mask[line.checkpoint][0] && entry_predicted[line.checkpoint][0])
+      hold_windows_taken++;
+    line_exits[line.exit_code]++;
+    if (line.exit_code == 2'd1 && line.count < 8 && (line.taken & line.mask) != 0)
+      lines_taken_end++;
+    if (pointer_off_from >= 0 && cycle >= pointer_off_from)
+      lines_pointers_off++;
 
     // After the last line of the first two passes of the prologue, rename
     // stops taking lines, so that the loop stalls on a full output queue, and
@@ -1025,11 +1218,17 @@ module uop_cache_tb;
       if (!first_any_checkpoint && line.checkpoint != first_checkpoint)
         fail($sformatf("first line after the redirect in cycle %0d has checkpoint %0d, expected %0d",
                        last_redirect_cycle, line.checkpoint, first_checkpoint));
+      if (cycle < first_line_floor)
+        fail($sformatf("first line after the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d could end",
+                       last_redirect_cycle, cycle, first_line_floor - 64));
+      else if (first_line_floor >= 0)
+        walk_waits_checked++;
       if (latency_armed && cycle > last_redirect_cycle + REDIRECT_LIMIT)
         fail($sformatf("first line after the redirect in cycle %0d came in cycle %0d", last_redirect_cycle, cycle));
       if (cycle - last_redirect_cycle > redirect_latency_max_seen && latency_armed)
         redirect_latency_max_seen = cycle - last_redirect_cycle;
       expect_first = 0;
+      first_offered = 1;
       latency_armed = 0;
     end else if (last_checkpoint >= 0 && int'(line.checkpoint) != (last_checkpoint + 1) % DEPTH) begin
       fail($sformatf("line at %h has checkpoint %0d after %0d: a line was lost or repeated",
@@ -1043,6 +1242,14 @@ module uop_cache_tb;
       fail($sformatf("lines in cycles %0d and %0d with pointer_enable at 0", cycle - 1, cycle));
     if (pending.size() > 0 && int'(pending[$].cycle) == cycle - 1)
       back_to_back++;
+
+    // a plain end followed by a line at another address
+    if (pending.size() > 0 && pending[$].exit_code == 2'd0 &&
+        int'(line.checkpoint) == (int'(pending[$].checkpoint) + 1) % DEPTH &&
+        line.address != pending[$].address + 48'(4 * int'(pending[$].count))) begin
+      stale_watch[pending[$].checkpoint] = int'(pending[$].cycle);
+      stale_windows++;
+    end
     if (exception_permille > 0 && kill_prone.exists(line.address) && aimed_redirect_cycle < cycle &&
         chance_permille(150)) begin
       aimed_redirect_cycle = cycle + random_range(0, 7);
@@ -1058,14 +1265,31 @@ module uop_cache_tb;
       $display("%0d: kill checkpoint %0d slot %0d", cycle, checkpoint, slot);
     if (slot != 8)
       fail($sformatf("kill of checkpoint %0d with slot %0d; the cache kills only with slot 8", checkpoint, slot));
-    if (no_kills && cycle >= no_kills_from)
-      fail($sformatf("kill of checkpoint %0d with override_enable at 0", checkpoint));
     found = -1;
     for (int i = pending.size() - 1; i >= 0; i--)
       if (int'(pending[i].checkpoint) == checkpoint) begin
         found = i;
         break;
       end
+
+    // with override_enable at 0 only a line that ends with a plain micro-op overrides
+    if (no_kills && cycle >= no_kills_from) begin
+      if ((found >= 0 ? pending[found].exit_code : received_exit[checkpoint]) != 2'd0)
+        fail($sformatf("kill of checkpoint %0d with override_enable at 0, and its line does not end with a plain micro-op",
+                       checkpoint));
+      else
+        plain_overrides_off++;
+    end
+
+    // a plain end predicts the next address, so the line after it decides
+    if (found >= 0 && pending[found].exit_code == 2'd0 && found + 1 < pending.size() &&
+        pending[found + 1].address == pending[found].address + 48'(4 * int'(pending[found].count)))
+      fail($sformatf("kill of checkpoint %0d, whose line at %h ends with a plain micro-op and is followed by the line at the next address",
+                     checkpoint, pending[found].address));
+    if (found >= 0 && stale_watch[checkpoint] == int'(pending[found].cycle)) begin
+      stale_watch[checkpoint] = -1;
+      stale_overrides++;
+    end
     last_kill_cycle = cycle;
     kills++;
     if (exception_permille > 0 && aimed_redirect_cycle < cycle && chance_permille(300)) begin
@@ -1138,6 +1362,18 @@ module uop_cache_tb;
   int          last_beat_cycle = -100;
   int          streams_continued = 0;
 
+  int          miss_cycle [logic [47:0]];
+  bit          decode_hold = 0;             // decode offers no beat and starts no stream
+  bit          answer_pool_only = 0;        // decode answers only misses of the pool lines
+  logic [47:0] pool_address [8];
+
+  function automatic bit in_pool(logic [47:0] address);
+    for (int i = 0; i < 8; i++)
+      if (pool_address[i] == address)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic decode_quiet();
     stream_active = 0;
     answer_due = -1;
@@ -1199,7 +1435,7 @@ module uop_cache_tb;
         stream_position++;
       end else begin
         taken = kind == BRANCH ? program_word[index][66] : 1'b0;
-        if (kind == INDIRECT || (kind == BRANCH && taken))
+        if (kind == INDIRECT || kind == JUMP || (kind == BRANCH && taken))
           following = int'(program_word[index][79:68]);
         else if ((index & 1023) == 1023)
           following = -1;
@@ -1235,6 +1471,153 @@ module uop_cache_tb;
       stream_active = 0;
   endtask
 
+  // DIRECTED RUNS
+  // override_wait: the watched line is held on the port for five cycles from its arrival
+  bit          hold_address_valid = 0;
+  logic [47:0] hold_address;
+  int          hold_until = -1;
+  int          hold_windows = 0;
+  int          hold_windows_taken = 0;       // the tables predict its inner branch taken
+  int          last_take_cycle = -10;
+  bit          hold_line_before = 0;         // the watched line was on the port in the cycle before
+
+  // trap_redirect
+  int          trap_permille = 0;
+  int          trap_state = 0;
+  int          trap_variant = 0;
+  int          trap_retires_left = 0;
+  int          trap_wait_until = 0;
+  int          trap_count = 0;
+  int          trap_variants [3];
+  int          trap_returns = 0;
+  int          trap_returns_named_kind = 0;  // kind 0 or 1 with nothing allocated
+  int          restart_model_checks = 0;
+  int          boot_kind = 1;
+  logic [5:0]  last_retired_checkpoint = '0;
+
+  // redirect into a full queue
+  int          flush_permille = 0;
+  int          flush_state = 0;
+  int          flush_hold_until = -1;
+  int          flush_ready_until = -1;
+  int          flush_redirect_cycle = -1;
+  bit          flush_offered_at_hold;
+  bit          flush_offered_at_pin;
+  int          flush_windows = 0;
+
+  // walk_redirect
+  int          stall_redirects = 0;          // trials whose lookup fell in the write window
+  int          walk_pin_pending = 0;         // redirects in the first cycle of a pending walk
+  int          walk_pin_active = 0;          // redirects later in the walk
+  int          walk_request_cycle = -1000;
+  int          first_line_floor = -1;        // earliest first line of a redirect sent during a walk
+  int          walk_waits_checked = 0;
+
+  // The walk as the ports show it.  A COMMAND walk starts in the first cycle
+  // of fill_ready at 0 after the write, while decode is idle, and lasts while
+  // fill_ready stays 0.  The walk after a core reset takes the 64 cycles
+  // from the core's release.
+  int          walk_from = -1000;
+  bit          walk_command = 0;
+  bit          walk_seen = 0;
+
+  task automatic directed_events(output bit drove);
+    retire_t none;
+    none = '0;
+    drove = 0;
+
+    // trap_redirect: retire a few lines, then a trap that names no line, or a
+    // trap or exception to a handler that misses, then a return that names no line
+    case (trap_state)
+      0: if (trap_permille > 0 && !diverged && !halted && !expect_first && allocated.size() > 4 &&
+             allocated.size() + pending.size() >= DEPTH && cycle >= last_receive_cycle + 4 && cycle >= last_kill_cycle + 4 &&
+             chance_permille(trap_permille)) begin
+           trap_state = 1;
+           trap_variant = trap_count % 3;
+           trap_retires_left = random_range(1, 3);
+           retire_hold = 1;
+         end
+      1: if (trap_retires_left > 0) begin
+           retire_now = 1;
+           trap_retires_left--;
+         end else begin
+           trap_state = 2;
+         end
+      default: ;
+    endcase
+    if (trap_state == 2) begin
+      if (trap_variant == 2) begin
+        schedule_redirect(HANDLER_ADDRESS, allocated[$], 1, 1, 0);
+      end else begin
+        schedule_redirect(path_address(position), allocated[$], 1, random_range(2, 3), 0);
+        next_redirect_checkpoint = last_retired_checkpoint;
+        if (trap_variant == 1) begin
+          next_redirect_resume = 0;
+          next_redirect_address = HANDLER_ADDRESS;
+        end
+      end
+      drive_redirect();
+      drove = 1;
+      trap_variants[trap_variant]++;
+      trap_count++;
+      trap_state = trap_variant == 0 ? 0 : 3;
+      retire_hold = trap_variant != 0;
+      trap_wait_until = cycle + random_range(30, 80);
+    end else if (trap_state == 3) begin
+      if (trap_variant == 2 && allocated.size() > 0 && cycle > last_redirect_cycle + 4)
+        retire_now = 1;
+      if (cycle >= trap_wait_until && allocated.size() == 0 && pending.size() == 0 && !retire_now) begin
+        int kind;
+        kind = random_range(0, 3);
+        if (kind < 2)
+          trap_returns_named_kind++;
+        schedule_redirect(path_address(position), none, 0, kind, 0);
+        drive_redirect();
+        drove = 1;
+        trap_returns++;
+        trap_state = 0;
+        retire_hold = 0;
+      end
+    end
+
+    // Rename ready low until the output queue is full, then a
+    // redirect while ready stays high and the queue drains
+    if (flush_permille > 0 && !drove) begin
+      if (flush_state == 0 && !diverged && !halted && !expect_first && allocated.size() > 0 &&
+          cycle > last_redirect_cycle + 20 && chance_permille(flush_permille)) begin
+        flush_state = 1;
+        flush_hold_until = cycle + random_range(12, 20);
+        flush_redirect_cycle = flush_hold_until + 1 + random_range(0, 1);
+        flush_ready_until = flush_redirect_cycle + 8;
+        if (trace)
+          $display("%0d: rename ready held low to cycle %0d, redirect in cycle %0d", cycle, flush_hold_until,
+                   flush_redirect_cycle);
+      end else if (flush_state == 1 && cycle == flush_hold_until) begin
+        flush_offered_at_hold = rename_valid === 1'b1;
+      end else if (flush_state == 1 && cycle == flush_redirect_cycle) begin
+        if (diverged || halted || expect_first || allocated.size() == 0) begin
+          if (trace)
+            $display("%0d: flush window dropped: diverged %b expect_first %b allocated %0d", cycle, diverged,
+                     expect_first, allocated.size());
+          flush_state = 0;
+        end else begin
+          int kind;
+          kind = random_range(0, 1);
+          flush_offered_at_pin = rename_valid === 1'b1;
+          lines_stale += pending.size();
+          schedule_redirect(path_address(position), allocated[$], 1, kind, 0);
+          drive_redirect();
+          drove = 1;
+          flush_state = 2;
+        end
+      end else if (flush_state == 2) begin
+        if (flush_offered_at_hold && flush_offered_at_pin && rename_valid === 1'b1)
+          flush_windows++;
+        flush_state = 0;
+      end
+    end
+  endtask
+
   // CYCLE STEP
   bit traffic = 0;           // decode and branch unit active
   bit core_in_reset = 1;
@@ -1255,7 +1638,7 @@ module uop_cache_tb;
     if (allocated.size() > 0)
       schedule_redirect(path_address(position), allocated[$], 1, 1, 1);
     else
-      schedule_redirect(path_address(position), none, 0, 1, 1);
+      schedule_redirect(path_address(position), none, 0, boot_kind, 1);
     boot_cycle = cycle + 1;
   endtask
 
@@ -1273,6 +1656,33 @@ module uop_cache_tb;
   endfunction
 
   task automatic drive_redirect();
+    int restart;
+    bit unnamed;
+
+    // A redirect of kind 2 or 3 frees every entry, so fetch goes on after
+    // the last retired line, which may retire in this very cycle.
+    unnamed = next_redirect_boot || next_redirect_kind >= 2;
+    if (next_redirect_kind >= 2 && !next_redirect_boot && next_redirect_address != HALT_ADDRESS && !directed_commit) begin
+      retire_now = allocated.size() > 0 && cycle != inject_retire_cycle && chance_permille(trap_retire_permille);
+      restart = position;
+      if (allocated.size() > 1 || (allocated.size() == 1 && !retire_now)) begin
+        retire_t oldest;
+        oldest = retire_now ? allocated[1] : allocated[0];
+        restart = int'(oldest.start);
+      end
+      if (restart != position) begin
+        uops_committed -= position - restart;
+        position = restart;
+      end
+      if (next_redirect_resume)
+        next_redirect_address = path_address(position);
+      restarts_unnamed++;
+      if (retire_now)
+        restarts_unnamed_retire++;
+    end
+    if (next_redirect_kind >= 2 && !next_redirect_boot)
+      free_all_due = 1;
+    next_redirect_resume = 1;
     if (trace)
       $display("%0d: redirect to %h checkpoint %0d taken %b kind %0d%s", cycle, next_redirect_address,
                next_redirect_checkpoint, next_redirect_taken, next_redirect_kind, next_redirect_boot ? " (boot)" : "");
@@ -1284,19 +1694,32 @@ module uop_cache_tb;
     redirects++;
     last_redirect_cycle = cycle;
     flush_until = cycle + 1;
+    if (walk_seen && walk_command && cycle == walk_from)
+      walk_pin_pending++;
+    else if (walk_seen)
+      walk_pin_active++;
+
+    // a redirect after the walk request waits for the 64 cycles of the walk
+    first_line_floor = walk_seen ? walk_from + 64 : -1;
     lines_stale += pending.size();
     pending.delete();
     diverged = 0;
     expect_first = 1;
+    first_offered = 0;
+    kept_valid = 0;
     first_address = next_redirect_address;
-    first_any_checkpoint = next_redirect_boot;
+    first_any_checkpoint = unnamed;
     first_checkpoint = 6'((int'(next_redirect_checkpoint) + 1) % DEPTH);
     last_checkpoint = -1;
-    if (predictor_check && !next_redirect_boot)
+    if (predictor_check && unnamed)
+      restore_retired = 1;
+    else if (predictor_check)
       model_restore(int'(next_redirect_checkpoint), next_redirect_taken);
     drop_partial();
-    if (fill_generation > 0 && old_lines_allowed)
+    if (fill_generation > 0 && old_lines_allowed) begin
       old_lines_allowed = 0;
+      old_lines_until = cycle + 1;
+    end
     if (next_redirect_address == HALT_ADDRESS) begin
       halted = 1;
       halt_cycle = cycle;
@@ -1309,8 +1732,10 @@ module uop_cache_tb;
     if (!built_cycle.exists(next_redirect_address)) begin
       expect_miss = 1;
       expect_miss_address = next_redirect_address;
-      // the walk after a core reset holds fetch for 64 cycles
+      // the walk after a core reset or a COMMAND write holds fetch for 64 cycles
       expect_miss_by = (cycle > core_release_cycle + 64 ? cycle : core_release_cycle + 64) + 16;
+      if (cycle < walk_request_cycle + 90 && expect_miss_by < walk_request_cycle + 90)
+        expect_miss_by = walk_request_cycle + 90;
       misses_expected++;
     end else begin
       expect_miss = 0;
@@ -1322,6 +1747,7 @@ module uop_cache_tb;
   task automatic cycle_step();
     line_t line;
     bit ready;
+    bit drove;
 
     redirect_valid <= 0;
     retire_valid <= 0;
@@ -1335,6 +1761,14 @@ module uop_cache_tb;
       fail("fill_ready rose before the invalidate walk of 64 cycles ended");
     if (core_in_reset)
       return;
+
+    // end of the walk
+    if (walk_seen && (walk_command ? fill_ready === 1'b1 : cycle >= walk_from + 64)) begin
+      if (walk_command && cycle < walk_from + 64)
+        fail($sformatf("fill_ready rose %0d cycles after the COMMAND walk started, before its 64 cycles ended",
+                       cycle - walk_from));
+      walk_seen = 0;
+    end
 
     // retire and redirect numbers set by the test, some in the first cycle after the core leaves reset
     if (cycle == inject_retire_cycle && inject_retire_mode == 1) begin
@@ -1399,6 +1833,16 @@ module uop_cache_tb;
     end
     ready = cycle < long_drop_until ? 1'b0 :
             (ready_drop_percent > 0 ? int'(next_random() % 100) >= ready_drop_percent : 1'b1);
+    if (hold_address_valid && rename_valid === 1'b1 && rename_address == hold_address && cycle > hold_until + 1 &&
+        !hold_line_before) begin
+      hold_until = cycle + 4;
+      hold_windows++;
+    end
+    hold_line_before = rename_valid === 1'b1 && rename_address == hold_address;
+    if (cycle <= hold_until || cycle <= flush_hold_until)
+      ready = 0;
+    else if (cycle <= flush_ready_until)
+      ready = 1;
     rename_ready <= ready;
     ready_history = (ready_history << 1) | longint'(ready);
 
@@ -1418,13 +1862,28 @@ module uop_cache_tb;
       line.exit_code = rename_exit;
       line.checkpoint = rename_checkpoint;
       line.cycle = 32'(cycle);
+      last_take_cycle = cycle;
       receive_line(line);
     end
     if (rename_kill_valid)
       receive_kill(int'(rename_kill_checkpoint), int'(rename_kill_slot), rename_valid);
 
+    // from the second cycle after a redirect the port offers only the new path
+    if (expect_first && !observe_only && cycle > flush_until && rename_valid === 1'b1) begin
+      if (rename_address != first_address && !first_offered)
+        fail($sformatf("line at %h checkpoint %0d offered %0d cycles after the redirect to %h is not on the new path",
+                       rename_address, rename_checkpoint, cycle - last_redirect_cycle, first_address));
+      first_offered = 1;
+    end
+    if (expect_first && !first_offered && !halted && !observe_only && cycle == last_redirect_cycle + first_line_limit) begin
+      lost_redirects++;
+      fail($sformatf("no line offered %0d cycles after the redirect in cycle %0d to %h: the redirect was lost",
+                     first_line_limit, last_redirect_cycle, first_address));
+    end
+
     // miss requests
     if (miss_valid) begin
+      miss_cycle[miss_address] = cycle;
       if (trace)
         $display("%0d: miss %h", cycle, miss_address);
       misses++;
@@ -1432,6 +1891,15 @@ module uop_cache_tb;
         fail($sformatf("miss request at %h during the invalidate walk after reset", miss_address));
       if (miss_address[1:0] != 0)
         fail($sformatf("miss address %h is not word aligned", miss_address));
+      // the miss of a redirect sent during a walk is its first sign at the ports
+      if (expect_first && !first_offered && first_line_floor >= 0 && miss_address == first_address) begin
+        if (cycle < first_line_floor)
+          fail($sformatf("miss at %h for the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d could end",
+                         miss_address, last_redirect_cycle, cycle, first_line_floor - 64));
+        else
+          walk_waits_checked++;
+        first_line_floor = -1;
+      end
       if (expect_miss && cycle > last_redirect_cycle + 1) begin
         if (miss_address != expect_miss_address)
           fail($sformatf("miss at %h after the redirect to %h, which was never filled", miss_address,
@@ -1441,7 +1909,8 @@ module uop_cache_tb;
       stream_active = 0;
       beat_offered = 0;
       answer_address = miss_address;
-      answer_due = cycle + random_range(decode_latency_min, decode_latency_max);
+      answer_due = answer_pool_only && !in_pool(miss_address) ? -1 :
+                   cycle + random_range(decode_latency_min, decode_latency_max);
       unanswerable_since = word_index(miss_address) < 0 && miss_address != HALT_ADDRESS ? cycle : -1;
     end
     if (expect_miss && cycle > expect_miss_by) begin
@@ -1457,7 +1926,8 @@ module uop_cache_tb;
     // branch unit: act on lines old enough that no kill can reach them
     while (pending.size() > 0 && int'(pending[0].cycle) + JUDGE_DELAY <= cycle)
       judge(pending.pop_front());
-    if (!diverged && !halted && position >= path_length && cycle > last_receive_cycle + 40 && allocated.size() > 0) begin
+    if (!diverged && !halted && !directed_commit && position >= path_length && cycle > last_receive_cycle + 40 &&
+        allocated.size() > 0 && trap_state == 0) begin
       schedule_redirect(HALT_ADDRESS, allocated[$], 1, 1, 3);
       redirects_divergence++;
     end
@@ -1470,8 +1940,9 @@ module uop_cache_tb;
       schedule_redirect(path_address(position), allocated[$], 1, 3, 0);
       redirects_fault++;
     end
-    if (cycle == inject_redirect_cycle) begin
-      // the injected redirect holds the port this cycle
+    directed_events(drove);
+    if (drove || cycle == inject_redirect_cycle) begin
+      // the directed or injected redirect holds the port this cycle
     end else if (cycle == prologue_redirect_cycle && !diverged && allocated.size() > 0) begin
       schedule_redirect(path_address(position), allocated[$], 1, 0, 0);
       drive_redirect();
@@ -1499,10 +1970,11 @@ module uop_cache_tb;
     end
 
     // retire
-    if (cycle != inject_retire_cycle && allocated.size() > 0 && (allocated.size() > 1 || halted) &&
-        (!retire_when_full || halted || (allocated.size() + pending.size() >= DEPTH && cycle >= last_receive_cycle + 4 &&
-                                         cycle >= last_kill_cycle + 4)) &&
-        int'(next_random() % 100) < retire_percent) begin
+    if (cycle != inject_retire_cycle && allocated.size() > 0 && (retire_now || retire_allowed()) &&
+        (retire_now || allocated.size() > 1 || halted) &&
+        (retire_now || !retire_when_full || halted ||
+         (allocated.size() + pending.size() >= DEPTH && cycle >= last_receive_cycle + 4 && cycle >= last_kill_cycle + 4)) &&
+        (retire_now || int'(next_random() % 100) < retire_percent)) begin
       retire_t entry;
       entry = allocated.pop_front();
       if (predictor_check)
@@ -1510,21 +1982,33 @@ module uop_cache_tb;
       if (trace)
         $display("%0d: retire checkpoint %0d taken %b target %h", cycle, entry.checkpoint, entry.actual,
                  entry.successor);
+      last_retired_checkpoint = entry.checkpoint;
+      retired_successor[entry.address] = entry.successor;
       retire_valid <= 1;
       retire_checkpoint <= entry.checkpoint;
       retire_taken <= entry.actual;
       retire_target <= entry.successor;
       retires++;
     end
+    retire_now = 0;
+    if (free_all_due) begin
+      allocated.delete();
+      free_all_due = 0;
+    end
+    if (restore_retired) begin
+      model_history = model_retired_history;
+      restore_retired = 0;
+      retired_restores++;
+    end
 
     // decode: answer misses, stream beats, offer one beat this cycle
-    if (answer_due >= 0 && cycle >= answer_due && cycle >= quiet_until) begin
+    if (answer_due >= 0 && cycle >= answer_due && cycle >= quiet_until && !decode_hold) begin
       answer_due = -1;
       beat_offered = 0;
       start_stream(answer_address, stream_limit);
     end
     if (foreign_permille > 0 && !stream_active && !beat_offered && answer_due < 0 && cycle >= quiet_until &&
-        !halted && chance_permille(foreign_permille)) begin
+        !decode_hold && !halted && chance_permille(foreign_permille)) begin
       int region;
       int word;
       region = random_range(1, 3);
@@ -1532,13 +2016,13 @@ module uop_cache_tb;
       start_stream(word_address(region * 1024 + word), 8 * random_range(1, 2));
       stream_on_path = 0;
     end
-    if (!beat_offered && stream_active && cycle >= quiet_until) begin
+    if (!beat_offered && stream_active && cycle >= quiet_until && !decode_hold) begin
       // a restart may drop a partial line only once the missed line is closed
       if (restart_permille > 0 && lines_built > stream_first_lines && chance_permille(restart_permille))
         stream_start = 1;
       build_beat();
     end
-    if (beat_offered && cycle >= quiet_until) begin
+    if (beat_offered && cycle >= quiet_until && !decode_hold) begin
       fill_valid <= 1;
       fill_start <= beat_start;
       fill_address <= beat_address;
@@ -1566,6 +2050,7 @@ module uop_cache_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("errors=%d", error_limit));
     trace = $test$plusargs("trace");
     random_state ^= seed * 64'h0000_0100_0000_01B3;
     apb_random_state ^= seed * 64'hC2B2_AE3D_27D4_EB4F;
@@ -1762,6 +2247,11 @@ module uop_cache_tb;
       return;
     finished = 1;
     $display("FIGURE cycles %0d", cycle);
+    if (kept_failures > 0)
+      $display("silent wrong paths after a plain micro-op: %0d, %0d of them at the retired successor of a line with the same target tag",
+               kept_failures, kept_aliases);
+    if (other_errors > 0 && kept_failures > 0)
+      $display("first error of the other checks: %s", first_other_error);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1783,6 +2273,9 @@ module uop_cache_tb;
     @(negedge clk);
     rst_n = 1;
     core_release_cycle = cycle + 2;
+    walk_from = core_release_cycle;
+    walk_command = 0;
+    walk_seen = 1;
     @(posedge clk);
     @(posedge clk);
     core_in_reset = 0;
@@ -1791,6 +2284,10 @@ module uop_cache_tb;
   task automatic forget_core_state();
     pending.delete();
     allocated.delete();
+    kept_valid = 0;
+    free_all_due = 0;
+    retire_now = 0;
+    first_offered = 0;
     diverged = 0;
     expect_first = 0;
     expect_miss = 0;
@@ -1820,15 +2317,19 @@ module uop_cache_tb;
       fail("fill_ready never rose after the invalidate walk");
   endtask
 
+  bit prefilling = 0;                      // decode streams the whole path before the first redirect
+
   task automatic start_traffic();
     wait_fill_ready();
     @(posedge clk);
     if (prefill) begin
       start_stream(path_address(position), PATH_LIMIT);
+      prefilling = 1;
       traffic = 1;
       while (stream_active || beat_offered)
         @(posedge clk);
       wait_cycles(40);
+      prefilling = 0;
     end
     // the predictor clears its tables for 256 cycles after the core reset
     if (predictor_check)
@@ -1872,14 +2373,20 @@ module uop_cache_tb;
              kills, retires);
     $display("lines built %0d (eight %0d, before a third branch %0d, after an indirect %0d), beats closing two lines %0d",
              lines_built, lines_built_eight, lines_built_third, lines_built_indirect, beats_closing_two);
+    $display("lines built after a jump %0d, after a taken branch %0d; kept lines checked after a plain end %0d",
+             lines_built_jump, lines_built_taken, kept_sequential);
+    $display("redirects naming no line %0d (%0d with a retire in the same cycle); history restored from retired lines %0d",
+             restarts_unnamed, restarts_unnamed_retire, retired_restores);
     $display("largest kill latency %0d cycles; largest checked redirect latency %0d cycles; %0d illegal numbers sent",
              kill_latency_max, redirect_latency_max_seen, illegal_events);
     $display("rename ready drops after two lines in two cycles %0d; long drops %0d; kills in the cycle after their line %0d",
              full_rate_drops, long_drops, kills_after_take);
     $display("decode streams that went on across a redirect %0d", streams_continued);
+    $display("lines after a plain end not at the next address %0d: %0d overridden, %0d kept; overrides with override_enable at 0 %0d",
+             stale_windows, stale_overrides, stale_missed, plain_overrides_off);
     if (predictor_check)
-      $display("predictor model: %0d lines checked, %0d overrides and %0d agreeing targets as predicted, %0d restarts with pointers off; providers %0d %0d %0d %0d %0d; %0d allocations",
-               model_checks, model_overrides, model_agreements, model_waits, model_providers[0], model_providers[1],
+      $display("predictor model: %0d lines checked, %0d overrides, %0d agreeing targets and %0d plain ends at the next address as predicted, %0d restarts with pointers off; providers %0d %0d %0d %0d %0d; %0d allocations",
+               model_checks, model_overrides, model_agreements, model_plain_agreements, model_waits, model_providers[0], model_providers[1],
                model_providers[2], model_providers[3], model_providers[4], model_allocations);
   endtask
 
@@ -1905,31 +2412,23 @@ module uop_cache_tb;
         retire_percent = 80;
         beat_min = 1;
         stream_limit = 64;
-        minimum_full_rate_drops = 20;
-        max_cycles = 40000;
+        flush_permille = 3;
+        minimum_flush_windows = 20;
+        minimum_full_rate_drops = 40;      // 20 for each pass over the program
+        max_cycles = 80000;
       end
       "fill_replace": begin
         stream_limit = 300;
         foreign_permille = 40;
-        max_cycles = 40000;
+        max_cycles = 70000;
       end
-      "overrides", "redirect_offsets": begin
+      "overrides": begin
         stream_limit = 100;
-        minimum_kills = 100;
-        max_cycles = 40000;
-        if (test_name == "redirect_offsets") begin
-          exception_permille = 8;
-          minimum_offsets = 1;
-        end
+        minimum_kills = 100;               // in each phase
+        max_cycles = 90000;
       end
       "resets": begin
-        ready_drop_percent = 10;
-        beat_min = 1;
-        stream_limit = 48;
-        max_cycles = 40000;
-      end
-      "misses": begin
-        continue_permille = 1000;
+        continue_permille = 1000;          // misses first, then resets_phase
         minimum_continued = 3;
         decode_latency_min = 1;
         decode_latency_max = 24;
@@ -1937,7 +2436,7 @@ module uop_cache_tb;
         exception_permille = 3;
         beat_min = 1;
         stream_limit = 24;
-        max_cycles = 40000;
+        max_cycles = 80000;
       end
       "lines": begin
         prefill = 1;
@@ -1945,7 +2444,7 @@ module uop_cache_tb;
         beat_codes = 1;
         stream_limit = 64;
         check_redirect_latency = 1;
-        max_cycles = 20000;
+        max_cycles = 40000;
       end
       "registers": begin
         stream_limit = 200;
@@ -1958,6 +2457,29 @@ module uop_cache_tb;
         prologue_lines = 7;
         minimum_kills = 10;
         max_cycles = 120000;
+      end
+      "override_wait": begin
+        stream_limit = 32;                 // one pass, so line A is built with its branch not taken
+        predictor_check = 1;
+        retire_when_full = 1;
+        hold_address_valid = 1;
+        hold_address = word_address(72);
+        max_cycles = 30000;
+      end
+      "trap_redirect": begin
+        predictor_check = 1;
+        retire_when_full = 1;
+        trap_permille = 300;
+        boot_kind = 2;
+        stream_limit = 64;
+        max_cycles = 60000;
+      end
+      "walk_redirect": begin
+        directed_commit = 1;               // the lookup sweep, before the walks
+        answer_pool_only = 1;
+        stream_limit = 8;
+        first_line_limit = 400;
+        max_cycles = 100000;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1973,6 +2495,9 @@ module uop_cache_tb;
     @(negedge clk);
     rst_n = 1;
     core_release_cycle = cycle + 2;
+    walk_from = core_release_cycle;
+    walk_command = 0;
+    walk_seen = 1;
     @(posedge clk);
     @(posedge clk);
     core_in_reset = 0;
@@ -1997,17 +2522,7 @@ module uop_cache_tb;
     error_expected = 0;
   endtask
 
-  task automatic run_overrides();
-    boot();
-    // first cycle after the core leaves reset: a retire with nothing allocated
-    inject_retire_cycle = core_release_cycle;
-    inject_retire_checkpoint = 6'd0;
-    traffic = 1;
-    wait_cycles(4);
-    check_status_error(1);
-    clear_status_error();
-    check_status_error(0);
-    start_traffic();
+  task automatic illegal_rounds();
     for (int round = 0; round < 6 && !halted; round++) begin
       wait_cycles(random_range(300, 700));
       if (halted)
@@ -2031,10 +2546,37 @@ module uop_cache_tb;
       check_status_error(1);
       clear_status_error();
     end
+  endtask
+
+  // Overrides and illegal numbers for 120 passes of the program, then 80
+  // more with exceptions, some of them aimed at an override.
+  task automatic run_overrides();
+    int first_kills;
+    boot();
+    // first cycle after the core leaves reset: a retire with nothing allocated
+    inject_retire_cycle = core_release_cycle;
+    inject_retire_checkpoint = 6'd0;
+    traffic = 1;
+    wait_cycles(4);
+    check_status_error(1);
+    clear_status_error();
+    check_status_error(0);
+    start_traffic();
+    illegal_rounds();
+    while (!halted && !finished && position < path_length * 120 / 200)
+      @(posedge clk);
+    first_kills = kills;
+    if (first_kills < minimum_kills)
+      fail($sformatf("only %0d overrides before the exceptions, fewer than %0d", first_kills, minimum_kills));
+
+    exception_permille = 8;
+    minimum_offsets = 1;
+    illegal_rounds();
     wait_halt(max_cycles);
     final_checks();
-    if (kills < minimum_kills)
-      fail($sformatf("only %0d overrides, fewer than %0d", kills, minimum_kills));
+    $display("overrides %0d before the exceptions, %0d with them", first_kills, kills - first_kills);
+    if (kills - first_kills < minimum_kills)
+      fail($sformatf("only %0d overrides with exceptions, fewer than %0d", kills - first_kills, minimum_kills));
   endtask
 
   task automatic run_registers();
@@ -2130,9 +2672,26 @@ module uop_cache_tb;
 
   logic [31:0] control_after_reset;
 
+  // Misses for the first 8000 micro-ops of the path, from a cold cache:
+  // decode answers late, restarts its stream and goes on across exceptions.
+  // Then core and APB resets in mid-traffic, with rename ready dropped at
+  // random, for the other 9000.
+  task automatic resets_phase();
+    continue_permille = 0;
+    decode_latency_min = 2;
+    decode_latency_max = 2;
+    restart_permille = 0;
+    exception_permille = 0;
+    ready_drop_percent = 10;
+    stream_limit = 48;
+  endtask
+
   task automatic run_resets();
     boot();
     start_traffic();
+    while (!halted && !finished && position < path_length * 8 / 17)
+      @(posedge clk);
+    resets_phase();
     for (int round = 0; round < 2; round++) begin
       wait_cycles(random_range(600, 1200));
       if (halted)
@@ -2197,6 +2756,7 @@ module uop_cache_tb;
       apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
       apb_wait_all(3000);
     end
+
     wait_halt(max_cycles);
     final_checks();
     if (apb_dropped == 0)
@@ -2246,15 +2806,390 @@ module uop_cache_tb;
     final_checks();
   endtask
 
+  // DIRECTED RUN TASKS
+  task automatic directed_redirect(logic [47:0] address, int kind);
+    retire_t none;
+    none = '0;
+    if (allocated.size() > 0)
+      schedule_redirect(address, allocated[$], 1, kind, 0);
+    else
+      schedule_redirect(address, none, 0, kind, 0);
+  endtask
+
+  task automatic settle_cycle();
+    @(posedge clk);
+    #(0.05);
+  endtask
+
+  // Redirects to a line and waits until it is offered or has missed, and
+  // until the branch unit has taken it.
+  task automatic lookup_visit(logic [47:0] address, output bit missed);
+    int pin;
+    settle_cycle();
+    directed_redirect(address, 1);
+    @(negedge clk);
+    #(0.05);
+    pin = last_redirect_cycle;
+    while (!first_offered && cycle < pin + first_line_limit + 2 && !finished)
+      settle_cycle();
+    missed = miss_cycle.exists(address) && miss_cycle[address] >= pin;
+    wait_cycles(14);
+  endtask
+
+  // Each trial makes line A present in its set, writes line B into the same
+  // set from decode while the loop waits on a miss, and redirects to A 1 to
+  // 12 cycles after the beat that closes B.  The sweep assumes that B, with
+  // the loop idle, is written a fixed number of cycles after that beat, and
+  // that a lookup starts a fixed number of cycles after its redirect.  A
+  // trial whose victim is A then ends by its offset alone: A is delivered and
+  // then gone if its lookup came before the write, and it misses if the
+  // lookup came after the write or was held by it.  The first offset that
+  // misses is the one whose lookup fell in W-1, and the next one fell in W.
+  // The sweep finds that window wherever it starts from offset 2 to 7.
+  task automatic run_lookup_fill();
+    int order [7];
+    int offset;
+    int passes;
+    bit clean;
+    bit missed;
+    bit probe_missed;
+    int last_beat;
+    int pin;
+    int ahead [14];                       // A delivered, then gone: looked up before the write
+    int behind [14];                      // A missed: looked up after the write
+    int kept [14];                        // A delivered and kept: not the victim
+    int unclean [14];                     // A may have gone before B was written
+    int last_ahead;
+    int first_behind;
+    int covered;
+    string histogram;
+    logic [47:0] line_a;
+
+    for (int i = 0; i < 8; i++)
+      pool_address[i] = word_address((i / 2) * 1024 + 528 + 64 * (i % 2));   // set 16, above the loop
+    line_a = pool_address[0];
+    boot();
+    wait_fill_ready();
+    traffic = 1;
+    for (int trial = 0; trial < 120 && !finished; trial++) begin
+      offset = 1 + trial % 12;
+      for (int i = 0; i < 7; i++)
+        order[i] = i + 1;
+      for (int i = 6; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_range(0, i);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+
+      // A, then three others of its set, until the three others all hit, so
+      // that nothing was written into the set after A was delivered
+      passes = 0;
+      do begin
+        lookup_visit(line_a, missed);
+        clean = 1;
+        for (int i = 0; i < 3; i++) begin
+          lookup_visit(pool_address[order[i]], missed);
+          if (missed)
+            clean = 0;
+        end
+        passes++;
+      end while (!clean && passes < 4 && !finished);
+
+      // line B of the same set while the loop waits on a miss that decode leaves open
+      settle_cycle();
+      start_stream(pool_address[order[3]], 8);
+      quiet_until = cycle;
+      while ((stream_active || beat_offered) && !finished)
+        settle_cycle();
+      last_beat = last_beat_cycle;
+      while (cycle < last_beat + offset)
+        settle_cycle();
+      directed_redirect(line_a, 1);
+      @(negedge clk);
+      #(0.05);
+      pin = last_redirect_cycle;
+      while (!first_offered && cycle < pin + first_line_limit + 2 && !finished)
+        settle_cycle();
+      missed = miss_cycle.exists(line_a) && miss_cycle[line_a] >= pin;
+      wait_cycles(14);
+      lookup_visit(line_a, probe_missed);
+      if (!clean || pin != last_beat + offset)
+        unclean[offset]++;
+      else if (missed)
+        behind[offset]++;
+      else if (probe_missed)
+        ahead[offset]++;
+      else
+        kept[offset]++;
+    end
+
+    histogram = "";
+    last_ahead = 0;
+    first_behind = 13;
+    for (int o = 1; o <= 12; o++) begin
+      histogram = {histogram, $sformatf(" %0d:%0d/%0d/%0d/%0d", o, ahead[o], behind[o], kept[o], unclean[o])};
+      if (ahead[o] > 0)
+        last_ahead = o;
+      if (behind[o] > 0 && first_behind == 13)
+        first_behind = o;
+    end
+    $display("redirects to A by cycles from the beat that closed B (before the write/after it/A kept/A not known present):%s",
+             histogram);
+    covered = 0;
+    for (int o = first_behind - 1; o <= first_behind + 5; o++)
+      if (o >= 1 && o <= 12 && ahead[o] + behind[o] > 0)
+        covered++;
+    if (last_ahead == 0 || first_behind == 13 || first_behind != last_ahead + 1)
+      fail($sformatf("victim trials did not turn from before the write to after it between two neighbouring offsets (last before %0d, first after %0d)",
+                     last_ahead, first_behind));
+    else
+      $display("write window at offsets %0d and %0d from the beat that closed B", first_behind, first_behind + 1);
+    if (covered < 7)
+      fail("a redirect to the victim line did not land at every offset from 1 before the write window to 4 after it");
+    settle_cycle();
+    directed_redirect(HALT_ADDRESS, 1);
+    wait_cycles(40);
+    while (allocated.size() > 0 && !finished)
+      @(posedge clk);
+    wait_cycles(20);
+    final_checks();
+  endtask
+
+  // The single-pass code takes the first tenth of the path and the jumps
+  // loop the rest.  Pointers are off in the middle third, and the counts of
+  // the jumps loop start there.
+  int          jump_exits_from = 0;
+  int          taken_ends_from = 0;
+
+  task automatic run_pointer_phases();
+    boot();
+    start_traffic();
+    while (!halted && !finished && position < path_length / 3)
+      @(posedge clk);
+    apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    pointer_off_from = cycle + 10;
+    jump_exits_from = line_exits[3];
+    taken_ends_from = lines_taken_end;
+    while (!halted && !finished && position < path_length * 2 / 3)
+      @(posedge clk);
+    apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    pointer_off_from = -1;
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  // Foreign lines replace loop lines for 70 passes of the loop.  For the
+  // other 120, override_enable is 0 and decode builds one line a miss, so it
+  // refills no line ahead of the loop and pointers into replaced lines stay.
+  int          stale_overrides_from = 0;
+
+  task automatic run_fill_replace();
+    boot();
+    start_traffic();
+    while (!halted && !finished && position < path_length * 70 / 190)
+      @(posedge clk);
+    apb_push(APB_WRITE, 12'h010, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, 32'h1, 32'h3, 0);
+    apb_wait_all(2000);
+    no_kills_from = cycle + 12;
+    no_kills = 1;
+    stale_overrides_from = stale_overrides;
+    stream_limit = 8;
+    foreign_permille = 4;
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  task automatic run_trap_redirect();
+    boot();
+    apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    pointer_off_from = 0;
+    start_traffic();
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
+  task automatic wait_first_line();
+    int pin;
+    pin = last_redirect_cycle;
+    while (expect_first && !first_offered && cycle < pin + first_line_limit + 2 && !finished)
+      @(posedge clk);
+  endtask
+
+  // After each COMMAND walk the first redirect misses on line M, and decode
+  // answers it while the loop waits.  A second redirect to M goes in 1 to 9
+  // cycles after the beat that closes M.  The sweep assumes that M, with the
+  // loop idle, is written a fixed number of cycles after that beat, and that
+  // a lookup starts a fixed number of cycles after its redirect.  A redirect
+  // whose lookup comes before the write then misses again, and one whose
+  // lookup comes after it, or is held by it, finds M.  The first offset
+  // without a new miss is the one whose lookup fell in W-1, and the next one
+  // fell in W.  The sweep finds that window wherever it starts from offset 2
+  // to 8.
+  task automatic run_walk_redirect();
+    int waited;
+    int delay;
+    int offset;
+    int closing;
+    int pin;
+    int last_ahead;
+    int first_behind;
+    logic [47:0] target;
+    string walk_bins;
+    string stall_bins;
+    int delay_bins [8];
+    int stall_ahead [10];                 // a new miss for M: looked up before the write
+    int stall_behind [10];                // M found: looked up after the write, or held by it
+
+    // the lookup sweep, then a core reset and the loop of the path
+    run_lookup_fill();
+    core_reset(20);
+    forget_core_state();
+    halted = 0;
+    directed_commit = 0;
+    answer_pool_only = 0;
+    stream_limit = 200;
+    position = 0;
+    uops_committed = 0;
+    start_traffic();
+
+    // walks started through COMMAND, with a redirect swept across each
+    for (int round = 0; round < 76 && !halted && !finished; round++) begin
+      wait_cycles(random_range(20, 120));
+      while ((diverged || expect_first) && !finished)
+        @(posedge clk);
+
+      // decode idle, so that only the walk can take fill_ready to 0
+      decode_hold = 1;
+      waited = 0;
+      while ((fill_ready !== 1'b1 || cycle < last_beat_cycle + WALK_KEEP_LIMIT) && waited < 3000 && !finished) begin
+        settle_cycle();
+        waited++;
+      end
+      apb_push(APB_WRITE, 12'h014, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+      waited = 0;
+      do begin
+        settle_cycle();
+        waited++;
+      end while (fill_ready !== 1'b0 && waited < 3000 && !finished);
+      if (waited >= 3000) begin
+        fail("no walk after the COMMAND write");
+        break;
+      end
+      walk_from = cycle;
+      walk_command = 1;
+      walk_seen = 1;
+      walk_request_cycle = cycle;
+      walk_cache_model();
+      delay = round < 4 ? 0 : round - 3;
+      while (cycle < walk_from + delay)
+        settle_cycle();
+      directed_redirect(path_address(position), random_range(0, 1));
+      decode_hold = 0;
+      delay_bins[delay < 70 ? delay / 10 : 7]++;
+      @(negedge clk);
+      #(0.05);
+      pin = last_redirect_cycle;
+      target = first_address;
+
+      // the second redirect, swept from the beat that closes M
+      offset = 1 + round % 9;
+      while (!(built_cycle.exists(target) && built_cycle[target] > pin) && !first_offered &&
+             cycle < pin + first_line_limit && !finished)
+        settle_cycle();
+      if (built_cycle.exists(target) && built_cycle[target] > pin) begin
+        decode_hold = 1;
+        closing = built_cycle[target];
+        while (cycle < closing + offset)
+          settle_cycle();
+        if (path_address(position) == target && !diverged) begin
+          directed_redirect(target, 1);
+          decode_hold = 0;
+          @(negedge clk);
+          #(0.05);
+          pin = last_redirect_cycle;
+          wait_first_line();
+          if (pin == closing + offset) begin
+            if (miss_cycle.exists(target) && miss_cycle[target] >= pin)
+              stall_ahead[offset]++;
+            else
+              stall_behind[offset]++;
+          end
+        end
+        decode_hold = 0;
+      end
+      wait_first_line();
+      apb_wait_all(3000);
+    end
+    decode_hold = 0;
+    walk_bins = "";
+    for (int b = 0; b < 8; b++)
+      walk_bins = {walk_bins, $sformatf(" %0d:%0d", 10 * b, delay_bins[b])};
+    $display("redirects by cycles after the walk started, in bins of ten:%s", walk_bins);
+    stall_bins = "";
+    last_ahead = 0;
+    first_behind = 10;
+    for (int o = 1; o <= 9; o++) begin
+      stall_bins = {stall_bins, $sformatf(" %0d:%0d/%0d", o, stall_ahead[o], stall_behind[o])};
+      if (stall_ahead[o] > 0)
+        last_ahead = o;
+      if (stall_behind[o] > 0 && first_behind == 10)
+        first_behind = o;
+    end
+    $display("redirects to M by cycles from the beat that closed it (new miss/found):%s", stall_bins);
+    if (last_ahead == 0 || first_behind >= 9 || first_behind != last_ahead + 1)
+      fail($sformatf("redirects to M did not turn from a new miss to a hit between two neighbouring offsets (last miss %0d, first hit %0d)",
+                     last_ahead, first_behind));
+    else
+      stall_redirects = stall_behind[first_behind] + stall_behind[first_behind + 1];
+
+    // core resets, with the redirect swept over the walk that follows each
+    for (int reset_offset = 0; reset_offset < 68 && !halted && !finished; reset_offset++) begin
+      while ((diverged || expect_first) && !finished)
+        @(posedge clk);
+      core_reset(6);
+      forget_core_state();
+      traffic = 1;
+      while (cycle < core_release_cycle + reset_offset)
+        settle_cycle();
+      directed_redirect(path_address(position), random_range(0, 3));
+      @(negedge clk);
+      wait_first_line();
+      wait_cycles(random_range(20, 60));
+    end
+    while ((diverged || expect_first) && !finished)
+      @(posedge clk);
+    if (!halted && allocated.size() > 0) begin
+      schedule_redirect(HALT_ADDRESS, allocated[$], 1, 1, 0);
+      redirects_divergence++;
+    end
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
   initial begin
+    for (int i = 0; i < 64; i++) begin
+      stale_watch[i] = -1;
+      received_exit[i] = 2'd3;
+    end
     configure();
     load_vectors();
     model_reset();
     case (test_name)
-      "overrides", "redirect_offsets": run_overrides();
+      "fill_replace": run_fill_replace();
+      "overrides": run_overrides();
       "registers": run_registers();
       "resets": run_resets();
+      "lines": run_pointer_phases();
       "predictor": run_predictor();
+      "trap_redirect": run_trap_redirect();
+      "walk_redirect": run_walk_redirect();
       default: run_path_test();
     endcase
     if (measure_from_uop >= 0) begin
@@ -2288,6 +3223,12 @@ module uop_cache_tb;
       fail($sformatf("decode went on across only %0d redirects, fewer than %0d", streams_continued, minimum_continued));
     if (full_rate_drops < minimum_full_rate_drops)
       fail($sformatf("only %0d rename ready drops at full rate, fewer than %0d", full_rate_drops, minimum_full_rate_drops));
+    if (minimum_flush_windows > 0) begin
+      $display("redirects with a full queue draining at the port %0d", flush_windows);
+      if (flush_windows < minimum_flush_windows)
+        fail($sformatf("only %0d redirects met a full queue draining at the port, fewer than %0d", flush_windows,
+                       minimum_flush_windows));
+    end
     if (minimum_offsets > 0) begin
       string after_kill;
       string after_line;
@@ -2302,9 +3243,51 @@ module uop_cache_tb;
       $display("redirects by cycles after a kill:%s", after_kill);
       $display("redirects by cycles after a line that overrode before:%s", after_line);
     end
+    directed_checks();
     report();
     finish_run();
   end
+
+  task automatic directed_checks();
+    case (test_name)
+      "override_wait": begin
+        $display("line A held on the port for five cycles from its arrival %0d times, %0d with its branch predicted taken",
+                 hold_windows, hold_windows_taken);
+        if (hold_windows_taken < 8)
+          fail($sformatf("line A waited on the port with its branch predicted taken only %0d times, fewer than 8",
+                         hold_windows_taken));
+      end
+      "lines": begin
+        $display("lines by exit %0d %0d %0d %0d; %0d shorter lines ending in a taken branch; %0d lines with pointers off",
+                 line_exits[0], line_exits[1], line_exits[2], line_exits[3], lines_taken_end, lines_pointers_off);
+        $display("from the middle third of the jumps loop on: %0d lines ending in a jump, %0d shorter lines ending in a taken branch",
+                 line_exits[3] - jump_exits_from, lines_taken_end - taken_ends_from);
+        if (line_exits[3] - jump_exits_from < 20 || lines_taken_end - taken_ends_from < 10 || lines_pointers_off < 50)
+          fail("too few lines ending in a jump or a taken branch, or too few with pointers off");
+      end
+      "trap_redirect": begin
+        $display("traps: %0d resumed at once, %0d to a missing handler, %0d exceptions to it with every line retired; %0d returns (%0d of kind 0 or 1); %0d model checks after a restart",
+                 trap_variants[0], trap_variants[1], trap_variants[2], trap_returns, trap_returns_named_kind,
+                 restart_model_checks);
+        if (trap_variants[0] < 3 || trap_variants[1] < 3 || trap_variants[2] < 3 || restarts_unnamed_retire < 2 ||
+            trap_returns_named_kind < 2 || restart_model_checks < 5)
+          fail("too few traps of each kind, retires beside them, returns of kind 0 or 1, or model checks after a restart");
+      end
+      "fill_replace": begin
+        $display("lines after a plain end not at the next address %0d, overridden %0d (%0d with override_enable at 0); overrides with override_enable at 0 %0d",
+                 stale_windows, stale_overrides, stale_overrides - stale_overrides_from, plain_overrides_off);
+        if (stale_overrides - stale_overrides_from < 10 || plain_overrides_off < 10)
+          fail("fewer than 10 stale pointers after a plain end were overridden with override_enable at 0");
+      end
+      "walk_redirect": begin
+        $display("redirects in the first cycle of a pending walk %0d, later in a walk %0d; redirects in a write window %0d; first lines checked after the walk %0d",
+                 walk_pin_pending, walk_pin_active, stall_redirects, walk_waits_checked);
+        if (walk_pin_pending < 3 || walk_pin_active < 40 || stall_redirects < 10 || walk_waits_checked < 40)
+          fail("too few redirects while a walk was pending or running, in a write window, or checked after a walk");
+      end
+      default: ;
+    endcase
+  endtask
 
   // WATCHDOG
   initial begin
@@ -2323,7 +3306,7 @@ module uop_cache_tb;
   int progress_mark = 0;
   int progress_cycle = 0;
   always @(posedge clk) begin
-    if (uops_committed != progress_mark || core_in_reset || !traffic || halted) begin
+    if (uops_committed != progress_mark || core_in_reset || !traffic || prefilling || halted) begin
       progress_mark <= uops_committed;
       progress_cycle <= cycle;
     end else if (cycle - progress_cycle > 3000 && !finished) begin
