@@ -186,7 +186,7 @@ A beat may close one line and start the next.
 A closed line waits in a write register, and fill_ready is 0 while that register is full.
 
 A closed line is written in one cycle W to both data banks of its victim way and to the tag entry, whose pointer is cleared.
-The victim way is chosen by a three-bit pseudo-LRU per set, which every fetched line updates.
+The victim way is chosen by a three-bit pseudo-LRU per set, which every fetched line and every fill write update, so a line just written is the most recently used of its set.
 Delivery has priority on a data bank, but a closed line that has waited four cycles takes the port.
 The loop indexes no line of the victim way in cycles W-1 and W, because the bank port is busy in W and a tag read in W would return the old entry beside the new data.
 A pointer into the victim way in W-1 or W is treated as not followable, so the loop waits for the verify successor and looks the line up again by address after W.

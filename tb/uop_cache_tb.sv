@@ -1191,6 +1191,8 @@ module uop_cache_tb;
       lines_stale++;
       return;
     end
+    if (keep_enabled)
+      keep_watch(line);
     if (predictor_check)
       model_receive(line, expect_first);
     if (hold_address_valid && line.address == hold_address && cycle == hold_until + 1 && predictor_check &&
@@ -1367,11 +1369,14 @@ module uop_cache_tb;
   bit          answer_pool_only = 0;        // decode answers only misses of the pool lines
   logic [47:0] pool_address [8];
 
+  // the pool, and the lines of sets 17 and 4 that the victim checks use
   function automatic bit in_pool(logic [47:0] address);
+    int index;
     for (int i = 0; i < 8; i++)
       if (pool_address[i] == address)
         return 1;
-    return 0;
+    index = word_index(address) % 1024;
+    return index >= 768 && (index % 64 == 17 || index % 64 == 4) && address[1:0] == 0;
   endfunction
 
   task automatic decode_quiet();
@@ -1481,6 +1486,48 @@ module uop_cache_tb;
   int          last_take_cycle = -10;
   bit          hold_line_before = 0;         // the watched line was on the port in the cycle before
 
+  // training: a redirect of kind 1 or 2 names a line whose pointer was
+  // followed, and that pointer must still be followed on its next visit
+  int          keep_state = 0;               // 1: waiting for the named line, 2: for the line after it
+  int          keep_kind = 1;
+  logic [47:0] keep_address;
+  logic [47:0] keep_successor;
+  int          keep_line_cycle;
+  int          keep_checkpoint;
+  int          keep_checked [4];
+  int          keep_unclear = 0;
+  bit          keep_enabled = 0;
+  logic [47:0] followed_by [logic [47:0]];  // line taken right after, on the last visit; 0 for none
+
+  task automatic keep_watch(line_t line);
+    bit after_previous;
+    after_previous = !expect_first && pending.size() > 0 && int'(pending[$].cycle) == cycle - 1 &&
+                     int'(line.checkpoint) == (int'(pending[$].checkpoint) + 1) % DEPTH;
+    if (!expect_first && pending.size() > 0)
+      followed_by[pending[$].address] = after_previous ? line.address : '0;
+    if (keep_state == 2) begin
+      keep_state = 0;
+      if (line.address == keep_successor && !expect_first && int'(line.checkpoint) == (keep_checkpoint + 1) % DEPTH) begin
+        keep_checked[keep_kind]++;
+        if (cycle != keep_line_cycle + 1)
+          fail($sformatf("line at %h came %0d cycles after the line at %h, whose pointer was followed to it on the visit before a redirect of kind %0d named that line",
+                         line.address, cycle - keep_line_cycle, keep_address, keep_kind));
+      end else begin
+        keep_unclear++;
+      end
+    end else if (keep_state == 1 && line.address == keep_address) begin
+      // The first line after a redirect has no known path hash, so its pointer may be retrained.
+      if (expect_first) begin
+        keep_state = 0;
+        keep_unclear++;
+      end else if (after_previous) begin
+        keep_state = 2;
+        keep_line_cycle = cycle;
+        keep_checkpoint = int'(line.checkpoint);
+      end
+    end
+  endtask
+
   // trap_redirect
   int          trap_permille = 0;
   int          trap_state = 0;
@@ -1512,6 +1559,8 @@ module uop_cache_tb;
   int          walk_request_cycle = -1000;
   int          first_line_floor = -1;        // earliest first line of a redirect sent during a walk
   int          walk_waits_checked = 0;
+  int          victims_checked = 0;          // probes after each fifth line
+  int          writes_checked = 0;           // probes after four writes with no fetch between
 
   // The walk as the ports show it.  A COMMAND walk starts in the first cycle
   // of fill_ready at 0 after the write, while decode is idle, and lasts while
@@ -2510,6 +2559,56 @@ module uop_cache_tb;
     final_checks();
   endtask
 
+  // After the loop runs at one line a cycle, redirects of kinds 1 and 2 name
+  // the youngest committed line, which trains nothing.  The named line must
+  // have been followed by its successor in the cycle after it on its last
+  // visit, so that its pointer was followable.  Kind 1 resumes at its
+  // successor and kind 2 at the oldest unretired line, so retires are held
+  // for a few lines first to keep that restart off the named line.
+  task automatic run_training();
+    retire_t named;
+    int kind;
+    boot();
+    keep_enabled = 1;
+    start_traffic();
+    while (training_done_cycle < 0 && !halted && !finished)
+      @(posedge clk);
+    for (int trial = 0; trial < 10 && !halted && !finished; trial++) begin
+      kind = trial % 2 == 0 ? 1 : 2;
+      wait_cycles(random_range(30, 60));
+      while ((diverged || expect_first || keep_state != 0 || allocated.size() == 0) && !halted && !finished)
+        @(posedge clk);
+      if (kind == 2) begin
+        retire_hold = 1;
+        wait_cycles(random_range(4, 8));
+      end
+      settle_cycle();
+      if (diverged || expect_first || halted || allocated.size() == 0 || position >= path_length ||
+          !followed_by.exists(allocated[$].address) || followed_by[allocated[$].address] != allocated[$].successor) begin
+        retire_hold = 0;
+        continue;
+      end
+      named = allocated[$];
+      keep_kind = kind;
+      directed_redirect(path_address(position), keep_kind);
+      if (keep_kind == 2) begin
+        next_redirect_checkpoint = named.checkpoint;
+        next_redirect_taken = named.actual;
+      end
+      @(negedge clk);
+      #(0.05);
+      retire_hold = 0;
+      keep_address = named.address;
+      keep_successor = named.successor;
+      keep_state = 1;
+    end
+    while (keep_state != 0 && !halted && !finished)
+      @(posedge clk);
+    keep_state = 0;
+    wait_halt(max_cycles);
+    final_checks();
+  endtask
+
   task automatic check_status_error(bit expect_set);
     error_expected = expect_set;
     apb_push(APB_READ, 12'h018, 0, 0, CHECK_DATA, {30'h0, expect_set, 1'b0}, 32'h2, 0);
@@ -2836,6 +2935,102 @@ module uop_cache_tb;
     wait_cycles(14);
   endtask
 
+  // Four lines of one set that miss in turn after reset, each fetched right
+  // after its fill, take the set's four ways whatever the pseudo-LRU bits
+  // held, and the first and third share a half of the tree, as do the second
+  // and fourth.  After they are fetched again in a given order, the root
+  // points away from the half of the last one, and the other half points
+  // away from whichever of its two lines came later, so a fifth line of the
+  // set replaces the earlier one.  The probes visit the lines that stay
+  // first, because a miss is answered and refills the set.
+  task automatic victim_order(int set, int first, int second, int third, int fourth);
+    logic [47:0] set_line [5];
+    int          visits [4];
+    int          victim;
+    int          half_last;
+    int          position_of [4];
+    bit          missed;
+
+    visits = '{first, second, third, fourth};
+    for (int i = 0; i < 4; i++)
+      position_of[visits[i]] = i;
+    half_last = visits[3] % 2;
+    victim = position_of[1 - half_last] < position_of[3 - half_last] ? 1 - half_last : 3 - half_last;
+    for (int i = 0; i < 5; i++)
+      set_line[i] = set == 16 ? pool_address[i + 1] : word_address((i / 2) * 1024 + 768 + set + 64 * (i % 2));
+    for (int i = 0; i < 4; i++) begin
+      lookup_visit(set_line[i], missed);
+      if (!missed)
+        fail($sformatf("line %h hit in its first visit after reset", set_line[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      lookup_visit(set_line[visits[i]], missed);
+      if (missed)
+        fail($sformatf("line %0d of set %0d (%h) missed after four lines of the set were filled and fetched in turn",
+                       visits[i], set, set_line[visits[i]]));
+    end
+    write_waiting(set, set_line[4]);
+    for (int i = 0; i < 4; i++) begin
+      int probe;
+      probe = i < victim ? i : (i < 3 ? i + 1 : victim);
+      lookup_visit(set_line[probe], missed);
+      if (missed != (probe == victim))
+        fail($sformatf("line %0d of set %0d (%h) %s after a fifth line was written with the lines fetched in the order %0d, %0d, %0d, %0d; line %0d is the victim",
+                       probe, set, set_line[probe], missed ? "missed" : "hit", first, second, third, fourth, victim));
+      else
+        victims_checked++;
+    end
+  endtask
+
+  // A fill write makes its line the most recently used of the set, so four
+  // new lines written one after another with no fetch between take the
+  // four ways, as four fetched lines do.  A write that left the bits of its
+  // half unchanged would send a later write of the four onto an earlier one.
+  // Four lines are filled and fetched first, so that all four must then miss.
+  task automatic write_four(int set);
+    logic [47:0] set_line [8];
+    bit          missed;
+
+    for (int i = 0; i < 8; i++)
+      set_line[i] = word_address((i / 2) * 1024 + 896 + set + 64 * (i % 2));
+    for (int i = 0; i < 4; i++) begin
+      lookup_visit(set_line[i], missed);
+      if (!missed)
+        fail($sformatf("line %h hit in its first visit", set_line[i]));
+    end
+    for (int i = 4; i < 8; i++)
+      write_waiting(set, set_line[i]);
+
+    // the written lines first, then the four they replaced
+    for (int i = 4; i < 12; i++) begin
+      lookup_visit(set_line[i % 8], missed);
+      if (missed != (i >= 8))
+        fail($sformatf("line %0d of set %0d (%h) %s after lines 4 to 7 were written with no fetch between",
+                       i % 8, set, set_line[i % 8], missed ? "missed" : "hit"));
+      else
+        writes_checked++;
+    end
+  endtask
+
+  // Writes one line of a set while the loop waits on a miss that decode
+  // leaves open.  The victim checks rely on the stream closing exactly this
+  // line in the set and on no line of the set being fetched meanwhile.
+  task automatic write_waiting(int set, logic [47:0] address);
+    int from;
+    settle_cycle();
+    from = cycle;
+    start_stream(address, 8);
+    quiet_until = cycle;
+    while ((stream_active || beat_offered) && !finished)
+      settle_cycle();
+    wait_cycles(20);
+    if (!built_cycle.exists(address) || built_cycle[address] < from || set_fill_cycle[set] != built_cycle[address])
+      fail($sformatf("the stream from %h did not close that line as the last of set %0d", address, set));
+    foreach (delivered_cycle[line_address])
+      if (line_address[7:2] == set && delivered_cycle[line_address] >= from)
+        fail($sformatf("line %h of set %0d was fetched while line %h was written", line_address, set, address));
+  endtask
+
   // Each trial makes line A present in its set, writes line B into the same
   // set from decode while the loop waits on a miss, and redirects to A 1 to
   // 12 cycles after the beat that closes B.  The sweep assumes that B, with
@@ -2871,6 +3066,13 @@ module uop_cache_tb;
     boot();
     wait_fill_ready();
     traffic = 1;
+
+    // true LRU would take line 0 in set 16; set 4 puts the victim in the half of lines 0 and 2
+    victim_order(16, 0, 3, 1, 2);
+    victim_order(17, 3, 2, 1, 0);
+    victim_order(4, 0, 2, 1, 3);
+    write_four(4);
+    write_four(17);
     for (int trial = 0; trial < 120 && !finished; trial++) begin
       offset = 1 + trial % 12;
       for (int i = 0; i < 7; i++)
@@ -3182,6 +3384,7 @@ module uop_cache_tb;
     load_vectors();
     model_reset();
     case (test_name)
+      "training": run_training();
       "fill_replace": run_fill_replace();
       "overrides": run_overrides();
       "registers": run_registers();
@@ -3265,6 +3468,12 @@ module uop_cache_tb;
         if (line_exits[3] - jump_exits_from < 20 || lines_taken_end - taken_ends_from < 10 || lines_pointers_off < 50)
           fail("too few lines ending in a jump or a taken branch, or too few with pointers off");
       end
+      "training": begin
+        $display("pointers kept across a redirect that named their line: %0d after kind 1, %0d after kind 2; %0d visits not judged",
+                 keep_checked[1], keep_checked[2], keep_unclear);
+        if (keep_checked[1] < 3 || keep_checked[2] < 1)
+          fail("too few named lines were seen again with their successor, at least 3 after kind 1 and 1 after kind 2");
+      end
       "trap_redirect": begin
         $display("traps: %0d resumed at once, %0d to a missing handler, %0d exceptions to it with every line retired; %0d returns (%0d of kind 0 or 1); %0d model checks after a restart",
                  trap_variants[0], trap_variants[1], trap_variants[2], trap_returns, trap_returns_named_kind,
@@ -3282,6 +3491,13 @@ module uop_cache_tb;
       "walk_redirect": begin
         $display("redirects in the first cycle of a pending walk %0d, later in a walk %0d; redirects in a write window %0d; first lines checked after the walk %0d",
                  walk_pin_pending, walk_pin_active, stall_redirects, walk_waits_checked);
+        $display("lines of sets 16, 17 and 4 found as the pseudo-LRU order gives after a fifth line: %0d of 12", victims_checked);
+        if (victims_checked < 12)
+          fail("the pseudo-LRU victim was not checked for all four lines of sets 16, 17 and 4");
+        $display("lines of sets 4 and 17 found as expected after four writes with no fetch between: %0d of 16",
+                 writes_checked);
+        if (writes_checked < 16)
+          fail("not every line of sets 4 and 17 was found as expected after four writes with no fetch between");
         if (walk_pin_pending < 3 || walk_pin_active < 40 || stall_redirects < 10 || walk_waits_checked < 40)
           fail("too few redirects while a walk was pending or running, in a write window, or checked after a walk");
       end
