@@ -21,6 +21,9 @@ signoff    route2's layout; whole sign-off  +62.9     0      +5.2      125      
            (power and IR drop open)
 grid1      routed, denser grid; whole       +58.7     0      +9.0      n/a       0     56.8%
            sign-off (power and IR open)
+fix1       RTL of the second review's       +53.4     0      +4.5      n/a       0     57.1%
+           fixes; whole sign-off (power
+           and IR open)
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks.
@@ -33,6 +36,7 @@ Records
 * ``route2.rst``: the fixes of route1, the data channel and the margins for revision B.
 * ``signoff.rst``: the whole sign-off of route2's layout, and an estimate of its IR drop.
 * ``grid1.rst``: the power grid over the tag arrays, after the own IR-drop check failed on ``route2``.
+* ``fix1.rst``: the second review's cases, their checks on the old RTL, and the fixed design's sign-off.
 
-``layout.png`` is the routed block of ``grid1`` (signal wiring on M2 to M7 and the macros), drawn by
+``layout.png`` is the routed block of ``fix1`` (signal wiring on M2 to M7 and the macros), drawn by
 ``make picture``.
