@@ -88,15 +88,28 @@ ir_drop_pct = 3                    # per rail
 [routing]
 top_layer = "M7"
 
-# Each estimate (5, 3, 2 and 2 mW) less the 2.3 mW a clock pin that the
-# macro's own Liberty view charges at 850 MHz; SRAM clocks are never gated
+# Each estimate (5 and 3 mW) less the 2.3 mW a clock pin that the macro's own
+# Liberty view charges at 850 MHz; SRAM clocks are never gated. The 256x32
+# tables (one clock pin, 2.3 mW) and the 64x64 tag arrays (two, 4.6 mW) get
+# nothing added, because their Liberty power already exceeds the 2 mW estimate.
 [power]
 macro_mw.fakeram7_64x256 = 2.7
 macro_mw.fakeram_256x64 = 0.7
-macro_mw.fakeram7_256x32 = 0.0
-macro_mw.fakeregfile_64x64 = 0.0
 
 [[goal]]
 figure = "uops_per_ns"             # peak delivery, G micro-ops/s; FIGURE uops_per_cycle from the workload run
 value = "bench_uops_per_cycle / period_ns"
 min = 6.8
+
+# Outline at 56% utilization, fixed at RTL freeze from the routed design's
+# 25,192 um2 of cells, taps and macros: a core of 44,986 um2 at aspect 1.14
+# (226.8 x 198.4 um) and a 2.16 um margin, so a die of 231.1 x 202.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 46850
+
+[[goal]]
+figure = "die_aspect"              # near-square, within 1.25 either way
+value = "die_width_um / die_height_um"
+min = 0.8
+max = 1.25
