@@ -251,9 +251,13 @@ module verify_predictor (
     assign tagged_step[slot] = update_mask[slot] ? step_three(tagged_counter[slot], update_taken[slot]) : tagged_counter[slot];
   end
 
+  // One constant-offset write per entry, because an indexed part-select write reaches the mutant
+  // netlist as a negative-offset select that simulates as zero.
   always_comb begin
     bimodal_new_row = update_provider_row;
-    bimodal_new_row[4*bimodal_entry +: 4] = {bimodal_step[1], bimodal_step[0]};
+    for (int entry = 0; entry < 8; entry++)
+      if (bimodal_entry == 3'(entry))
+        bimodal_new_row[4*entry +: 4] = {bimodal_step[1], bimodal_step[0]};
   end
 
   assign provider_new_row = {update_provider_row[31], tagged_step[1], tagged_step[0], update_provider_row[24:0]};
