@@ -15,7 +15,8 @@ CORE_HEIGHT ?= 197.0
 export BUILD_DIR NETLIST CORE_WIDTH CORE_HEIGHT
 
 .PHONY: synth units floorplan macros pins taps pdn scan global_place stitch detail place clock_tree hold \
-	global_route detail_route finish route gds picture margins checks routed-checks check-cases early clean
+	global_route detail_route finish route gds picture congestion-map margins checks routed-checks congestion \
+	check-cases congestion-cases early clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/5_pdn.odb
@@ -36,6 +37,7 @@ finish: $(BUILD_DIR)/14_final.odb
 route: $(BUILD_DIR)/14_final.odb
 gds: $(BUILD_DIR)/uop_cache.gds
 picture: runs/layout.png
+congestion-map: runs/congestion.png
 
 # SYNTHESIS
 $(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/libraries.tcl
@@ -108,9 +110,18 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(BUILD_DIR)/uop_cache.gds: $(BUILD_DIR)/14_final.def flow/gds.py
 	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(LOG_DIR)/gds.log 2>&1
 
-# The picture of the routed block in runs/ is made by this rule and committed.
+# PICTURES
+# Both pictures in runs/ are made by these rules and committed.
 runs/layout.png: $(BUILD_DIR)/14_final.def flow/picture.py
-	$(LAYOUT_PYTHON) flow/picture.py --width 640 $< $@ > $(LOG_DIR)/picture.log 2>&1
+	$(LAYOUT_PYTHON) flow/picture.py --width 480 $< $@ > $(LOG_DIR)/picture.log 2>&1
+
+GCELL_USAGE = $(BUILD_DIR)/reports/gcell_usage.txt
+
+$(GCELL_USAGE): $(BUILD_DIR)/12_global_route.odb scripts/gcell_usage.tcl
+	GCELL_DB=$< GCELL_OUT=$@ $(LAYOUT) scripts/gcell_usage.tcl > $(LOG_DIR)/gcell_usage.log 2>&1
+
+runs/congestion.png: $(GCELL_USAGE) scripts/congestion_map.py
+	$(LAYOUT_PYTHON) scripts/congestion_map.py $< $@ > $(LOG_DIR)/congestion_map.log 2>&1
 
 # CHECKS
 PLACED_DEF = $(BUILD_DIR)/9_detail_place.def
@@ -130,12 +141,15 @@ routed-checks: $(ROUTED_DEF)
 	python3 scripts/floorplan_check.py $(ROUTED_DEF)
 	python3 scripts/channel_use.py $(ROUTED_DEF)
 
+congestion: $(BUILD_DIR)/12_global_route.odb
+	python3 scripts/congestion.py $(LOG_DIR)/global_route.log
+
 early: $(PLACED_DEF)
 	signoff run signoff/uop_cache.toml --early $(PLACED_DEF)
 
 # Each check must fail on its bad case, and on a layout that is missing.
 expect_fail = python3 scripts/expect_fail.py
-check-cases:
+check-cases: congestion-cases
 	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/utilization_low.def
 	$(expect_fail) "SLVT cells" -- python3 scripts/cell_mix.py tests/cases/cell_mix_slvt.def
 	$(expect_fail) "hold buffer area" -- python3 scripts/cell_mix.py tests/cases/cell_mix_hold.def
@@ -158,6 +172,17 @@ check-cases:
 	$(expect_fail) "floorplan check" -- python3 scripts/floorplan_check.py tests/cases/missing.def
 	$(expect_fail) "channel use" -- python3 scripts/channel_use.py tests/cases/missing.def
 	$(expect_fail) "channel use" -- python3 scripts/channel_use.py tests/cases/utilization_low.def
+
+congestion-cases:
+	$(expect_fail) "unparsed line" -- python3 scripts/congestion.py tests/cases/congestion/unparsed.log
+	$(expect_fail) "without its total" -- python3 scripts/congestion.py tests/cases/congestion/truncated.log
+	$(expect_fail) "layers add up" -- python3 scripts/congestion.py tests/cases/congestion/dropped_layer.log
+	$(expect_fail) "no congestion report" -- python3 scripts/congestion.py tests/cases/congestion/no_report.log
+	$(expect_fail) "No such file" -- python3 scripts/congestion.py tests/cases/congestion/missing.log
+	$(expect_fail) "line 4 unparsed" -- $(LAYOUT_PYTHON) scripts/congestion_map.py \
+	    tests/cases/congestion/usage_unparsed.txt $(BUILD_DIR)/congestion_case.png
+	$(expect_fail) "no database" -- env GCELL_DB=tests/cases/congestion/missing.odb GCELL_OUT=/dev/null \
+	    $(LAYOUT) scripts/gcell_usage.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
