@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tb/bench.mk
 include signoff/signoff.mk
+include views.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place
@@ -149,7 +150,7 @@ early: $(PLACED_DEF)
 
 # Each check must fail on its bad case, and on a layout that is missing.
 expect_fail = python3 scripts/expect_fail.py
-check-cases: congestion-cases
+check-cases: congestion-cases views-cases
 	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/utilization_low.def
 	$(expect_fail) "SLVT cells" -- python3 scripts/cell_mix.py tests/cases/cell_mix_slvt.def
 	$(expect_fail) "hold buffer area" -- python3 scripts/cell_mix.py tests/cases/cell_mix_hold.def

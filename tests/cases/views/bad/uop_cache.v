@@ -1,0 +1,3 @@
+module uop_cache (clk);
+  input clk;
+endmodule

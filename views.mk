@@ -1,0 +1,62 @@
+# HAND-OFF VIEWS
+# Revision A is taken from the flow's build folder and revision B from the ECO's. Each view is written in
+# its own session, and the timing models and SPEF in one session a corner.
+BUILD_DIR ?= build/flow
+VIEWS_DIR ?= build/views
+ECO_DIR ?= build/eco
+ECO_DB ?= $(ECO_DIR)/14_final.odb
+VIEWS_CORNERS = ss tt ff
+VIEWS_FILES = uop_cache.gds uop_cache.lef uop_cache.v uop_cache_func.sdc uop_cache_shift.sdc \
+    $(foreach corner,$(VIEWS_CORNERS),uop_cache_$(corner).lib uop_cache_$(corner).spef)
+
+.PHONY: views views-a views-b views-cases
+
+views: views-a views-b
+
+# Arguments: revision, its build folder, its routed database, its functional SDC, its shift SDC.
+define views_rules
+$(VIEWS_DIR)/$(1)/uop_cache.gds: $(2)/uop_cache.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/uop_cache_func.sdc: $(4)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/uop_cache_shift.sdc: $(5)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/uop_cache.lef: $(3) flow/abstract.tcl flow/setup.tcl
+	mkdir -p $$(@D)/logs
+	VIEWS_DB=$$< VIEWS_LEF=$$@ BUILD_DIR=$(2) $(LAYOUT) flow/abstract.tcl > $$(@D)/logs/abstract.log 2>&1
+
+# Taps and fillers have no function and no timing view, so the netlist leaves them out.
+$(VIEWS_DIR)/$(1)/uop_cache.v: $(3) scripts/write_netlist.tcl flow/setup.tcl
+	mkdir -p $$(@D)/logs
+	NETLIST_DB=$$< NETLIST_OUT=$$@ BUILD_DIR=$(2) $(LAYOUT) scripts/write_netlist.tcl > $$(@D)/logs/netlist.log 2>&1
+
+# The timing models are written without the inputs' driving cell, which the model would otherwise add to
+# every arc from a port, the clock's included.
+$(VIEWS_DIR)/$(1)/logs/model.sdc: $(4)
+	mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
+
+$(VIEWS_DIR)/$(1)/uop_cache_%.spef $(VIEWS_DIR)/$(1)/uop_cache_%.lib: \
+    $(3) $(VIEWS_DIR)/$(1)/logs/model.sdc flow/views.tcl
+	VIEWS_CORNER=$$* VIEWS_DB=$$< VIEWS_SDC=$(VIEWS_DIR)/$(1)/logs/model.sdc VIEWS_DIR=$(VIEWS_DIR)/$(1) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$(1)/logs/views_$$*.log 2>&1
+
+views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES)) scripts/check_views.py
+	python3 scripts/check_views.py $(VIEWS_DIR)/$(1)
+endef
+
+$(eval $(call views_rules,a,$(BUILD_DIR),$(BUILD_DIR)/14_final.odb,constraints/func.sdc,constraints/shift.sdc))
+$(eval $(call views_rules,b,$(ECO_DIR),$(ECO_DB),constraints/func_b.sdc,constraints/shift_b.sdc))
+
+# The check must fail on a folder with a missing, an empty and a wrong-corner view.
+views-cases:
+	$(expect_fail) "missing" -- python3 scripts/check_views.py tests/cases/views/bad
+	$(expect_fail) "empty" -- python3 scripts/check_views.py tests/cases/views/bad
+	$(expect_fail) "corner" -- python3 scripts/check_views.py tests/cases/views/bad
+	$(expect_fail) "missing" -- python3 scripts/check_views.py tests/cases/views/absent
