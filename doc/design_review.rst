@@ -29,13 +29,14 @@ R6  nothing ever writes a pointer with confidence 2, so every   a restart instal
 R7  eight SRAM clock pins of 25 fF on one driver: about 120     SRAM clock pins on leaf buffers of at most three pins, the    clock-pin slew at TT after the first clock
     ps of slew at TT against 60 ps                              tag arrays' eight under one branch point                      tree: 30.9 ps (sign-off run full)
 R8  over 3,000 SRAM input pins need 50 ps of hold: BUFx2        HB1xp67 to HB4xp67 freed for hold, write-data nets buffered   hold-buffer share and FF hold after the
-    repair takes 12.9% of cell area                             at their trunk, repair against 10 ps                          first routed pass: 1.4%, +6.3 ps (route2)
+    repair takes 12.9% of cell area                             at their trunk, repair against 10 ps                          first routed pass: 1.4%, +6.3 ps (route2;
+                                                                                                                              estimate: typical-only SRAM view)
 R9  a 35 um data channel has about 1,690 tracks for 1,536       45 um channel, line write on a trunk west of the west column  global-route overflow and congestion map of the
     wires plus power and cell wiring                            crossing it on M6                                             data channel: 125 edges over by one or two
                                                                                                                               tracks, closed by the router (route2)
 R10 single feed points overstate drop; macro power charged      feeds spread over a 16 um pad at each bump, M8 and M9 at      sign-off ir cannot run on the locked macro
     twice                                                       twice the density and an M5 grid over the tag arrays, macro   power; own check: VDD 1.49%, VSS 1.53%
-                                                                power less the Liberty clock power, SRAM clocks never gated   (fix1)
+                                                                power less the Liberty clock power, SRAM clocks never gated   (fix1; estimate: typical-only SRAM view)
 R11 a 12 um strip east of the data column gets no taps          strip of at least 16 um, taps checked at placement            sign-off placement taps: passed (run full)
 === =========================================================== ============================================================= ===============================================
 

@@ -1,0 +1,210 @@
+Integration notes for uop_cache
+===============================
+
+uop_cache is the micro-op cache of one core, hardened as a block of 229.32 x 201.32 um in ASAP7 with 19 SRAM macros and about 52,000 standard cells.
+The chip places 96 copies of it.
+We deliver two revisions of the same block.
+Revision A is the routed design at the specification's targets.
+Revision B is a timing ECO of A for the tighter hold uncertainty and transition limit of the revised aging guard band, and it keeps A's pins, LEF, power grid and clocks.
+
+These notes give what the chip team needs to place, connect, clock, reset, test and power the block.
+What the block does at its ports and registers is specified in Interface of uop_cache.
+Figures below were measured on the routed database of Revision A at commit e88db32 unless a row names another run.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision into ``build/views/a`` and ``build/views/b``.
+
+===================== ========================================== ==============================================================
+view                  files                                      contents
+===================== ========================================== ==============================================================
+layout                uop_cache.gds                              the routed block with the kit's cell layouts merged
+abstract              uop_cache.lef                              outline, pins and routing obstructions
+timing models         uop_cache_ss.lib, uop_cache_tt.lib,        functional mode, one corner each, written without the input
+                      uop_cache_ff.lib                           driving cell of the block's constraints
+netlist               uop_cache.v                                the routed netlist without supply pins, taps and fillers
+parasitics            uop_cache_ss.spef, uop_cache_tt.spef,      one per corner, extracted from the routed layout
+                      uop_cache_ff.spef
+constraints           uop_cache_func.sdc, uop_cache_shift.sdc    the block's own constraints of each mode
+===================== ========================================== ==============================================================
+
+The kit has a single set of extraction rules, so the three SPEF files carry the same parasitics.
+The SRAMs have one typical Liberty view, which serves at every corner, so every arc of a timing model that starts or ends at an SRAM is an estimate.
+
+Pins
+----
+
+Pins follow the data flow.
+Fill and miss are on the west edge, lines to rename on the east, redirect and retire on the south, and APB, clocks, resets and scan on the north.
+West and east pins are on M4 and M6, north and south pins on M5 and M7, and the block's signal wiring stays on M7 and below.
+Each group is held to its stretch of the edge, and within it the pin placer orders pins for short wires, so buses are not in bit order.
+The LEF gives every pin's place.
+
+Positions are pin centres in um, along the edge from the die's lower-left corner (x on the north and south edges, y on the west and east edges).
+
+======================== ====== ===== ===== ================ ======
+pins                     dir    count side  span (um)        layers
+======================== ====== ===== ===== ================ ======
+apb_* and pclk, presetn  in/out 87    north 2.03 to 50.45    M5, M7
+scan_in, scan_out        in/out 34    north 50.51 to 96.30   M5, M7
+scan_en, scan_mode       in     2     north 55.50, 59.24     M5
+rst_n                    in     1     north 110.10           M7
+clk                      in     1     north 115.21           M5
+fill_* (inputs)          in     321   west  60.43 to 150.93  M4, M6
+fill_ready               out    1     west  131.24           M4
+miss_address, miss_valid out    49    west  151.02 to 181.16 M4, M6
+rename_* (outputs)       out    588   east  47.34 to 198.42  M4, M6
+rename_ready             in     1     east  104.46           M4
+redirect_*               in     59    south 100.91 to 174.16 M5, M7
+retire_*                 in     57    south 103.88 to 174.25 M5, M7
+======================== ====== ===== ===== ================ ======
+
+There are 1,201 signal pins: 125 north, 371 west, 589 east and 116 south.
+Pin shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on M6 and 0.032 x 0.069 um on M7, and no pin lies within 2 um of a corner.
+M8 and M9 carry only the block's power grid.
+
+Supply and IR drop
+------------------
+
+The block's supply pins are its M9 straps, 28 for VDD and 28 for VSS, each 1.6 um wide, running north to south over the whole core at a pitch of 8.1 um for each rail.
+VDD straps are centred at x = 7.36 + 8.1 k um and VSS straps at x = 4.16 + 8.1 k um (k = 0 to 27).
+
+The sign-off configuration feeds each rail from the bump pattern below, about 50 um apart on each rail with VSS offset by half a pitch in both directions, and the project's own drop check uses the same points.
+Each bump feeds the M9 strap of its rail at three points 6 um apart, as a 16 um pad does.
+
+====== ================================================= =========================== =======
+rail   strap centres fed (x, um)                         bump centres (y, um)        bumps
+====== ================================================= =========================== =======
+VDD    7.36, 72.16, 120.76, 169.36, 217.96               15, 65, 115, 165            20
+VSS    36.56, 85.16, 133.76, 182.36                      40, 90, 140, 190            16
+====== ================================================= =========================== =======
+
+The chip must feed the straps at these places, or more densely, for the block's figure to hold.
+The block's static drop limit is 3% of the supply on each rail, and its last figure is 1.49% on VDD and 1.53% on VSS (the project's own drop check on the layout of fix1, because sign-off's check does not run on the macro power that the specification gives).
+That figure is an estimate, because the SRAMs have typical-only views and the activity is vectorless.
+The block's drop adds to the drop of the chip's grid and package, so the chip's limit has to be shared out between the two levels, and the chip's own budget must leave 3% of the supply to the block.
+Power at TT is about 95 mW (sign-off's power check on the layout of route2 with a scratch configuration), also an estimate.
+
+Clocks
+------
+
+=========== ======== ======== ==================================================================
+clock       func     shift    what it clocks
+=========== ======== ======== ==================================================================
+clk         1176 ps  10 ns    everything but the APB block, 12,434 flops and the 19 SRAMs
+pclk        10 ns    10 ns    the APB block, 86 flops
+=========== ======== ======== ==================================================================
+
+The two clocks are asynchronous to each other, and every path between them passes a synchronizer or a handshake inside the block.
+The block is timed with 35 ps of setup uncertainty and 5 ps of hold uncertainty (10 ps in Revision B), a transition limit of 150 ps (110 ps in Revision B) and 5% derates early and late (10% on the SRAMs).
+Both clocks must run while the resets are asserted, because the flops take their resets synchronously.
+
+The chip balances its clock to the block with the insertion delay from each clock pin to the block's register clock pins.
+The figures below are the rising-edge arrivals at SS, TT and FF, each corner in a session of its own, with propagated clocks on the routed database and its extracted parasitics.
+They count from an ideal edge at the pin and carry no derates, so the chip adds its own driver and its own OCV.
+With the BUFx2 driver that the block's constraints assume on the pin, every clk figure at SS is about 30 ps larger.
+
+====== ================= =============== ================= ===============
+corner clk flops         clk flops, mean clk SRAMs         pclk flops
+====== ================= =============== ================= ===============
+SS     277.7 to 319.6 ps 297.7 ps        175.5 to 286.8 ps 46.3 to 50.0 ps
+TT     205.7 to 239.6 ps 221.9 ps        133.0 to 217.7 ps 35.1 to 37.7 ps
+FF     164.1 to 193.7 ps 178.6 ps        108.1 to 178.4 ps 28.7 to 30.9 ps
+====== ================= =============== ================= ===============
+
+The SRAMs are on the register tree but load it with the clock pin capacitance of their typical-only view.
+
+Port budgets
+------------
+
+Every functional port is registered next to its pin.
+Budgets count from the mean clock arrival at the block's registers as the constraints work it out, with their driver and derates.
+At SS on this database that mean is 326.9 ps for clk and 62.7 ps for pclk, so a chip register clocked at that arrival sees the budget as given.
+Input delay is the time that the outside may take after that edge, and output delay is the time that the outside needs before the next one.
+Every minimum delay is 0.
+The block's hold checks assume that an input changes no earlier than that edge, and the outside may not assume that an output changes later than it.
+The constraints assume a BUFx2 driving every input and a load of 5 fF on every output.
+
+=========================== ====== ====== ===== =========== ============
+ports                       side   clock  mode  input max   output max
+=========================== ====== ====== ===== =========== ============
+fill_* inputs               west   clk    func  530 ps
+fill_ready                  west   clk    func              530 ps
+miss_*                      west   clk    func              470 ps
+rename_ready                east   clk    func  590 ps
+rename_* outputs            east   clk    func              590 ps
+redirect_*                  south  clk    func  645 ps
+retire_*                    south  clk    func  470 ps
+apb_*                       north  pclk   func  4 ns        4 ns
+scan_in, scan_out[15:0]     north  clk    shift 4 ns        4 ns
+scan_in, scan_out[16]       north  pclk   shift 4 ns        4 ns
+=========================== ====== ====== ===== =========== ============
+
+scan_mode and scan_en are static in each mode.
+rst_n and presetn carry no input delay, because the block bounds the path from each reset pin to its synchronizers at 1176 ps and releases the reset on its own clock.
+
+Resets
+------
+
+rst_n resets the core clock domain and presetn the APB clock domain, each active low.
+Each pin may be asserted at any time, asynchronously to both clocks, and each is released through a two-stage synchronizer inside the block, so its release need not be timed to any clock either.
+Hold each reset low for at least two cycles of every clock that it reaches, with the clocks running, because the flops take the synchronized reset at a clock edge (rst_n reaches clk, and presetn reaches pclk and clk).
+
+Each domain can be reset alone, while the other keeps running (Interface of uop_cache, section Resets):
+
+- From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0 and redirect and retire are ignored. Two clk cycles after rst_n rises the core leaves reset, walks all 64 sets in 64 cycles and only then raises fill_ready, while the verify predictor clears its tables over 256 cycles. The APB registers keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
+- From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0 and an access in progress is dropped. The APB block leaves reset on the second pclk edge after presetn rises. The core keeps running with CONTROL as it was.
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+In test modes scan_mode at 1 bypasses both synchronizers, so the tester drives the resets directly.
+
+Scan
+----
+
+Every flop is scanned except the ten synchronizer stages, in 17 chains stitched by location after placement.
+Chain n runs from scan_in[n] to scan_out[n].
+Chains 0 to 15 are on clk and cover sixteen slices of the core from west to east, and chain 16 is on pclk and covers the APB block.
+No chain mixes clocks, and none ends on a synchronizer.
+
+=============================================== ====== ========== ============================
+chains                                          clock  flops      scan_out after a full shift
+=============================================== ====== ========== ============================
+0, 4, 8, 12                                     clk    776 each   scan_in as shifted in
+1 to 3, 5 to 7, 9 to 11, 13 to 15               clk    777 each   scan_in inverted
+16                                              pclk   82         scan_in as shifted in
+=============================================== ====== ========== ============================
+
+The scan flops have only an inverting output, so every stage inverts and a chain of odd length delivers its data inverted.
+While the chains shift, scan_mode and scan_en are 1, both clocks run at 10 ns and the tester holds every functional input still.
+Clock gates pass the clock while scan_en is 1, and the SRAMs' write and chip enables are held off, so shifting never writes an SRAM.
+The functional outputs follow the chain contents while shifting and must not be strobed.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only Liberty views and are estimates:
+
+- setup and hold of every path that starts or ends at an SRAM, in the block's sign-off and in the timing models
+- power, and the IR drop that follows from it
+- the SRAM column of the insertion delays, through the SRAMs' clock pin load
+
+Revision B
+----------
+
+Revision B differs from A only by a timing ECO on A's routed database for a hold uncertainty of 10 ps and a transition limit of 110 ps.
+Cells are added, resized or changed in threshold voltage, while the macros, pins, power grid, clock-tree topology and function stay frozen.
+Its pins, LEF, supply pins and clocks are therefore A's, and it takes A's place, bumps and clock balancing.
+Its own views are in ``build/views/b``.
+
+=========================================== ===============
+figure                                      Revision B
+=========================================== ===============
+worst setup slack at SS                     see runs/
+worst hold slack at FF                      see runs/
+largest transition                          see runs/
+standard-cell instances added and moved     see runs/
+clk insertion delay at SS, TT and FF        see runs/
+pclk insertion delay at SS, TT and FF       see runs/
+IR drop on VDD and VSS                      see runs/
+=========================================== ===============
