@@ -15,7 +15,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
 CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths
 
-.PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases ir-drop ir-drop-cases signoff
+.PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -83,12 +83,15 @@ flow-stop-cases:
 	$(expect_fail) "VDD is not connected" -- bash -c '$(call flow_stops,$(STOP_CASES)/supply.odb,supplies,,)'
 
 # SCAN SHIFT
+# SCAN_STAGE names the database and DEF whose chains are traced: the placed design, or revision B's final one.
 SCAN_DIR ?= build/scan
 SCAN_FLOW_DIR ?= build/flow
-scan_shift = python3 scripts/scan_shift.py --def $(SCAN_FLOW_DIR)/9_detail_place.def \
-    --stitch-log $(SCAN_FLOW_DIR)/logs/scan_stitch.log --simulate "$(SCAN_SIMULATE)"
+SCAN_STAGE ?= $(SCAN_FLOW_DIR)/9_detail_place
+SCAN_STITCH_LOG ?= $(SCAN_FLOW_DIR)/logs/scan_stitch.log
+scan_shift = python3 scripts/scan_shift.py --def $(SCAN_STAGE).def \
+    --stitch-log $(SCAN_STITCH_LOG) --simulate "$(SCAN_SIMULATE)"
 
-$(SCAN_DIR)/placed.v: $(SCAN_FLOW_DIR)/9_detail_place.odb scripts/write_netlist.tcl
+$(SCAN_DIR)/placed.v: $(SCAN_STAGE).odb scripts/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
 	NETLIST_DB=$< NETLIST_OUT=$@ BUILD_DIR=$(SCAN_FLOW_DIR) $(LAYOUT) scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1
 
@@ -102,29 +105,52 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 	$(expect_fail) "chain 5 position 100" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/broken_chain.v --out $(SCAN_DIR)/cases/broken
 	$(expect_fail) "chain 12 position 40" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/misordered_chain.v --out $(SCAN_DIR)/cases/misordered
 
-# STATIC IR DROP
-# The sign-off command cannot estimate the drop while the macro power of some macros is 0.0 mW, so this
-# script does, at the specification's macro estimates and the configuration's feed points.
-IR_DIR ?= build/ir
-ir_drop = mkdir -p $(3) && IR_CONFIG=$(1) IR_DB=$(2) IR_DIR=$(3) $(LAYOUT) scripts/ir_drop.tcl > $(3)/ir_drop.log 2>&1; \
-    status=$$?; grep -E "^(FAIL|Error|IR DROP|worst|power|macro)" $(3)/ir_drop.log; exit $$status
-
-ir-drop:
-	$(call ir_drop,signoff/uop_cache.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR))
-
-# Each rail fed at a single far point must exceed the limit, and a missing database must fail.
-ir-drop-cases:
-	$(expect_fail) "VDD drop exceeds" -- bash -c '$(call ir_drop,tests/cases/ir/corner_feed.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR)/corner_feed)'
-	$(expect_fail) "VSS drop exceeds" -- bash -c '$(call ir_drop,tests/cases/ir/corner_feed.toml,$(BUILD_DIR)/14_final.odb,$(IR_DIR)/corner_feed)'
-	$(expect_fail) "no database" -- bash -c '$(call ir_drop,signoff/uop_cache.toml,$(IR_DIR)/missing.odb,$(IR_DIR)/missing)'
-
 # SIGN-OFF
-# Every level from a clean build to GDS, then the sign-off command whole and the project's own checks.
+# Revision A from a clean build to GDS, revision B by the ECO on it, then for each the sign-off command whole,
+# the project's own checks and the hand-off views. A verdict other than SIGNOFF PASS fails the target, and
+# every step runs even after a failure. SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOG_DIR ?= build/signoff/logs
+ECO_FINAL ?= $(ECO_DIR)/5_final
+own_checks_a = scan-shift four-state checks routed-checks flow-stops congestion views-a equivalence exceptions \
+    SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow
+own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence SCAN_DIR=build/scan_b \
+    SCAN_STAGE=$(ECO_FINAL) SCAN_STITCH_LOG=build/flow/logs/scan_stitch.log ROUTED_DEF=$(ECO_FINAL).def \
+    EQUIVALENCE_DIR=build/equivalence_b EQUIVALENCE_DB=$(ECO_FINAL).odb
+signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(1).log; \
+    tail -n 1 $(SIGNOFF_LOG_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
+
+signoff: SHELL = /bin/bash
 signoff:
-	$(MAKE) --no-print-directory clean
-	rm -rf build/signoff/uop_cache $(SCAN_DIR) $(FOUR_STATE_DIR)
-	$(MAKE) --no-print-directory $(FINAL_TARGET)
-	signoff run signoff/uop_cache.toml; status=$$?; \
-	$(MAKE) --no-print-directory -k scan-shift four-state checks flow-stops ir-drop SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow \
-	  || status=1; \
+	rm -rf build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
+	    $(FOUR_STATE_DIR) build/equivalence_b build/views $(SIGNOFF_LOG_DIR)
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $(FINAL_TARGET) || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(call signoff_verdict,uop_cache) || { echo "FAIL signoff: uop_cache"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(own_checks_a) || { echo "FAIL own checks: revision A"; status=1; }; \
+	$(call signoff_verdict,uop_cache_b) || { echo "FAIL signoff: uop_cache_b"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(own_checks_b) || { echo "FAIL own checks: revision B"; status=1; }; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, commit $$(git rev-parse --short HEAD)"; \
 	exit $$status
+
+# TIMING EXCEPTIONS
+# Endpoints that each exception and case analysis of each mode covers on the routed database, one
+# session a mode.
+EXCEPTIONS_DB ?= $(BUILD_DIR)/14_final.odb
+EXCEPTIONS_DIR ?= build/exceptions
+exceptions = mkdir -p $(EXCEPTIONS_DIR) && EXCEPTIONS_DB=$(1) EXCEPTIONS_MODE=$(2) EXCEPTIONS_SDC=$(3) \
+    $(LAYOUT) scripts/exceptions.tcl > $(EXCEPTIONS_DIR)/$(2).log 2>&1; \
+    status=$$?; grep -E "^(CASE|EXCEPTION|FAIL|Error|mode|EXCEPTIONS)" $(EXCEPTIONS_DIR)/$(2).log; exit $$status
+
+.PHONY: exceptions exceptions-cases
+
+exceptions: $(EXCEPTIONS_DB) scripts/exceptions.tcl
+	$(call exceptions,$<,func,constraints/func.sdc)
+	$(call exceptions,$<,shift,constraints/shift.sdc)
+
+# The count must fail on an exception that covers nothing and on a line that cannot be read.
+exceptions-cases: $(EXCEPTIONS_DB) scripts/exceptions.tcl
+	$(expect_fail) "matches no endpoint" -- bash -c '$(call exceptions,$<,cases,tests/cases/exceptions/unmatched.sdc)'
+	$(expect_fail) "missing_port" -- bash -c '$(call exceptions,$<,cases,tests/cases/exceptions/unmatched.sdc)'

@@ -94,6 +94,9 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Bumps on a 50 um array for each rail, VSS offset by half a pitch in both directions. Each bump feeds
 # the M9 strap of its rail under its 16 um pad at three points, 6 um apart.
 [power]
+workload = "test=workload"
+from_ns = "steady_start_ns"          # the steady window that the workload run measures delivery over
+to_ns = "steady_end_ns"
 sources.VDD = [
     ["M9", 7.36, 9.0], ["M9", 7.36, 15.0], ["M9", 7.36, 21.0],
     ["M9", 7.36, 59.0], ["M9", 7.36, 65.0], ["M9", 7.36, 71.0],
