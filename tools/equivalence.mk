@@ -1,9 +1,10 @@
 # EQUIVALENCE
-# eqcheck proves the placed netlist, with its scan chains stitched, equal to the RTL in functional mode:
+# eqcheck proves the placed netlist (or EQUIVALENCE_DB's), with its scan chains stitched, equal to the RTL in functional mode:
 # scan_en and scan_mode are held at 0, and scan_out, which the RTL ties to 0, is taken off both sides.
 EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_FLOW_DIR ?= build/flow
 EQUIVALENCE_RTL_DIR ?= .
+EQUIVALENCE_DB ?= $(EQUIVALENCE_FLOW_DIR)/9_detail_place.odb
 EQUIVALENCE_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_SRAMS = fakeregfile_64x64 fakeram7_64x256 fakeram7_256x32 fakeram_256x64
 EQUIVALENCE_LIBRARIES = \
@@ -24,7 +25,7 @@ REFERENCE_LIBRARIES = $(EQUIVALENCE_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 # with its inputs in in/. Only exit 0 passes.
 equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	NETLIST_DB=$(EQUIVALENCE_FLOW_DIR)/9_detail_place.odb NETLIST_OUT=$(EQUIVALENCE_DIR)/placed.v BUILD_DIR=$(EQUIVALENCE_FLOW_DIR) \
+	NETLIST_DB=$(EQUIVALENCE_DB) NETLIST_OUT=$(EQUIVALENCE_DIR)/placed.v BUILD_DIR=$(EQUIVALENCE_FLOW_DIR) \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
 	python3 scripts/remove_ports.py $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/in/netlist.v --port scan_out
 	gatesyn ref --top uop_cache $(addprefix --lib ,$(REFERENCE_LIBRARIES)) --remove-port scan_out \
