@@ -201,6 +201,27 @@ Registers in the core clock domain answer after a request and acknowledge handsh
 A read of an unmapped address or a write to a read-only register completes with apb_pslverr set and no effect.
 While the core is in reset, an access to a core register completes with apb_pslverr set and no effect.
 
+The request of a core register access rises on the pclk edge that ends its setup phase.
+It crosses two clk flip-flops, and the core answers on the next clk edge, so with clk at its 1176 ps period the acknowledge rises at most 3.5 ns after the request, before the next pclk edge.
+The acknowledge crosses two pclk flip-flops, and the response register loads on the third pclk edge after the request, so the access has three wait states.
+An access that starts before the acknowledge of the previous one has fallen at the APB side waits for it first.
+
+After presetn rises, the APB block leaves reset on the second pclk edge, and its registers first load on the third.
+The core side of the handshake leaves reset on the second clk edge, with its acknowledge cleared on the first clk edge after presetn fell, long before a request can reach it.
+With presetn held low for at least one clk cycle and clk at its period, the first access after presetn rises has these wait states, by the pclk edge after the release that ends its setup phase:
+
+=========== ============== ===============
+setup edge  ID, SCRATCH    core register
+=========== ============== ===============
+1           2              5
+2           1              4
+3 or later  0              3
+=========== ============== ===============
+
+rst_n does not reset the handshake.
+A core register access whose setup phase ends after rst_n rises is performed, with three wait states when no acknowledge is left high.
+The core answers it on the third clk edge after its setup edge, and the core leaves reset on the second clk edge after rst_n rises, which comes earlier.
+
 Registers
 ---------
 
@@ -269,7 +290,8 @@ predictor update and prediction read of one table  the update takes the table's 
 redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
 redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
 invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until a redirect
-redirect while a walk is pending or running        the redirect is held and restarts fetch when the walk ends
+redirect while a walk is pending or running        the redirect is held and restarts fetch when the walk ends, pending or running alike; with room in the fill queue, fill_ready rises at the end of the walk, and the redirect's line or miss request comes after that
+walk and a line closed shortly before it           a line whose write window starts by the walk request, the cycle before fill_ready falls, is written and then cleared by the walk, and a later one is written after the walk and kept; the window starts at most six cycles after the line enters the write register, so a line that entered it seven or more cycles before fill_ready fell is cleared, and for a later one the order is free
 retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)
 retire and a redirect of kind 2 or 3 in one cycle  the retire acts first, so the rebuilt history includes the retired line
 retire and redirect in one cycle                   both act; a retire of the entry that the redirect names still frees it
@@ -289,8 +311,7 @@ The APB registers in the pclk domain keep their values, and an APB access to a c
 
 presetn resets the APB clock domain alone.
 From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
-The APB block leaves reset on the second pclk edge after presetn rises, and its response register first loads on the third.
-An access whose setup phase ends on the first edge after presetn rises is therefore answered with two wait states, and one whose setup phase ends on the second edge with one, ID and SCRATCH included.
+The first access after presetn rises is answered with the wait states given for the APB port.
 The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
 The core keeps running with CONTROL as it was, and its counters keep counting.
 A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect; it is never performed after presetn falls.

@@ -231,7 +231,7 @@ def write_memh(path, header, words, digits, sparse=None):
 
 
 # TEST PROGRAMS
-def line_loop(program, rng, start, shapes, gaps, iterations):
+def line_loop(program, rng, start, shapes, gaps, iterations, exit_to=EXIT_INDEX):
     """A loop of lines given as shapes (count, branches with directions, end kind).
 
     Each shape is (count, [(slot, taken)], end), where end is "plain",
@@ -280,7 +280,7 @@ def line_loop(program, rng, start, shapes, gaps, iterations):
 
     def chooser(done, _budget):
         passes[0] += 1
-        return start if passes[0] < iterations else EXIT_INDEX
+        return start if passes[0] < iterations else exit_to
 
     program.indirect(back_edge, start, chooser)
     return line_starts
@@ -341,11 +341,11 @@ def program_path_preview(program, start, length):
     return path
 
 
-def loop_test(rng, lines, varied, iterations, start, max_per_set):
+def loop_test(rng, lines, varied, iterations, start, max_per_set, exit_to=EXIT_INDEX):
     for _attempt in range(200):
         program = Program(rng)
         shapes = loop_shapes(rng, lines, varied)
-        line_starts = line_loop(program, rng, start, shapes, (1, 5), iterations)
+        line_starts = line_loop(program, rng, start, shapes, (1, 5), iterations, exit_to)
         preview = program_path_preview(program, start, 2 * sum(s[0] for s in shapes) + 1)
         built = build_lines(program, [(i, t) for i, t, _ in preview])
         one_pass = built[:lines]
@@ -367,8 +367,25 @@ def make_workload(rng):
     return program, 64
 
 
+SHORT_LOOP_WORD = REGION_WORDS
+
+
 def make_training(rng):
-    program = loop_test(rng, 12, True, 60, 200, 2)
+    """The training loop, then a loop of five straight lines in region 1.
+
+    Five is prime to every checkpoint depth, so each line of the short loop
+    takes every entry in turn, and the loop comes back to a line four cycles
+    after the lookup of its successor."""
+    program = loop_test(rng, 12, True, 60, 200, 2, exit_to=SHORT_LOOP_WORD)
+    for word in range(SHORT_LOOP_WORD, SHORT_LOOP_WORD + 39):
+        program.plain(word)
+    passes = [0]
+
+    def chooser(done, budget):
+        passes[0] += 1
+        return SHORT_LOOP_WORD if passes[0] < 1000 else EXIT_INDEX
+
+    program.indirect(SHORT_LOOP_WORD + 39, SHORT_LOOP_WORD, chooser)
     return program, 200
 
 
@@ -437,68 +454,95 @@ def make_overrides(rng, iterations):
     return program, start
 
 
-def make_history(rng, iterations, gap, start=64, skip=0, prologue=0):
+def make_history(rng, schedule, gap, start=64, skip=0, prologue=0):
     """A loop whose last line's branch repeats the direction of its first line's.
 
     The two sides of the first branch meet again after one line, and a gap of
     straight lines follows, so only a table whose history reaches back over
     the gap tells the directions apart: T1 to T4 see 4, 8, 16 and 32 lines.
     Both branches follow one pattern, and skip leaves out the generator's first
-    draws, which gives another pattern for the same seed.  The loop stays in
-    the first 256 words of region 0, where address bits 12:10 are zero, so
-    every line uses bimodal entry 0.  The netlist that the sign-off mutant
-    runs simulate drops the bimodal updates of the other seven entries.
+    draws, which gives another pattern for the same seed.
 
-    A prologue of straight lines just below the loop runs three times first.
-    Its last micro-op jumps back twice and then on to the next word, where the
-    loop starts."""
+    The loop stands eight times, 256 words apart in regions 0 and 1, so its
+    two branch lines use bimodal entries 0 to 7 (address bits 12:10) of the
+    same two rows.  The first line ends with its only branch, which bimodal
+    slot 0 predicts.  The second holds an inner branch in slot 0 and ends with
+    the branch of slot 1, and the inner branch is taken on some passes, which
+    leave the line early for the taken side of the last branch and train slot
+    0 both ways.  A line left early must not train the bank of the not-taken
+    side with that address.  The inner branch is never taken on the first pass
+    of a visit, when the copy's lines miss and are built whole.
+    The schedule lists the visits as (copy, passes), and a visit runs one copy
+    alone, since the copies share their sets.
+
+    A prologue of straight lines just below the first copy runs three times
+    first.  Its last micro-op jumps back twice and then on to the next word,
+    where the loop starts."""
     program = Program(rng)
     for _ in range(skip):
         rng.random()
-    pattern = [int(rng.random() < 0.5) for _ in range(29)]
+    copies = 8
+    bases = [(copy // 4) * REGION_WORDS + (copy % 4) * 256 for copy in range(copies)]
+    starts = [base + start for base in bases]
     ends = []
-    cursor = start
-    for first in (True, False):
-        for word in range(cursor, cursor + 7):
-            program.plain(word)
-        program.branch(cursor + 7, cursor + 12, pattern)
-        join = cursor + 16
-        for side in (cursor + 8, cursor + 12):
-            for word in range(side, side + 3):
-                program.plain(word)
+    for copy, base in enumerate(bases):
+        pattern = [int(rng.random() < 0.5) for _ in range(29)]
+        inner = []
+        for visited, passes in schedule:
+            if visited == copy:
+                inner += [0] + [int(rng.random() < 0.25) for _ in range(passes - 1)]
+        # the second branch sees the first one's direction of each pass on which it runs
+        second = [pattern[done % len(pattern)] for done, left in enumerate(inner) if not left]
+        cursor = base + start
+        for first in (True, False):
             if first:
-                program.indirect(side + 3, join)
+                for word in range(cursor, cursor + 7):
+                    program.plain(word)
+                program.branch(cursor + 7, cursor + 12, pattern)
             else:
-                ends.append(side + 3)
-        cursor = join
-        if first:
-            for word in range(cursor, cursor + 8 * gap):
-                program.plain(word)
-            cursor += 8 * gap
-    assert cursor <= 256
+                for word in range(cursor, cursor + 5):
+                    program.plain(word)
+                program.branch(cursor + 5, cursor + 12, inner, hint=0)
+                program.plain(cursor + 6)
+                program.branch(cursor + 7, cursor + 12, second)
+            join = cursor + 16
+            for side in (cursor + 8, cursor + 12):
+                for word in range(side, side + 3):
+                    program.plain(word)
+                if first:
+                    program.indirect(side + 3, join)
+                else:
+                    ends.append(side + 3)
+            cursor = join
+            if first:
+                for word in range(cursor, cursor + 8 * gap):
+                    program.plain(word)
+                cursor += 8 * gap
+        assert cursor <= base + 256
     add_exit(program)
-    passes = [0]
+    following = [starts[copy] for copy, passes in schedule for _ in range(passes)][1:] + [EXIT_INDEX]
+    done_passes = [0]
 
     def chooser(done, budget):
-        passes[0] += 1
-        return start if passes[0] < iterations else EXIT_INDEX
+        done_passes[0] += 1
+        return following[done_passes[0] - 1]
 
     for end in ends:
-        program.indirect(end, start, chooser)
+        program.indirect(end, starts[0], chooser)
     if not prologue:
-        return program, start
+        return program, starts[0]
 
-    entry = start - 8 * prologue
+    entry = starts[0] - 8 * prologue
     assert entry >= 0
-    for word in range(entry, start - 1):
+    for word in range(entry, starts[0] - 1):
         program.plain(word)
     rounds = [0]
 
     def again(done, budget):
         rounds[0] += 1
-        return entry if rounds[0] < 3 else start
+        return entry if rounds[0] < 3 else starts[0]
 
-    program.indirect(start - 1, start, again)
+    program.indirect(starts[0] - 1, starts[0], again)
     return program, entry
 
 
@@ -731,8 +775,47 @@ def make_trap_loop(rng):
         built = build_lines(program, [(i, t) for i, t, _ in preview])
         if [l["start"] for l in built[:len(shapes)]] == line_starts and line_starts[-1] + 8 < 256:
             program.count = {}
-            return program, 64
+            return program, add_fork_chain(program, rng, REGION_WORDS + 64, 5, 60, 64)
     raise RuntimeError("no trap loop layout met the line rules")
+
+
+def add_fork_chain(program, rng, base, forks, passes, exit_to):
+    """A loop of short lines that end in indirect jumps, run before the trap loop.
+
+    Each fork line jumps to one of two arm lines by its own pattern, and both
+    arms jump to the next fork, so the history before a line holds the last
+    few choices.  The patterns have different lengths, so a fork's successor
+    changes under one history and its target row is written on most visits,
+    while an arm's row under one history keeps one successor."""
+    cursor = base
+    layout = []
+    for _ in range(forks):
+        fork = cursor
+        arms = (fork + 4, fork + 8)
+        layout.append((fork, arms))
+        cursor += 12
+    done_passes = [0]
+    for number, (fork, arms) in enumerate(layout):
+        program.plain(fork)
+        program.plain(fork + 1)
+        pattern = [rng.randint(0, 1) for _ in range(3 + number % 3)]
+        turn = [0]
+
+        def choose(done, budget, arms=arms, pattern=pattern, turn=turn):
+            turn[0] += 1
+            return arms[pattern[turn[0] % len(pattern)]]
+        program.indirect(fork + 2, arms[0], choose)
+        following = layout[(number + 1) % forks][0]
+        for arm in arms:
+            program.plain(arm)
+            if number < forks - 1:
+                program.indirect(arm + 1, following)
+            else:
+                def again(done, budget, following=following):
+                    done_passes[0] += 1
+                    return following if done_passes[0] < passes else exit_to
+                program.indirect(arm + 1, following, again)
+    return base
 
 
 # APB SCRIPT
@@ -797,6 +880,9 @@ def apb_word(item):
 
 
 # OUTPUT
+# A long first visit trains the tagged tables, then every copy runs twice.
+PREDICTOR_VISITS = [(0, 96)] + [(copy, 8) for copy in range(1, 8)] + [(copy, 6) for copy in range(8)]
+
 TESTS = {
     "workload": lambda rng: make_workload(rng),
     "training": lambda rng: make_training(rng),
@@ -806,7 +892,7 @@ TESTS = {
     "resets": lambda rng: make_random(rng, 4, 10),
     "lines": lambda rng: make_lines(rng),
     "registers": lambda rng: make_overrides(rng, 40),
-    "predictor": lambda rng: make_history(rng, 150, 19, skip=1, prologue=7),
+    "predictor": lambda rng: make_history(rng, PREDICTOR_VISITS, 19, skip=1, prologue=7),
     "override_wait": lambda rng: make_override_wait(rng, 160),
     "trap_redirect": lambda rng: make_trap_loop(rng),
     "walk_redirect": lambda rng: make_walk_lookup(rng),

@@ -15,7 +15,6 @@ module uop_cache_tb;
   localparam int KILL_LIMIT = 3;           // override kill after the line's rename cycle, no contention
   localparam int REDIRECT_LIMIT = 7;       // first line after a redirect, no contention
   localparam int APB_CORE_LIMIT = 12;      // pclk cycles for a core register
-  localparam int WALK_KEEP_LIMIT = 12;     // a line closed this close to a walk request may survive it
   localparam logic [47:0] HALT_ADDRESS = 48'h0000_0000_0F00;
   localparam logic [47:0] HANDLER_ADDRESS = 48'h0000_0000_0E00;   // outside the program, so it never fills
   localparam logic [31:0] ID_VALUE = 32'h554F_4301;
@@ -345,7 +344,11 @@ module uop_cache_tb;
   int          fill_generation = 0;
   bit          old_lines_allowed = 0;
   int          built_generation [logic [57:0]];
-  int          built_key_cycle [logic [57:0]];
+  int          built_key_load [logic [57:0]];  // latest cycle in which the line can enter the write register
+  int          built_load [logic [47:0]];
+  int          write_bound = -100;           // latest write cycle of the last line closed
+  int          beat_consumed_bound = -100;   // latest cycle in which the fill unit takes the last beat
+  int          walk_near_lines = 0;          // lines that a walk may leave, because their write may come after it
   int          old_lines_until = -1;
   int          built_cycle [logic [47:0]];
   int          delivered_cycle [logic [47:0]];
@@ -371,6 +374,7 @@ module uop_cache_tb;
   endfunction
 
   task automatic close_partial(int reason);
+    int load;
     logic [1:0] mask;
     logic [1:0] exit_code;
     logic [57:0] key;
@@ -378,7 +382,13 @@ module uop_cache_tb;
     exit_code = 2'(partial_kind_last);
     key = line_key(partial_address, partial_count, partial_taken, mask, exit_code);
     built_generation[key] = fill_generation;
-    built_key_cycle[key] = cycle;
+    // A closed line enters the write register after its closing beat and
+    // after the write of the line before it, and waits at most four cycles
+    // and a window of two for the data bank port.
+    load = cycle + 1 > write_bound ? cycle + 1 : write_bound;
+    write_bound = load + 7;
+    built_key_load[key] = load;
+    built_load[partial_address] = load;
     built_cycle[partial_address] = cycle;
     set_fill_cycle[partial_address[7:2]] = cycle;
     lines_built++;
@@ -424,23 +434,25 @@ module uop_cache_tb;
     drop_partial();
   endtask
 
-  // A walk in mid-traffic drops the partial line.  A closed line that still
-  // waits for its write when the walk starts is written after the walk, so
-  // lines closed shortly before the request may stay.  The documents give no
-  // latency from the fill pins to the write register, so the bound is two
-  // cycles for the pins and queue and five for the line and for one line
-  // ahead of it, each written after at most four cycles of waiting.  It
-  // holds for beats of four micro-ops, each of which closes one line at most.
+  // A walk in mid-traffic drops the partial line.  A closed line whose write
+  // window starts after the walk request, the cycle before fill_ready falls,
+  // is written after the walk and stays.  A window starts at most six cycles
+  // after the line enters the write register, so a line that entered it
+  // seven or more cycles before fill_ready fell is gone, and a later one may
+  // stay.  The runs request a walk only once the fill unit
+  // has taken every beat, so that no queued beat starts a line after it.
   task automatic walk_cache_model();
     if (trace)
       $display("%0d: walk requested", cycle);
     fill_generation++;
     old_lines_allowed = 1;
     foreach (built_cycle[address])
-      if (built_cycle[address] < cycle - WALK_KEEP_LIMIT)
+      if (built_load[address] < cycle - 6)
         built_cycle.delete(address);
+      else
+        walk_near_lines++;
     foreach (built_generation[key])
-      if (built_generation[key] == fill_generation - 1 && built_key_cycle[key] >= cycle - WALK_KEEP_LIMIT)
+      if (built_generation[key] == fill_generation - 1 && built_key_load[key] >= cycle - 6)
         built_generation[key] = fill_generation;
     delivered_cycle.delete();
     for (int s = 0; s < 64; s++)
@@ -478,6 +490,10 @@ module uop_cache_tb;
     end
     if (closes > 1)
       beats_closing_two++;
+    if (closes > 0 && write_bound - 7 > beat_consumed_bound)
+      beat_consumed_bound = write_bound - 7;
+    else if (closes == 0 && cycle + 1 > beat_consumed_bound)
+      beat_consumed_bound = cycle + 1;
   endtask
 
   // LINE CHECKS
@@ -615,13 +631,37 @@ module uop_cache_tb;
   endtask
 
   // VERIFY PREDICTOR MODEL
-  // The tables change only at retire.  With retire_when_full set, the branch
+  // The tables change only at retire, two cycles after the retire pin, and a
+  // line reads them two cycles before it reaches rename while rename_ready
+  // has stayed high since the output queue was last empty.  A table written
+  // in the read's cycle gives that line nothing.  With retire_when_full set, the branch
   // unit retires only while fetch is stalled on a full checkpoint queue, so
-  // no update displaces a prediction read and every prediction is exact.
+  // no update displaces a prediction read.
   bit          predictor_check = 0;
   bit          retire_when_full = 0;
   logic [31:0] model_table [5][256];       // bimodal, T1 to T4
   logic [63:0] model_bank [2][256];
+
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [2:0]  number;                   // 0 bimodal, 1 to 4 tagged, 5 and 6 the target banks
+    logic [7:0]  row;
+    logic [63:0] data;
+  } table_write_t;
+
+  table_write_t model_writes [$];
+  int          last_ready_low = 0;         // last cycle of traffic with rename_ready at 0
+  int          last_port_idle = 0;         // last cycle of traffic with no line offered, so the output queue was empty
+  int          inexact_reads = 0;          // lines read while a write was due, with their read cycle unknown
+  int          displaced_reads [7];
+  int          guard_skips = 0;            // target updates left out because their line's read was displaced
+  int          guard_new = 0;              // of them, updates that would have changed the row's line or successor
+  logic [47:0] guard_address [logic [8:0]];  // bank and row of such an update, with its line
+  logic [47:0] guard_successor [logic [8:0]];
+  int          guard_read = 0;             // rows of those updates read next with pointers off, where the line differs
+  int          lost_skips = 0;             // table writes left out for the same reason
+  int          bimodal_trained [8][2];     // counter steps by entry and slot
+  int          bimodal_checked [8][2];     // checked successors chosen by that counter
   logic [63:0] model_history = '0;         // history before the next line
   logic [63:0] model_retired_history = '0; // history after the last retired line
   bit          restore_retired = 0;        // a redirect that names no line, after this cycle's retire
@@ -638,6 +678,7 @@ module uop_cache_tb;
   bit          entry_target [64];
   logic [47:0] entry_successor [64];
   bit          entry_killed [64];
+  logic [6:0]  entry_lost [64];            // tables whose read an update displaced
   bit          entry_restarted [64];       // first line after a redirect
   bit          entry_waited [64];          // fetched with pointer_enable at 0
   logic [3:0]  entry_count [64];
@@ -721,34 +762,70 @@ module uop_cache_tb;
         model_bank[b][r] = '0;
     model_history = '0;
     model_retired_history = '0;
+    model_writes.delete();
     for (int t = 0; t < 5; t++)
       model_providers[t] = 0;
   endtask
 
-  task automatic model_predict(int number);
+  task automatic model_write(int number, logic [7:0] row, logic [63:0] data);
+    table_write_t item;
+    item.cycle = 32'(cycle + 2);
+    item.number = 3'(number);
+    item.row = row;
+    item.data = data;
+    model_writes.push_back(item);
+  endtask
+
+  // Writes of earlier cycles land before the read, and one in its cycle displaces it.
+  task automatic model_settle(int read_cycle, output logic [6:0] lost);
+    lost = '0;
+    while (model_writes.size() > 0 && int'(model_writes[0].cycle) < read_cycle) begin
+      if (model_writes[0].number < 5) begin
+        model_table[model_writes[0].number][model_writes[0].row] = model_writes[0].data[31:0];
+      end else begin
+        model_bank[model_writes[0].number - 5][model_writes[0].row] = model_writes[0].data;
+        guard_address.delete({model_writes[0].number == 3'd6, model_writes[0].row});
+      end
+      void'(model_writes.pop_front());
+    end
+    foreach (model_writes[i])
+      if (int'(model_writes[i].cycle) == read_cycle)
+        lost[model_writes[i].number] = 1'b1;
+  endtask
+
+  task automatic model_predict(int number, int read_cycle);
     logic [47:0] address;
     logic [63:0] history;
     logic [31:0] row;
     logic [63:0] target_row;
     logic [1:0]  directions;
+    logic [6:0]  lost;
     int          provider;
     int          entry;
     bit          bank;
 
+    model_settle(read_cycle, lost);
+    entry_lost[number] = lost;
+    for (int t = 0; t < 7; t++)
+      if (lost[t])
+        displaced_reads[t]++;
     address = entry_address[number];
     history = entry_history[number];
     provider = 0;
     for (int t = 1; t <= 4; t++) begin
       row = model_table[t][table_row(t, address, history)];
-      if (row[31] && row[24:0] == table_tag(t, address, history))
+      if (row[31] && row[24:0] == table_tag(t, address, history) && !lost[t])
         provider = t;
     end
     row = model_table[provider][table_row(provider, address, history)];
     entry = int'(address[12:10]);
-    if (provider == 0)
-      directions = {row[4*entry + 3], row[4*entry + 1]};
-    else
+    // without the bimodal row the line's own directions stand in
+    if (provider != 0)
       directions = {row[30], row[27]};
+    else if (lost[0])
+      directions = entry_taken[number];
+    else
+      directions = {row[4*entry + 3], row[4*entry + 1]};
     // only a line that ends with a conditional branch has a second successor
     bank = entry_exit[number] == 2'd1 ? (entry_mask[number][1] ? directions[1] : directions[0]) : 1'b0;
     target_row = model_bank[bank][table_row(2, address, history)];
@@ -756,8 +833,19 @@ module uop_cache_tb;
     entry_provider[number] = provider;
     entry_provider_row[number] = row;
     entry_target_row[number] = target_row;
-    entry_target[number] = target_row[63] && target_row[60:46] == target_tag(address);
+    entry_target[number] = target_row[63] && target_row[60:46] == target_tag(address) && !lost[5 + bank];
+
     entry_successor[number] = {target_row[45:0], 2'b00};
+
+    // a row that a left-out update would have given its line, read with pointers off
+    if (entry_exit[number] != 2'd0 && !lost[5 + bank] && guard_address.exists({bank, table_row(2, address, history)})) begin
+      if (entry_waited[number] &&
+          (guard_address[{bank, table_row(2, address, history)}] == address ?
+           !entry_target[number] || entry_successor[number] != guard_successor[{bank, table_row(2, address, history)}] :
+           entry_target[number]))
+        guard_read++;
+      guard_address.delete({bank, table_row(2, address, history)});
+    end
 
     // a line that ends with a plain micro-op has the next address, without a bank
     if (entry_exit[number] == 2'd0) begin
@@ -766,9 +854,9 @@ module uop_cache_tb;
     end
     model_providers[provider]++;
     if (trace)
-      $display("%0d: model prediction for %h checkpoint %0d: provider %0d, directions %b, bank %0d row %h, %s %h", cycle,
-               address, number, provider, directions, bank, table_row(2, address, history),
-               entry_target[number] ? "target" : "no target", entry_successor[number]);
+      $display("%0d: model prediction for %h checkpoint %0d: provider %0d, directions %b, bank %0d row %h, %s %h, reads lost %b",
+               cycle, address, number, provider, directions, bank, table_row(2, address, history),
+               entry_target[number] ? "target" : "no target", entry_successor[number], lost);
   endtask
 
   task automatic model_receive(line_t line, bit restarted);
@@ -783,7 +871,13 @@ module uop_cache_tb;
     entry_restarted[number] = restarted;
     entry_waited[number] = pointer_off_from >= 0 && cycle >= pointer_off_from;
     entry_count[number] = line.count;
-    model_predict(number);
+    if (last_port_idle <= last_ready_low && model_writes.size() > 0) begin
+      inexact_reads++;
+      if (!retire_when_full)
+        fail($sformatf("line at %h checkpoint %0d: rename_ready fell since the output queue was last empty, so its table read cycle is unknown while updates are due",
+                       line.address, number));
+    end
+    model_predict(number, cycle - 2);
     model_history = shifted_history(model_history, line.address, line.taken, line.mask);
   endtask
 
@@ -793,10 +887,21 @@ module uop_cache_tb;
 
   // line is the committed line after the line in entry number
   task automatic model_check(int number, line_t line);
-    logic [47:0] expected;
+    int errors_before;
     if (entry_restarted[line.checkpoint] || int'(line.checkpoint) != (number + 1) % DEPTH)
       return;
     model_checks++;
+    errors_before = errors;
+    model_compare(number, line);
+
+    // a branch end chosen by a bimodal counter
+    if (errors == errors_before && entry_exit[number] == 2'd1 && entry_provider[number] == 0 && !entry_lost[number][0] &&
+        (entry_waited[number] || entry_killed[number] || entry_target[number]))
+      bimodal_checked[entry_address[number][12:10]][entry_mask[number][1] ? 1 : 0]++;
+  endtask
+
+  task automatic model_compare(int number, line_t line);
+    logic [47:0] expected;
 
     // With pointers off the loop restarts after every line at the predicted
     // successor, or at the sequential address when the tables hold none.
@@ -898,14 +1003,24 @@ module uop_cache_tb;
       if (mask[1])
         new_row[30:28] = step_tagged(row[30:28], taken[1]);
     end
-    if (new_row != row)
-      model_table[provider][table_row(provider, address, history)] = new_row;
+    // a table whose read was displaced for this line is not written
+    if (new_row != row && entry_lost[number][provider]) begin
+      lost_skips++;
+    end else if (new_row != row) begin
+      model_write(provider, table_row(provider, address, history), 64'(new_row));
+      if (provider == 0)
+        for (int slot = 0; slot < 2; slot++)
+          if (new_row[4*entry + 2*slot +: 2] != row[4*entry + 2*slot +: 2])
+            bimodal_trained[entry][slot]++;
+    end
 
     // a wrong direction allocates in the next longer table
-    if ((mask & (entry_predicted[number] ^ taken)) != 0 && provider < 4) begin
-      model_table[provider + 1][table_row(provider + 1, address, history)] =
-        {1'b1, (mask[1] & taken[1]) ? 3'd4 : 3'd3, (mask[0] & taken[0]) ? 3'd4 : 3'd3,
-         table_tag(provider + 1, address, history)};
+    if ((mask & (entry_predicted[number] ^ taken)) != 0 && provider < 4 && entry_lost[number][provider + 1]) begin
+      lost_skips++;
+    end else if ((mask & (entry_predicted[number] ^ taken)) != 0 && provider < 4) begin
+      model_write(provider + 1, table_row(provider + 1, address, history),
+                  64'({1'b1, (mask[1] & taken[1]) ? 3'd4 : 3'd3, (mask[0] & taken[0]) ? 3'd4 : 3'd3,
+                       table_tag(provider + 1, address, history)}));
       model_allocations++;
     end
 
@@ -941,8 +1056,18 @@ module uop_cache_tb;
         new_target = {old_target[63], old_target[62:61] - 2'd1, old_target[60:0]};
       end
     end
+    // the row read for the predicted bank was lost, so nothing is known to update
+    if (actual == predicted && entry_lost[number][5 + int'(predicted)]) begin
+      write = 0;
+      guard_skips++;
+      if (!(old_target[63] && old_target[60:46] == target_tag(address) && old_target[45:0] == successor[47:2])) begin
+        guard_new++;
+        guard_address[{predicted, table_row(2, address, history)}] = address;
+        guard_successor[{predicted, table_row(2, address, history)}] = successor;
+      end
+    end
     if (write)
-      model_bank[actual][table_row(2, address, history)] = new_target;
+      model_write(5 + int'(actual), table_row(2, address, history), new_target);
     if (trace)
       $display("%0d: model update of %h: provider %0d, bank %0d row %h %s", cycle, address, provider, actual,
                table_row(2, address, history), write ? "written" : "unchanged");
@@ -1036,6 +1161,7 @@ module uop_cache_tb;
   endfunction
 
   bit retire_hold = 0;
+  int retire_keep = 1;                     // committed lines that the branch unit keeps unretired
 
   function automatic bit retire_allowed();
     return !retire_hold;
@@ -1220,8 +1346,8 @@ module uop_cache_tb;
       if (!first_any_checkpoint && line.checkpoint != first_checkpoint)
         fail($sformatf("first line after the redirect in cycle %0d has checkpoint %0d, expected %0d",
                        last_redirect_cycle, line.checkpoint, first_checkpoint));
-      if (cycle < first_line_floor)
-        fail($sformatf("first line after the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d could end",
+      if (first_line_floor >= 0 && (walk_seen || cycle < first_line_floor))
+        fail($sformatf("first line after the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d ended",
                        last_redirect_cycle, cycle, first_line_floor - 64));
       else if (first_line_floor >= 0)
         walk_waits_checked++;
@@ -1498,6 +1624,60 @@ module uop_cache_tb;
   int          keep_unclear = 0;
   bit          keep_enabled = 0;
   logic [47:0] followed_by [logic [47:0]];  // line taken right after, on the last visit; 0 for none
+  int          visit_path [logic [47:0]];   // path hash of the last visit, -1 unless the line came right after its predecessor
+
+  // training, kind 0: the named line waits on its next visit and is followed
+  // again on the visit after, with the path hash that its entry kept
+  int          zero_state = 0;              // 1, 3: waiting for the named line; 2, 4: for the line after it
+  logic [47:0] zero_address;
+  logic [47:0] zero_successor;
+  int          zero_path;
+  int          zero_line_cycle;
+  int          zero_checkpoint;
+  int          zero_entry;                  // the entry that the redirect named
+  int          zero_checked [64][2];        // by entry, for path hashes 0 and 3
+  int          zero_unclear = 0;
+
+  function automatic bit zero_done();
+    for (int entry = 0; entry < DEPTH; entry++)
+      if (zero_checked[entry][0] == 0 || zero_checked[entry][1] == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int path_hash(logic [47:0] address);
+    return int'(address[3:2] ^ address[5:4] ^ address[7:6]);
+  endfunction
+
+  task automatic zero_watch(line_t line, bit after_previous, int path);
+    if (zero_state == 2 || zero_state == 4) begin
+      if (line.address != zero_successor || expect_first || int'(line.checkpoint) != (zero_checkpoint + 1) % DEPTH) begin
+        zero_unclear++;
+        zero_state = 0;
+      end else if (zero_state == 2) begin
+        if (cycle == zero_line_cycle + 1)
+          fail($sformatf("line at %h came in the cycle after the line at %h, whose pointer a redirect of kind 0 had set to confidence 1",
+                         line.address, zero_address));
+        zero_state = 3;
+      end else begin
+        if (cycle != zero_line_cycle + 1)
+          fail($sformatf("line at %h came %0d cycles after the line at %h, whose pointer a redirect of kind 0 and one restart with the same path hash %0d should have raised to confidence 2",
+                         line.address, cycle - zero_line_cycle, zero_address, zero_path));
+        else
+          zero_checked[zero_entry][zero_path == 3]++;
+        zero_state = 0;
+      end
+    end else if ((zero_state == 1 || zero_state == 3) && line.address == zero_address) begin
+      if (!after_previous || path != zero_path) begin
+        zero_unclear++;
+        zero_state = 0;
+      end else begin
+        zero_line_cycle = cycle;
+        zero_checkpoint = int'(line.checkpoint);
+        zero_state++;
+      end
+    end
+  endtask
 
   task automatic keep_watch(line_t line);
     bit after_previous;
@@ -1505,6 +1685,8 @@ module uop_cache_tb;
                      int'(line.checkpoint) == (int'(pending[$].checkpoint) + 1) % DEPTH;
     if (!expect_first && pending.size() > 0)
       followed_by[pending[$].address] = after_previous ? line.address : '0;
+    visit_path[line.address] = after_previous ? path_hash(pending[$].address) : -1;
+    zero_watch(line, after_previous, visit_path[line.address]);
     if (keep_state == 2) begin
       keep_state = 0;
       if (line.address == keep_successor && !expect_first && int'(line.checkpoint) == (keep_checkpoint + 1) % DEPTH) begin
@@ -1554,6 +1736,8 @@ module uop_cache_tb;
 
   // walk_redirect
   int          stall_redirects = 0;          // trials whose lookup fell in the write window
+  int          window_lookups = 0;           // redirects of the lookup sweep at the first two offsets that see the write
+  int          lookup_boundary = 0;          // offset from a closing beat at which lookups first see its write
   int          walk_pin_pending = 0;         // redirects in the first cycle of a pending walk
   int          walk_pin_active = 0;          // redirects later in the walk
   int          walk_request_cycle = -1000;
@@ -1563,9 +1747,9 @@ module uop_cache_tb;
   int          writes_checked = 0;           // probes after four writes with no fetch between
 
   // The walk as the ports show it.  A COMMAND walk starts in the first cycle
-  // of fill_ready at 0 after the write, while decode is idle, and lasts while
-  // fill_ready stays 0.  The walk after a core reset takes the 64 cycles
-  // from the core's release.
+  // of fill_ready at 0 after the write, while decode is idle, and lasts,
+  // pending or running, while fill_ready stays 0.  The walk after a core
+  // reset takes the 64 cycles from the core's release.
   int          walk_from = -1000;
   bit          walk_command = 0;
   bit          walk_seen = 0;
@@ -1748,7 +1932,7 @@ module uop_cache_tb;
     else if (walk_seen)
       walk_pin_active++;
 
-    // a redirect after the walk request waits for the 64 cycles of the walk
+    // a redirect after the walk request waits for the 64 cycles of the walk and for its end at the ports
     first_line_floor = walk_seen ? walk_from + 64 : -1;
     lines_stale += pending.size();
     pending.delete();
@@ -1894,6 +2078,10 @@ module uop_cache_tb;
       ready = 1;
     rename_ready <= ready;
     ready_history = (ready_history << 1) | longint'(ready);
+    if (!ready)
+      last_ready_low = cycle;
+    if (rename_valid !== 1'b1)
+      last_port_idle = cycle;
 
     // a drop after two lines in two cycles meets the lines already in flight
     if (rename_valid === 1'b1 && !ready && taken_recent == 2'b11)
@@ -1942,8 +2130,8 @@ module uop_cache_tb;
         fail($sformatf("miss address %h is not word aligned", miss_address));
       // the miss of a redirect sent during a walk is its first sign at the ports
       if (expect_first && !first_offered && first_line_floor >= 0 && miss_address == first_address) begin
-        if (cycle < first_line_floor)
-          fail($sformatf("miss at %h for the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d could end",
+        if (walk_seen || cycle < first_line_floor)
+          fail($sformatf("miss at %h for the redirect in cycle %0d came in cycle %0d, before the walk started in cycle %0d ended",
                          miss_address, last_redirect_cycle, cycle, first_line_floor - 64));
         else
           walk_waits_checked++;
@@ -1958,7 +2146,7 @@ module uop_cache_tb;
       stream_active = 0;
       beat_offered = 0;
       answer_address = miss_address;
-      answer_due = answer_pool_only && !in_pool(miss_address) ? -1 :
+      answer_due = answer_pool_only && (!in_pool(miss_address) || probe_b) ? -1 :
                    cycle + random_range(decode_latency_min, decode_latency_max);
       unanswerable_since = word_index(miss_address) < 0 && miss_address != HALT_ADDRESS ? cycle : -1;
     end
@@ -2020,7 +2208,7 @@ module uop_cache_tb;
 
     // retire
     if (cycle != inject_retire_cycle && allocated.size() > 0 && (retire_now || retire_allowed()) &&
-        (retire_now || allocated.size() > 1 || halted) &&
+        (retire_now || allocated.size() > retire_keep || halted) &&
         (retire_now || !retire_when_full || halted ||
          (allocated.size() + pending.size() >= DEPTH && cycle >= last_receive_cycle + 4 && cycle >= last_kill_cycle + 4)) &&
         (retire_now || int'(next_random() % 100) < retire_percent)) begin
@@ -2151,15 +2339,30 @@ module uop_cache_tb;
   int          apb_release_edges = 0;      // rising pclk edges since presetn rose
   int          apb_setup_edge = 0;         // the edge that ends the current setup phase
   int          apb_release_accesses [3];   // pclk register accesses by that edge, 1, 2 or later
+  int          apb_edges = 0;              // rising pclk edges from the start
+  int          apb_core_done_edge = -100;  // edge on which the last core register access completed
+  bit          apb_first_after_apb = 0;    // no core register access since presetn rose
+  bit          apb_first_after_core = 0;   // none since rst_n rose
+  int          apb_current_first = 0;      // the current access is the first after presetn (1) or rst_n (2)
+  int          apb_first_checks [3][4];    // first core register accesses by reset and setup edge, 1, 2, 3 or later
+  int          apb_first_unchecked = 0;    // first after rst_n, but the acknowledge before it may still be high
 
   // The block leaves reset on the second rising edge after presetn rises and
   // answers from the third, so a setup phase that ends on edge 1 costs two
   // wait states and one that ends on edge 2 costs one.
-  always @(posedge pclk)
+  always @(posedge pclk) begin
+    apb_edges++;
     if (!presetn)
       apb_release_edges = 0;
     else if (apb_release_edges < 1000)
       apb_release_edges++;
+  end
+
+  always @(negedge presetn)
+    apb_first_after_apb = 1;
+
+  always @(posedge rst_n)
+    apb_first_after_core = 1;
 
   function automatic bit core_register(logic [11:0] addr);
     return addr[11:2] >= 10'h4 && addr[11:2] <= 10'hB;
@@ -2243,6 +2446,17 @@ module uop_cache_tb;
              apb_pstrb <= apb_current.op == APB_WRITE ? apb_current.strobe : 4'h0;
              apb_state = 1;
              apb_setup_edge = apb_release_edges + 1;
+             apb_current_first = 0;
+             if (!pclk_register(apb_current.addr)) begin
+               if (apb_first_after_apb)
+                 apb_current_first = 1;
+               else if (apb_first_after_core && apb_edges + 1 >= apb_core_done_edge + 2)
+                 apb_current_first = 2;
+               else if (apb_first_after_core)
+                 apb_first_unchecked++;
+               apb_first_after_apb = 0;
+               apb_first_after_core = 0;
+             end
            end
         default: begin
           // pready is a register output, so the value here is the one the
@@ -2263,6 +2477,19 @@ module uop_cache_tb;
               if (apb_waits != expect_waits)
                 fail($sformatf("APB access to %h with its setup phase ending on pclk edge %0d after presetn rose took %0d wait states, expected %0d",
                                apb_current.addr, apb_setup_edge, apb_waits, expect_waits));
+            end else begin
+              apb_core_done_edge = apb_edges + 1;
+            end
+
+            // the first core register access after a reset, with no acknowledge left high
+            if (apb_current_first > 0) begin
+              int expect_waits;
+              expect_waits = apb_current_first == 2 || apb_setup_edge >= 3 ? 3 : (apb_setup_edge == 2 ? 4 : 5);
+              apb_first_checks[apb_current_first][apb_current_first == 2 || apb_setup_edge >= 3 ? 3 : apb_setup_edge]++;
+              if (apb_waits != expect_waits)
+                fail($sformatf("first core register access to %h after %s rose, with its setup phase on pclk edge %0d after presetn rose, took %0d wait states, expected %0d",
+                               apb_current.addr, apb_current_first == 1 ? "presetn" : "rst_n", apb_setup_edge, apb_waits,
+                               expect_waits));
             end
             if (trace)
               $display("%0d: APB %s of %h answered after %0d wait states, pslverr %b", cycle,
@@ -2437,6 +2664,13 @@ module uop_cache_tb;
       $display("predictor model: %0d lines checked, %0d overrides, %0d agreeing targets and %0d plain ends at the next address as predicted, %0d restarts with pointers off; providers %0d %0d %0d %0d %0d; %0d allocations",
                model_checks, model_overrides, model_agreements, model_plain_agreements, model_waits, model_providers[0], model_providers[1],
                model_providers[2], model_providers[3], model_providers[4], model_allocations);
+    if (predictor_check)
+      $display("prediction reads displaced by updates: bimodal %0d, T1 to T4 %0d %0d %0d %0d, target banks %0d %0d; target updates left out for a displaced read %0d (%0d that change the row's line or successor, %0d such rows read next with pointers off), other table writes left out %0d",
+               displaced_reads[0], displaced_reads[1], displaced_reads[2], displaced_reads[3], displaced_reads[4],
+               displaced_reads[5], displaced_reads[6], guard_skips, guard_new, guard_read, lost_skips);
+    if (predictor_check)
+      $display("lines read with an update due while rename_ready had fallen, taken as read two cycles before rename: %0d",
+               inexact_reads);
   endtask
 
   // TESTS
@@ -2605,6 +2839,67 @@ module uop_cache_tb;
     while (keep_state != 0 && !halted && !finished)
       @(posedge clk);
     keep_state = 0;
+
+    // In the loop of five lines, redirects of kind 0 name a committed visit
+    // of a line that came right after its predecessor and was followed, so
+    // that its entry holds the path hash of its next visits.  The redirect
+    // goes in while the loop indexes the next visit of that line, so that the
+    // restart looks up its successor with the same path hash, and the pointer
+    // of the successor is followed.  Every entry is named with path hash 3 and
+    // with 0, so each stored path bit is seen at 1 and at 0.  The named line
+    // comes back four cycles after the lookup, so its pointer writes must go
+    // out at once.
+    while (!halted && !finished && path_index[position] < 1024)
+      @(posedge clk);
+    retire_keep = 8;
+    while (!halted && !finished && position < path_length - 400 && !zero_done()) begin
+      int path;
+      int entry;
+      int found;
+      logic [47:0] indexed;
+      while ((diverged || expect_first || zero_state != 0) && !halted && !finished)
+        @(posedge clk);
+      settle_cycle();
+      if (diverged || expect_first || halted || rename_valid !== 1'b1 || position >= path_length)
+        continue;
+
+      // the line that the loop indexes now, three after the one on the port
+      indexed = rename_address;
+      for (int step = 0; step < 3; step++)
+        if (followed_by.exists(indexed) && followed_by[indexed] != '0)
+          indexed = followed_by[indexed];
+        else
+          indexed = '0;
+      found = -1;
+      for (int i = allocated.size() - 1; i >= 0 && found < 0; i--)
+        if (allocated[i].address == indexed)
+          found = i;
+      if (found < 0 || found == allocated.size() - 1 || !visit_path.exists(indexed) || followed_by[indexed] != allocated[found].successor)
+        continue;
+      named = allocated[found];
+      entry = int'(named.checkpoint);
+      path = visit_path[indexed];
+      if (!(path == 3 && zero_checked[entry][1] == 0) && !(path == 0 && zero_checked[entry][0] == 0))
+        continue;
+
+      // the younger committed lines go back to the branch unit
+      uops_committed -= position - int'(allocated[found + 1].start);
+      position = int'(allocated[found + 1].start);
+      while (allocated.size() > found + 1)
+        void'(allocated.pop_back());
+      schedule_redirect(path_address(position), named, 1, 0, 0);
+      @(negedge clk);
+      #(0.05);
+      zero_address = named.address;
+      zero_successor = named.successor;
+      zero_path = path;
+      zero_entry = entry;
+      zero_state = 1;
+    end
+    retire_keep = 1;
+    while (zero_state != 0 && !halted && !finished)
+      @(posedge clk);
+    zero_state = 0;
     wait_halt(max_cycles);
     final_checks();
   endtask
@@ -2755,16 +3050,58 @@ module uop_cache_tb;
     final_checks();
   endtask
 
-  // Overrides against the model with pointers on, then every successor with
-  // pointers off, in the tables that the first part trained.
+  // The loop starts with pointers off for twelve passes of copy 0, so that
+  // bimodal counters choose the successors that are checked, and keeps them
+  // on for the rest of that long visit, which trains the tagged tables and
+  // checks overrides.  Pointers are off again for the first visits of the
+  // other copies, whose rows are new, and on for the second round.  With
+  // pointers off the branch unit retires as soon as it can, so updates
+  // displace prediction reads.  With pointers on it retires only while fetch
+  // waits for a free checkpoint, so lines wait for their successors with
+  // their verify results held.
+  function automatic int path_visit(int index, int visit, int from);
+    int seen;
+    seen = 0;
+    for (int p = from; p < path_length; p++)
+      if (path_index[p] == index) begin
+        seen++;
+        if (seen == visit)
+          return p;
+      end
+    return path_length;
+  endfunction
+
+  task automatic set_pointers(bit enable);
+    if (enable)
+      pointer_off_from = -1;
+    apb_push(APB_WRITE, 12'h010, {30'h0, 1'b1, enable}, 4'h1, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    if (!enable)
+      pointer_off_from = cycle + 10;
+  endtask
+
   task automatic run_predictor();
+    int loop_start;
+    int phase_end [4];
+
+    loop_start = path_index[0] + 8 * prologue_lines;
+    phase_end[0] = path_visit(loop_start, 1, 0);
+    phase_end[1] = path_visit(loop_start, 13, 0);
+    phase_end[2] = phase_end[1];
+    while (phase_end[2] < path_length && path_index[phase_end[2]] < 256)
+      phase_end[2]++;
+    phase_end[3] = path_visit(loop_start, 1, phase_end[2]);
+    if (phase_end[3] >= path_length)
+      fail("the predictor path has no second round");
+
     boot();
     start_traffic();
-    while (!halted && !finished && position < path_length * 4 / 5)
-      @(posedge clk);
-    apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
-    apb_wait_all(2000);
-    pointer_off_from = cycle + 10;
+    for (int phase = 0; phase < 4 && !halted && !finished; phase++) begin
+      while (!halted && !finished && position < phase_end[phase])
+        @(posedge clk);
+      retire_when_full = phase % 2 == 1;
+      set_pointers(phase % 2 == 1);
+    end
     wait_halt(max_cycles);
     final_checks();
   endtask
@@ -2820,7 +3157,7 @@ module uop_cache_tb;
       end
       start_stream(path_address(position), stream_limit);
       quiet_until = cycle;
-      apb_push(APB_READ, 12'h020, 0, 0, CHECK_ANY_ERROR, 0, 0, 0);
+      apb_push(APB_READ, 12'h020, 0, 0, CHECK_DATA, 32'h0, 32'hFFFF_FFFF, 0);
       wait_cycles(100);
       apb_wait_all(2000);
       check_status_error(1);
@@ -2854,6 +3191,18 @@ module uop_cache_tb;
       apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, control_after_reset, 32'h3, 0);
       apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
       apb_wait_all(3000);
+
+      // APB reset released 1 ns before a pclk edge, with a core register read first.  Its
+      // setup phase ends on the second edge, and the core side leaves reset after the first.
+      #(100.0);
+      presetn = 0;
+      #(35.0);
+      @(posedge pclk);
+      #(9.0);
+      presetn = 1;
+      apb_push(APB_READ, 12'h010, 0, 0, CHECK_DATA, 32'h3, 32'h3, 0);
+      apb_push(APB_READ, 12'h000, 0, 0, CHECK_DATA, ID_VALUE, 32'hFFFF_FFFF, 0);
+      apb_wait_all(3000);
     end
 
     wait_halt(max_cycles);
@@ -2864,6 +3213,10 @@ module uop_cache_tb;
     if (apb_release_accesses[1] == 0 || apb_release_accesses[2] == 0)
       fail($sformatf("ID and SCRATCH reads with the setup phase on release edge 1: %0d, on edge 2: %0d; both are needed",
                      apb_release_accesses[1], apb_release_accesses[2]));
+    $display("first core register accesses after presetn with the setup phase on edge 2: %0d, later: %0d; after rst_n: %0d, %0d not judged",
+             apb_first_checks[1][2], apb_first_checks[1][3], apb_first_checks[2][3], apb_first_unchecked);
+    if (apb_first_checks[1][2] < 2 || apb_first_checks[1][3] < 2 || apb_first_checks[2][3] < 2)
+      fail("too few first core register accesses after a reset were timed");
 
     // Last core reset, with only a redirect in the first cycle after it.  It
     // names checkpoint 63 while nothing is allocated, so it starts fetch with
@@ -3031,32 +3384,99 @@ module uop_cache_tb;
         fail($sformatf("line %h of set %0d was fetched while line %h was written", line_address, set, address));
   endtask
 
-  // Each trial makes line A present in its set, writes line B into the same
-  // set from decode while the loop waits on a miss, and redirects to A 1 to
-  // 12 cycles after the beat that closes B.  The sweep assumes that B, with
-  // the loop idle, is written a fixed number of cycles after that beat, and
-  // that a lookup starts a fixed number of cycles after its redirect.  A
-  // trial whose victim is A then ends by its offset alone: A is delivered and
-  // then gone if its lookup came before the write, and it misses if the
-  // lookup came after the write or was held by it.  The first offset that
-  // misses is the one whose lookup fell in W-1, and the next one fell in W.
-  // The sweep finds that window wherever it starts from offset 2 to 7.
-  task automatic run_lookup_fill();
+  // Each trial makes line A present in its set, as the victim of the set,
+  // writes line B into the same set from decode while the loop waits on a
+  // miss, and redirects to A or to B a number of cycles after the beat that
+  // closes B.  A lookup that reads the set before B's write finds A and
+  // misses B, and one after it, or held by it, misses A and finds B, so at
+  // every offset exactly one of the two is found, and A is never delivered
+  // with B's data.  The probes of B come first and find the offset at which
+  // lookups first see the write, wherever it lies; the probes of A then cover
+  // four offsets on each side of it.  Decode leaves B's miss unanswered, so
+  // that B is written once.
+  bit          probe_b = 0;                 // decode does not answer a miss of B
+
+  task automatic lookup_trial(logic [47:0] line_a, int offset, bit of_b, output int outcome);
     int order [7];
-    int offset;
     int passes;
     bit clean;
     bit missed;
     bit probe_missed;
     int last_beat;
     int pin;
-    int ahead [14];                       // A delivered, then gone: looked up before the write
-    int behind [14];                      // A missed: looked up after the write
-    int kept [14];                        // A delivered and kept: not the victim
-    int unclean [14];                     // A may have gone before B was written
-    int last_ahead;
-    int first_behind;
-    int covered;
+    logic [47:0] probe;
+    logic [47:0] line_b;
+
+    for (int i = 0; i < 7; i++)
+      order[i] = i + 1;
+    for (int i = 6; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+
+    // A, then three others of its set, until the three others all hit, so
+    // that nothing was written into the set after A was delivered
+    passes = 0;
+    do begin
+      lookup_visit(line_a, missed);
+      clean = 1;
+      for (int i = 0; i < 3; i++) begin
+        lookup_visit(pool_address[order[i]], missed);
+        if (missed)
+          clean = 0;
+      end
+      passes++;
+    end while (!clean && passes < 4 && !finished);
+
+    // line B of the same set while the loop waits on a miss that decode leaves open
+    line_b = pool_address[order[3]];
+    settle_cycle();
+    start_stream(line_b, 8);
+    quiet_until = cycle;
+    while ((stream_active || beat_offered) && !finished)
+      settle_cycle();
+    last_beat = last_beat_cycle;
+    while (cycle < last_beat + offset)
+      settle_cycle();
+    probe = of_b ? line_b : line_a;
+    probe_b = of_b;
+    directed_redirect(probe, 1);
+    @(negedge clk);
+    #(0.05);
+    pin = last_redirect_cycle;
+    while (!first_offered && cycle < pin + first_line_limit + 2 && !finished)
+      settle_cycle();
+    probe_b = 0;
+    missed = miss_cycle.exists(probe) && miss_cycle[probe] >= pin;
+    wait_cycles(14);
+    probe_missed = 0;
+    if (!of_b)
+      lookup_visit(line_a, probe_missed);
+
+    // 0 before the write, 1 after it, 2 A kept, 3 A not known present
+    if (!clean || pin != last_beat + offset)
+      outcome = 3;
+    else if (of_b)
+      outcome = missed ? 0 : 1;
+    else if (missed)
+      outcome = 1;
+    else if (probe_missed)
+      outcome = 0;
+    else
+      outcome = 2;
+  endtask
+
+  task automatic run_lookup_fill();
+    int outcome;
+    int ahead [2][64];                    // by probe, A then B: looked up before the write
+    int behind [2][64];                   // looked up after the write, or held by it
+    int kept [64];                        // A delivered and kept: not the victim
+    int unclean [2][64];                  // A may have gone before B was written
+    int boundary;
     string histogram;
     logic [47:0] line_a;
 
@@ -3073,84 +3493,67 @@ module uop_cache_tb;
     victim_order(4, 0, 2, 1, 3);
     write_four(4);
     write_four(17);
-    for (int trial = 0; trial < 120 && !finished; trial++) begin
-      offset = 1 + trial % 12;
-      for (int i = 0; i < 7; i++)
-        order[i] = i + 1;
-      for (int i = 6; i > 0; i--) begin
-        int j;
-        int swap;
-        j = random_range(0, i);
-        swap = order[i];
-        order[i] = order[j];
-        order[j] = swap;
+
+    // B, the fourth line of another order each time, at growing offsets until two in a row find it
+    boundary = -1;
+    for (int offset = 1; offset < 48 && boundary < 0 && !finished; offset++) begin
+      lookup_trial(line_a, offset, 1, outcome);
+      if (outcome == 0)
+        ahead[1][offset]++;
+      else if (outcome == 1)
+        behind[1][offset]++;
+      else
+        unclean[1][offset]++;
+      if (offset >= 2 && behind[1][offset] > 0 && behind[1][offset - 1] > 0)
+        boundary = offset - 1;
+    end
+    if (boundary < 2) begin
+      fail($sformatf("lookups of the new line did not turn from a miss to a hit at an offset from 2 to 47 after its closing beat (turned at %0d)",
+                     boundary));
+      boundary = 2;
+    end
+
+    // A six times and B three times at four offsets on each side of the boundary
+    for (int round = 0; round < 6 && !finished; round++)
+      for (int offset = boundary - 4; offset <= boundary + 4 && !finished; offset++) begin
+        if (offset < 1)
+          continue;
+        for (int of_b = 0; of_b < 2; of_b++) begin
+          if (of_b == 1 && round % 2 == 1)
+            continue;
+          lookup_trial(line_a, offset, of_b, outcome);
+          case (outcome)
+            0: ahead[of_b][offset]++;
+            1: behind[of_b][offset]++;
+            2: kept[offset]++;
+            default: unclean[of_b][offset]++;
+          endcase
+        end
       end
 
-      // A, then three others of its set, until the three others all hit, so
-      // that nothing was written into the set after A was delivered
-      passes = 0;
-      do begin
-        lookup_visit(line_a, missed);
-        clean = 1;
-        for (int i = 0; i < 3; i++) begin
-          lookup_visit(pool_address[order[i]], missed);
-          if (missed)
-            clean = 0;
-        end
-        passes++;
-      end while (!clean && passes < 4 && !finished);
-
-      // line B of the same set while the loop waits on a miss that decode leaves open
-      settle_cycle();
-      start_stream(pool_address[order[3]], 8);
-      quiet_until = cycle;
-      while ((stream_active || beat_offered) && !finished)
-        settle_cycle();
-      last_beat = last_beat_cycle;
-      while (cycle < last_beat + offset)
-        settle_cycle();
-      directed_redirect(line_a, 1);
-      @(negedge clk);
-      #(0.05);
-      pin = last_redirect_cycle;
-      while (!first_offered && cycle < pin + first_line_limit + 2 && !finished)
-        settle_cycle();
-      missed = miss_cycle.exists(line_a) && miss_cycle[line_a] >= pin;
-      wait_cycles(14);
-      lookup_visit(line_a, probe_missed);
-      if (!clean || pin != last_beat + offset)
-        unclean[offset]++;
-      else if (missed)
-        behind[offset]++;
-      else if (probe_missed)
-        ahead[offset]++;
-      else
-        kept[offset]++;
-    end
-
     histogram = "";
-    last_ahead = 0;
-    first_behind = 13;
-    for (int o = 1; o <= 12; o++) begin
-      histogram = {histogram, $sformatf(" %0d:%0d/%0d/%0d/%0d", o, ahead[o], behind[o], kept[o], unclean[o])};
-      if (ahead[o] > 0)
-        last_ahead = o;
-      if (behind[o] > 0 && first_behind == 13)
-        first_behind = o;
-    end
-    $display("redirects to A by cycles from the beat that closed B (before the write/after it/A kept/A not known present):%s",
+    for (int o = 1; o < 48; o++)
+      if (ahead[0][o] + behind[0][o] + kept[o] + unclean[0][o] + ahead[1][o] + behind[1][o] + unclean[1][o] > 0)
+        histogram = {histogram, $sformatf(" %0d:%0d/%0d/%0d/%0d,%0d/%0d/%0d", o, ahead[0][o], behind[0][o], kept[o], unclean[0][o],
+                                          ahead[1][o], behind[1][o], unclean[1][o])};
+    $display("redirects by cycles from the beat that closed B (A before the write/after it/A kept/A not known present, B before/after/not known):%s",
              histogram);
-    covered = 0;
-    for (int o = first_behind - 1; o <= first_behind + 5; o++)
-      if (o >= 1 && o <= 12 && ahead[o] + behind[o] > 0)
-        covered++;
-    if (last_ahead == 0 || first_behind == 13 || first_behind != last_ahead + 1)
-      fail($sformatf("victim trials did not turn from before the write to after it between two neighbouring offsets (last before %0d, first after %0d)",
-                     last_ahead, first_behind));
-    else
-      $display("write window at offsets %0d and %0d from the beat that closed B", first_behind, first_behind + 1);
-    if (covered < 7)
-      fail("a redirect to the victim line did not land at every offset from 1 before the write window to 4 after it");
+    $display("lookups first see the write %0d cycles after the beat that closed B", boundary);
+    lookup_boundary = boundary;
+
+    // one outcome at each offset, the same for both lines, and the turn at the boundary
+    for (int o = boundary - 4; o <= boundary + 4; o++) begin
+      if (o < 1)
+        continue;
+      if (ahead[0][o] + behind[0][o] == 0 || ahead[1][o] + behind[1][o] == 0)
+        fail($sformatf("no clean redirect to A and to B %0d cycles after the beat that closed B", o));
+      else if ((o < boundary) != (ahead[0][o] > 0 && behind[0][o] == 0 && ahead[1][o] > 0 && behind[1][o] == 0) ||
+               (o >= boundary) != (behind[0][o] > 0 && ahead[0][o] == 0 && behind[1][o] > 0 && ahead[1][o] == 0))
+        fail($sformatf("redirects %0d cycles after the beat that closed B: A %0d before the write and %0d after, B %0d and %0d; lookups first see the write at %0d",
+                       o, ahead[0][o], behind[0][o], ahead[1][o], behind[1][o], boundary));
+    end
+    for (int o = boundary; o <= boundary + 1; o++)
+      window_lookups += behind[0][o] + behind[1][o];
     settle_cycle();
     directed_redirect(HALT_ADDRESS, 1);
     wait_cycles(40);
@@ -3178,9 +3581,9 @@ module uop_cache_tb;
     taken_ends_from = lines_taken_end;
     while (!halted && !finished && position < path_length * 2 / 3)
       @(posedge clk);
+    pointer_off_from = -1;
     apb_push(APB_WRITE, 12'h010, 32'h3, 4'h1, CHECK_NONE, 0, 0, 0);
     apb_wait_all(2000);
-    pointer_off_from = -1;
     wait_halt(max_cycles);
     final_checks();
   endtask
@@ -3207,12 +3610,21 @@ module uop_cache_tb;
     final_checks();
   endtask
 
+  // The fork chain runs first, with pointers off and the branch unit retiring
+  // as soon as it can, so that each update lands on the read of the line
+  // three after its own.  Target updates of lines whose read was lost are
+  // left out, and the model then checks every successor of those lines.  The
+  // trap loop follows, with retires only on a full checkpoint queue.
   task automatic run_trap_redirect();
     boot();
     apb_push(APB_WRITE, 12'h010, 32'h2, 4'h1, CHECK_NONE, 0, 0, 0);
     apb_wait_all(2000);
     pointer_off_from = 0;
+    retire_when_full = 0;
     start_traffic();
+    while (!halted && !finished && path_index[position] >= 1024)
+      @(posedge clk);
+    retire_when_full = 1;
     wait_halt(max_cycles);
     final_checks();
   endtask
@@ -3225,32 +3637,30 @@ module uop_cache_tb;
   endtask
 
   // After each COMMAND walk the first redirect misses on line M, and decode
-  // answers it while the loop waits.  A second redirect to M goes in 1 to 9
+  // answers it while the loop waits.  A second redirect to M goes in some
   // cycles after the beat that closes M.  The sweep assumes that M, with the
-  // loop idle, is written a fixed number of cycles after that beat, and that
-  // a lookup starts a fixed number of cycles after its redirect.  A redirect
-  // whose lookup comes before the write then misses again, and one whose
-  // lookup comes after it, or is held by it, finds M.  The first offset
-  // without a new miss is the one whose lookup fell in W-1, and the next one
-  // fell in W.  The sweep finds that window wherever it starts from offset 2
-  // to 8.
+  // loop idle, is written as B was in the lookup sweep, so the offsets run
+  // from four before the boundary that the lookup sweep found at the ports to
+  // four after it.  A redirect whose lookup comes before the write then
+  // misses again, and one whose lookup comes after it, or is held by it,
+  // finds M, and the turn must come at that same boundary.
   task automatic run_walk_redirect();
     int waited;
     int delay;
     int offset;
     int closing;
     int pin;
-    int last_ahead;
-    int first_behind;
     logic [47:0] target;
     string walk_bins;
     string stall_bins;
     int delay_bins [8];
-    int stall_ahead [10];                 // a new miss for M: looked up before the write
-    int stall_behind [10];                // M found: looked up after the write, or held by it
+    int stall_ahead [64];                 // a new miss for M: looked up before the write
+    int stall_behind [64];                // M found: looked up after the write, or held by it
+    int first_offset;
 
     // the lookup sweep, then a core reset and the loop of the path
     run_lookup_fill();
+    first_offset = lookup_boundary > 5 ? lookup_boundary - 4 : 1;
     core_reset(20);
     forget_core_state();
     halted = 0;
@@ -3267,10 +3677,11 @@ module uop_cache_tb;
       while ((diverged || expect_first) && !finished)
         @(posedge clk);
 
-      // decode idle, so that only the walk can take fill_ready to 0
+      // decode idle with every beat taken, so that only the walk can take
+      // fill_ready to 0 and no queued beat starts a line after it
       decode_hold = 1;
       waited = 0;
-      while ((fill_ready !== 1'b1 || cycle < last_beat_cycle + WALK_KEEP_LIMIT) && waited < 3000 && !finished) begin
+      while ((fill_ready !== 1'b1 || cycle <= beat_consumed_bound) && waited < 3000 && !finished) begin
         settle_cycle();
         waited++;
       end
@@ -3301,7 +3712,7 @@ module uop_cache_tb;
       target = first_address;
 
       // the second redirect, swept from the beat that closes M
-      offset = 1 + round % 9;
+      offset = first_offset + round % 9;
       while (!(built_cycle.exists(target) && built_cycle[target] > pin) && !first_offered &&
              cycle < pin + first_line_limit && !finished)
         settle_cycle();
@@ -3335,21 +3746,16 @@ module uop_cache_tb;
       walk_bins = {walk_bins, $sformatf(" %0d:%0d", 10 * b, delay_bins[b])};
     $display("redirects by cycles after the walk started, in bins of ten:%s", walk_bins);
     stall_bins = "";
-    last_ahead = 0;
-    first_behind = 10;
-    for (int o = 1; o <= 9; o++) begin
+    for (int o = first_offset; o < first_offset + 9; o++) begin
       stall_bins = {stall_bins, $sformatf(" %0d:%0d/%0d", o, stall_ahead[o], stall_behind[o])};
-      if (stall_ahead[o] > 0)
-        last_ahead = o;
-      if (stall_behind[o] > 0 && first_behind == 10)
-        first_behind = o;
+      if (stall_ahead[o] + stall_behind[o] == 0)
+        fail($sformatf("no redirect to M %0d cycles after the beat that closed it", o));
+      else if (o < lookup_boundary ? stall_behind[o] > 0 : stall_ahead[o] > 0)
+        fail($sformatf("redirects to M %0d cycles after the beat that closed it: %0d new misses, %0d found; lookups first see a write at %0d",
+                       o, stall_ahead[o], stall_behind[o], lookup_boundary));
     end
     $display("redirects to M by cycles from the beat that closed it (new miss/found):%s", stall_bins);
-    if (last_ahead == 0 || first_behind >= 9 || first_behind != last_ahead + 1)
-      fail($sformatf("redirects to M did not turn from a new miss to a hit between two neighbouring offsets (last miss %0d, first hit %0d)",
-                     last_ahead, first_behind));
-    else
-      stall_redirects = stall_behind[first_behind] + stall_behind[first_behind + 1];
+    stall_redirects = stall_behind[lookup_boundary] + stall_behind[lookup_boundary + 1];
 
     // core resets, with the redirect swept over the walk that follows each
     for (int reset_offset = 0; reset_offset < 68 && !halted && !finished; reset_offset++) begin
@@ -3453,6 +3859,22 @@ module uop_cache_tb;
 
   task automatic directed_checks();
     case (test_name)
+      "predictor": begin
+        string trained;
+        string checked;
+        trained = "";
+        checked = "";
+        for (int entry = 0; entry < 8; entry++)
+          for (int slot = 0; slot < 2; slot++) begin
+            trained = {trained, $sformatf(" %0d", bimodal_trained[entry][slot])};
+            checked = {checked, $sformatf(" %0d", bimodal_checked[entry][slot])};
+            if (bimodal_trained[entry][slot] == 0 || bimodal_checked[entry][slot] == 0)
+              fail($sformatf("bimodal entry %0d slot %0d was not both trained and checked", entry, slot));
+          end
+        $display("bimodal counter steps by entry and slot:%s", trained);
+        $display("successors checked that a bimodal counter chose, by entry and slot:%s", checked);
+
+      end
       "override_wait": begin
         $display("line A held on the port for five cycles from its arrival %0d times, %0d with its branch predicted taken",
                  hold_windows, hold_windows_taken);
@@ -3473,8 +3895,21 @@ module uop_cache_tb;
                  keep_checked[1], keep_checked[2], keep_unclear);
         if (keep_checked[1] < 3 || keep_checked[2] < 1)
           fail("too few named lines were seen again with their successor, at least 3 after kind 1 and 1 after kind 2");
+        begin
+          int named_both;
+          named_both = 0;
+          for (int entry = 0; entry < DEPTH; entry++)
+            if (zero_checked[entry][0] > 0 && zero_checked[entry][1] > 0)
+              named_both++;
+          $display("checkpoint entries named by a redirect of kind 0 with path hashes 0 and 3 and followed again on the second visit: %0d of %0d; %0d trials not judged",
+                   named_both, DEPTH, zero_unclear);
+          if (named_both < DEPTH)
+            fail("not every checkpoint entry was named by a redirect of kind 0 with path hashes 0 and 3");
+        end
       end
       "trap_redirect": begin
+        if (guard_read < 5)
+          fail("fewer than 5 target updates left out for a displaced read would have changed a row that the model then read with pointers off");
         $display("traps: %0d resumed at once, %0d to a missing handler, %0d exceptions to it with every line retired; %0d returns (%0d of kind 0 or 1); %0d model checks after a restart",
                  trap_variants[0], trap_variants[1], trap_variants[2], trap_returns, trap_returns_named_kind,
                  restart_model_checks);
@@ -3489,8 +3924,8 @@ module uop_cache_tb;
           fail("fewer than 10 stale pointers after a plain end were overridden with override_enable at 0");
       end
       "walk_redirect": begin
-        $display("redirects in the first cycle of a pending walk %0d, later in a walk %0d; redirects in a write window %0d; first lines checked after the walk %0d",
-                 walk_pin_pending, walk_pin_active, stall_redirects, walk_waits_checked);
+        $display("redirects in the first cycle of a pending walk %0d, later in a walk %0d; redirects in a write window %0d (%0d in the lookup sweep); first lines checked after the walk %0d; lines that a walk may leave %0d",
+                 walk_pin_pending, walk_pin_active, stall_redirects, window_lookups, walk_waits_checked, walk_near_lines);
         $display("lines of sets 16, 17 and 4 found as the pseudo-LRU order gives after a fifth line: %0d of 12", victims_checked);
         if (victims_checked < 12)
           fail("the pseudo-LRU victim was not checked for all four lines of sets 16, 17 and 4");

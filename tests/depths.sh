@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 failed=0
 for depth in 32 48; do
   out="$BENCH_DIR/depth$depth"
+  mkdir -p "$out"
   verilator $BENCH_FLAGS -DUOP_CACHE_TB_DEPTH=$depth -Mdir "$out" tb/uop_cache_tb.sv $BENCH_CELLS $BENCH_RTL \
     > "$out.build.log" 2>&1 || {
     echo "depth $depth: build failed, see $out.build.log"; failed=1; continue; }
