@@ -154,3 +154,19 @@ exceptions: $(EXCEPTIONS_DB) scripts/exceptions.tcl
 exceptions-cases: $(EXCEPTIONS_DB) scripts/exceptions.tcl
 	$(expect_fail) "matches no endpoint" -- bash -c '$(call exceptions,$<,cases,tests/cases/exceptions/unmatched.sdc)'
 	$(expect_fail) "missing_port" -- bash -c '$(call exceptions,$<,cases,tests/cases/exceptions/unmatched.sdc)'
+
+# HOLD ENDPOINTS
+# The 20 worst hold endpoints of each mode at FF, on the parasitics of a sign-off run, for the run records.
+HOLD_RUN ?= build/signoff/uop_cache
+HOLD_DB ?= $(BUILD_DIR)/14_final.odb
+HOLD_SDC_DIR ?= constraints
+HOLD_SUFFIX ?=
+.PHONY: hold-endpoints
+hold-endpoints: SHELL = /bin/bash
+hold-endpoints:
+	for mode in func shift; do \
+	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_RUN)/parasitics/FF.spef HOLD_SDC=$(HOLD_SDC_DIR)/$$mode$(HOLD_SUFFIX).sdc \
+	    $(LAYOUT) scripts/hold_endpoints.tcl > $(HOLD_RUN)/hold_endpoints_$$mode.log 2>&1 || exit 1; \
+	  echo "mode $$mode"; grep -A22 '^Startpoint' $(HOLD_RUN)/hold_endpoints_$$mode.log; \
+	  grep -q '^worst slack' $(HOLD_RUN)/hold_endpoints_$$mode.log || { echo "FAIL hold endpoints: no report in $$mode"; exit 1; }; \
+	done
