@@ -2,6 +2,7 @@ include tools/tools.mk
 include tb/bench.mk
 include signoff/signoff.mk
 include views.mk
+include eco/eco.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place
@@ -94,7 +95,7 @@ $(BUILD_DIR)/12_global_route.odb: $(BUILD_DIR)/11_hold.odb flow/global_route.tcl
 $(BUILD_DIR)/13_route.odb: $(BUILD_DIR)/12_global_route.odb flow/detail_route.tcl flow/setup.tcl
 	$(call layout_stage,detail_route)
 
-$(BUILD_DIR)/14_final.odb: $(BUILD_DIR)/13_route.odb flow/finish.tcl flow/setup.tcl
+$(BUILD_DIR)/14_final.odb: $(BUILD_DIR)/13_route.odb flow/finish.tcl flow/setup.tcl tools/routed_repair.tcl
 	$(call layout_stage,finish)
 
 $(BUILD_DIR)/14_final.def $(BUILD_DIR)/14_final.v: $(BUILD_DIR)/14_final.odb
@@ -150,7 +151,7 @@ early: $(PLACED_DEF)
 
 # Each check must fail on its bad case, and on a layout that is missing.
 expect_fail = python3 scripts/expect_fail.py
-check-cases: congestion-cases views-cases
+check-cases: congestion-cases views-cases eco-cases
 	$(expect_fail) "utilization" -- python3 scripts/utilization.py tests/cases/utilization_low.def
 	$(expect_fail) "SLVT cells" -- python3 scripts/cell_mix.py tests/cases/cell_mix_slvt.def
 	$(expect_fail) "hold buffer area" -- python3 scripts/cell_mix.py tests/cases/cell_mix_hold.def

@@ -4,7 +4,7 @@
 BUILD_DIR ?= build/flow
 VIEWS_DIR ?= build/views
 ECO_DIR ?= build/eco
-ECO_DB ?= $(ECO_DIR)/14_final.odb
+ECO_DB ?= $(ECO_DIR)/5_final.odb
 VIEWS_CORNERS = ss tt ff
 VIEWS_FILES = uop_cache.gds uop_cache.lef uop_cache.v uop_cache_func.sdc uop_cache_shift.sdc \
     $(foreach corner,$(VIEWS_CORNERS),uop_cache_$(corner).lib uop_cache_$(corner).spef)

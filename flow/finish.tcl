@@ -5,13 +5,8 @@ load_stage 13_route
 file mkdir $build_dir/reports
 
 # REPAIR ON EXTRACTED WIRES
-# The last setup, hold and transition misses on extracted wires, with the delay cells freed as in hold
-# repair.
-free_hold_cells
-repair_routed_timing -setup_margin 10 -hold_margin 10 -hold_args {-hold_missed_only} \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -design_args {-slew_margin 20 -cap_margin 10}
-bar_hold_cells
+# The layout tool's own command for this step stands in tools/.
+source tools/routed_repair.tcl
 
 # ANTENNAS AND FILL
 # The kit's technology LEF has no antenna rules, so this check is expected to find nothing.

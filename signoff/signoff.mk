@@ -48,9 +48,7 @@ ci-early:
 ci-checks:
 	$(MAKE) --no-print-directory checks check-cases $(CI_FLOW)
 
-# tests/depths.sh writes its build logs beside the bench folder, which it does not make itself.
 ci-depths:
-	mkdir -p $(CI_DIR)/bench
 	$(MAKE) --no-print-directory test-depths BENCH_DIR=$(CI_DIR)/bench
 
 # FLOW STOPS
@@ -106,17 +104,20 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 	$(expect_fail) "chain 12 position 40" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/misordered_chain.v --out $(SCAN_DIR)/cases/misordered
 
 # SIGN-OFF
-# Revision A from a clean build to GDS, revision B by the ECO on it, then for each the sign-off command whole,
-# the project's own checks and the hand-off views. A verdict other than SIGNOFF PASS fails the target, and
-# every step runs even after a failure. SIGNOFF_FLAGS may add --record or --release.
+# Revision A from a clean build to GDS, its sign-off, own checks and views, then revision B by the ECO on
+# A's routed database with the parasitics that A's sign-off extracted, and B's sign-off, own checks and
+# views. A verdict other than SIGNOFF PASS fails the target, and every step runs even after a failure.
+# SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
 ECO_FINAL ?= $(ECO_DIR)/5_final
 own_checks_a = scan-shift four-state checks routed-checks flow-stops congestion views-a equivalence exceptions \
+    hold-endpoints \
     SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow
-own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence SCAN_DIR=build/scan_b \
+own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-endpoints SCAN_DIR=build/scan_b \
     SCAN_STAGE=$(ECO_FINAL) SCAN_STITCH_LOG=build/flow/logs/scan_stitch.log ROUTED_DEF=$(ECO_FINAL).def \
-    EQUIVALENCE_DIR=build/equivalence_b EQUIVALENCE_DB=$(ECO_FINAL).odb
+    EQUIVALENCE_DIR=build/equivalence_b EQUIVALENCE_DB=$(ECO_FINAL).odb HOLD_RUN=build/signoff/uop_cache_b \
+    HOLD_DB=$(ECO_FINAL).odb HOLD_SUFFIX=_b
 signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(1).log; \
     tail -n 1 $(SIGNOFF_LOG_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
@@ -127,9 +128,9 @@ signoff:
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(FINAL_TARGET) || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	$(call signoff_verdict,uop_cache) || { echo "FAIL signoff: uop_cache"; status=1; }; \
 	$(MAKE) --no-print-directory -k $(own_checks_a) || { echo "FAIL own checks: revision A"; status=1; }; \
+	$(MAKE) --no-print-directory eco SPEF_DIR=build/signoff/uop_cache/parasitics || status=1; \
 	$(call signoff_verdict,uop_cache_b) || { echo "FAIL signoff: uop_cache_b"; status=1; }; \
 	$(MAKE) --no-print-directory -k $(own_checks_b) || { echo "FAIL own checks: revision B"; status=1; }; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, commit $$(git rev-parse --short HEAD)"; \
