@@ -44,7 +44,9 @@ def read_def(path):
             entry.extend(words)
             if words[-1] == ";":
                 name = unescape(entry[1])
-                pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(entry))
+                # Connections come before the first property, and a routed net's points after it.
+                connections = " ".join(entry).split(" + ")[0]
+                pins = re.findall(r"\( (\S+) (\S+) \)", connections)
                 nets[name] = [(unescape(owner), unescape(pin)) for owner, pin in pins]
                 entry = []
     if not masters or not nets:

@@ -166,7 +166,7 @@ HOLD_SUFFIX ?=
 hold-endpoints: SHELL = /bin/bash
 hold-endpoints:
 	for mode in func shift; do \
-	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_RUN)/parasitics/FF.spef HOLD_SDC=$(HOLD_SDC_DIR)/$$mode$(HOLD_SUFFIX).sdc \
+	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_RUN)/parasitics/FF.spef HOLD_SDC=$(HOLD_SDC_DIR)/$${mode}$(HOLD_SUFFIX).sdc \
 	    $(LAYOUT) scripts/hold_endpoints.tcl > $(HOLD_RUN)/hold_endpoints_$$mode.log 2>&1 || exit 1; \
 	  echo "mode $$mode"; grep -A22 '^Startpoint' $(HOLD_RUN)/hold_endpoints_$$mode.log; \
 	  grep -q '^worst slack' $(HOLD_RUN)/hold_endpoints_$$mode.log || { echo "FAIL hold endpoints: no report in $$mode"; exit 1; }; \
