@@ -70,7 +70,7 @@ Supply and IR drop
 The block's supply pins are its M9 straps, 28 for VDD and 28 for VSS, each 1.6 um wide, running north to south over the whole core at a pitch of 8.1 um for each rail.
 VDD straps are centred at x = 7.36 + 8.1 k um and VSS straps at x = 4.16 + 8.1 k um (k = 0 to 27).
 
-The sign-off configuration feeds each rail from the bump pattern below, about 50 um apart on each rail with VSS offset by half a pitch in both directions, and the project's own drop check uses the same points.
+The sign-off configuration feeds each rail from the bump pattern below, about 50 um apart on each rail with VSS offset by half a pitch in both directions.
 Each bump feeds the M9 strap of its rail at three points 6 um apart, as a 16 um pad does.
 
 ====== ================================================= =========================== =======
@@ -81,10 +81,10 @@ VSS    36.56, 85.16, 133.76, 182.36                      40, 90, 140, 190       
 ====== ================================================= =========================== =======
 
 The chip must feed the straps at these places, or more densely, for the block's figure to hold.
-The block's static drop limit is 3% of the supply on each rail, and its last figure is 1.49% on VDD and 1.53% on VSS (the project's own drop check on the layout of fix1, because sign-off's check does not run on the macro power that the specification gives).
-That figure is an estimate, because the SRAMs have typical-only views and the activity is vectorless.
+The block's static drop limit is 3% of the supply on each rail.
+Sign-off's drop check on revision A (run a1p) gives 1.49% (10.5 mV) on VDD and 1.19% (8.35 mV) on VSS, at the power of the workload run over its steady window: 96.9 mW at TT, of which the macros take 78.4 mW and the clock tree 4.1 mW.
+Both figures are estimates, because the SRAMs have typical-only views.
 The block's drop adds to the drop of the chip's grid and package, so the chip's limit has to be shared out between the two levels, and the chip's own budget must leave 3% of the supply to the block.
-Power at TT is about 95 mW (sign-off's power check on the layout of route2 with a scratch configuration), also an estimate.
 
 Clocks
 ------
@@ -197,14 +197,19 @@ Cells are added, resized or changed in threshold voltage, while the macros, pins
 Its pins, LEF, supply pins and clocks are therefore A's, and it takes A's place, bumps and clock balancing.
 Its own views are in ``build/views/b``.
 
-=========================================== ===============
-figure                                      Revision B
-=========================================== ===============
-worst setup slack at SS                     see runs/
-worst hold slack at FF                      see runs/
-largest transition                          see runs/
-standard-cell instances added and moved     see runs/
-clk insertion delay at SS, TT and FF        see runs/
-pclk insertion delay at SS, TT and FF       see runs/
-IR drop on VDD and VSS                      see runs/
-=========================================== ===============
+====================================== ======================================== ========================================
+figure                                 revision A                               revision B
+====================================== ======================================== ========================================
+worst setup slack at SS, func          +53.4 ps                                 +53.4 ps
+worst hold slack at FF, func and shift +4.5 ps, +6.3 ps (5 ps unc.)             +0.6 ps, +1.3 ps (10 ps unc.)
+largest transition at SS               135 ps (limit 150)                       109.9 ps (limit 110)
+standard cells added and moved         n/a                                      30 added, 31 moved, 57 resized
+clk latency at SS, TT, FF (report)     166.7-335.6, 126.3-251.6, 102.7-203.4 ps 166.7-336.2, 126.3-251.9, 102.7-203.6 ps
+pclk latency at SS, TT, FF (report)    44.0-52.5, 33.4-39.6, 27.3-32.4 ps       the same
+IR drop on VDD and VSS                 1.49%, 1.19%                             1.49%, 1.19%
+power at TT, workload                  96.85 mW                                 96.85 mW
+====================================== ======================================== ========================================
+
+The figures come from run record1 (``make signoff`` at commit d31635f, ``runs/release.rst``).
+The latencies are ``report_clock_latency`` in each corner's view session, from an ideal edge at the pin with the constraints' derates and without the input driving cell, so they differ slightly from the nominal table above.
+For the chip, B's clk latency is within 0.6 ps of A's at every corner, and its pclk latency is A's.

@@ -19,14 +19,46 @@ route2     routed; slack, electrical        +62.9     0      +5.2      125      
            checked
 signoff    route2's layout; whole sign-off  +62.9     0      +5.2      125       0     56.9%
            (power and IR drop open)
-grid1      routed, denser grid; whole       +58.7     0      +9.0      n/a       0     56.8%
+grid1      routed, denser grid; whole       +58.7     0      +9.0      122       0     56.8%
            sign-off (power and IR open)
-fix1       RTL of the second review's       +53.4     0      +4.5      n/a       0     57.1%
+fix1       RTL of the second review's       +53.4     0      +4.5      124       0     57.1%
            fixes; whole sign-off (power
            and IR open)
+a1p        fix1's layout from the RTL of    +53.4     0      +4.5      124       n/a   57.1%
+           e88db32; power, IR, timing
+b0         fix1's layout judged against     +53.4     0      -0.5      n/a       n/a   57.1%
+           revision B's limits
+b3         revision B ECO on fix1's layout  +53.4     0      +0.6      n/a       0     57.1%
+record1 A  make signoff at d31635f: A       +53.4     0      +4.5      124       0     57.1%
+           rebuilt, whole sign-off PASS
+record1 B  the same run: B's ECO, whole     +53.4     0      +0.6      n/a       0     57.1%
+           sign-off PASS
 ========== ================================ ========= ====== ========= ========= ===== ======
 
-WNS of the placement runs is with ideal clocks.
+WNS of the placement runs is with ideal clocks. Hold of ``b0``, ``b3`` and ``record1 B`` is against revision B's 10 ps
+uncertainty, the others against revision A's 5 ps. The ECO runs reroute only the nets that they touch,
+so they have no global-route overflow of their own.
+
+Overflow by layer
+-----------------
+
+Overflow by layer at the end of global routing (``make congestion``), for the routed runs that can be
+rebuilt from a commit. The logs of the runs themselves were lost with an earlier machine, so each was
+rebuilt to global route from the commit that recorded it; ``route1`` had no commit of its own. The
+rebuild of ``route2`` gives 130 where the table above recorded 125 at the time, so its flow may differ
+slightly from that run's. ``fix1`` and ``a1p`` have byte-identical netlists and the same layout.
+
+========== ====== ====== ====== ====== ====== ====== ======
+run        M2     M3     M4     M5     M6     M7     total
+========== ====== ====== ====== ====== ====== ====== ======
+route2     0      1      4      0      125    0      130
+grid1      0      0      4      1      117    0      122
+fix1, a1p  0      1      1      0      122    0      124
+record1 A  0      1      1      0      122    0      124
+========== ====== ====== ====== ====== ====== ====== ======
+
+M1 carries no routing. Every overflow lies on the edges of the data banks' columns (``closure.rst``), and
+detailed routing cleared it with no marker.
 
 Records
 -------
@@ -37,6 +69,12 @@ Records
 * ``signoff.rst``: the whole sign-off of route2's layout, and an estimate of its IR drop.
 * ``grid1.rst``: the power grid over the tag arrays, after the own IR-drop check failed on ``route2``.
 * ``fix1.rst``: the second review's cases, their checks on the old RTL, and the fixed design's sign-off.
+* ``closure.rst``: revision A's closure: the bimodal update, sign-off's power and IR drop, congestion and
+  the hold endpoints at FF.
+* ``eco_b.rst``: revision B's timing ECO, before and after.
+* ``release.rst``: the clean ``make signoff`` runs of both revisions, and release 1.0.
 
-``layout.png`` is the routed block of ``fix1`` (signal wiring on M2 to M7 and the macros), drawn by
-``make picture``.
+``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
+wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global
+routing (``make congestion-map``). Both were drawn from the layout of ``a1p``, which the release runs
+rebuild unchanged.

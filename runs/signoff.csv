@@ -7,13 +7,35 @@ uop_cache,bench_uops_per_cycle,8
 uop_cache,cell_area_um2,8527.14
 uop_cache,core_area_um2,44279.7
 uop_cache,die_area_um2,46166.7
+uop_cache,die_aspect,1.13908
 uop_cache,excepted_endpoints,5078
 uop_cache,exceptions,22
 uop_cache,hold_slack_ns,0.004492
 uop_cache,max_delays_ns,1.176
 uop_cache,period_ns,1.176
+uop_cache,power_mw,96.8522
 uop_cache,setup_slack_ns,0.053448
 uop_cache,synth_cells,38124
 uop_cache,timed_endpoints,56720
 uop_cache,uops_per_ns,6.80272
 uop_cache,wire_length_um,632178
+uop_cache_b,bench_cycles,4802
+uop_cache_b,bench_steady_end_ns,4811
+uop_cache_b,bench_steady_start_ns,1283
+uop_cache_b,bench_training_cycles,485
+uop_cache_b,bench_uops_per_cycle,8
+uop_cache_b,cell_area_um2,8530.76
+uop_cache_b,core_area_um2,44279.7
+uop_cache_b,die_area_um2,46166.7
+uop_cache_b,die_aspect,1.13908
+uop_cache_b,excepted_endpoints,5078
+uop_cache_b,exceptions,22
+uop_cache_b,hold_slack_ns,0.000581
+uop_cache_b,max_delays_ns,1.176
+uop_cache_b,period_ns,1.176
+uop_cache_b,power_mw,96.8472
+uop_cache_b,setup_slack_ns,0.053448
+uop_cache_b,synth_cells,38124
+uop_cache_b,timed_endpoints,56720
+uop_cache_b,uops_per_ns,6.80272
+uop_cache_b,wire_length_um,630680
