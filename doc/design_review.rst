@@ -34,9 +34,9 @@ R8  over 3,000 SRAM input pins need 50 ps of hold: BUFx2        HB1xp67 to HB4xp
 R9  a 35 um data channel has about 1,690 tracks for 1,536       45 um channel, line write on a trunk west of the west column  global-route overflow and congestion map of the
     wires plus power and cell wiring                            crossing it on M6                                             data channel: 125 edges over by one or two
                                                                                                                               tracks, closed by the router (route2)
-R10 single feed points overstate drop; macro power charged      feeds spread over a 16 um pad at each bump, M8 and M9 at      sign-off ir cannot run on the locked macro
-    twice                                                       twice the density and an M5 grid over the tag arrays, macro   power; own check: VDD 1.49%, VSS 1.53%
-                                                                power less the Liberty clock power, SRAM clocks never gated   (fix1; estimate: typical-only SRAM view)
+R10 single feed points overstate drop; macro power charged      feeds spread over a 16 um pad at each bump, M8 and M9 at      sign-off ir: VDD 1.49%, VSS 1.19% on the
+    twice                                                       twice the density and an M5 grid over the tag arrays, macro   workload's activity (record1; estimate:
+                                                                power less the Liberty clock power, SRAM clocks never gated   typical-only SRAM view)
 R11 a 12 um strip east of the data column gets no taps          strip of at least 16 um, taps checked at placement            sign-off placement taps: passed (run full)
 === =========================================================== ============================================================= ===============================================
 

@@ -465,3 +465,14 @@ The routed netlist of that commit was proved equal both to its own RTL and to th
 The outline was fixed from the measured areas of the routed design (sign-off run ``full``): 8,434 um2 of placed cells, 213 um2 of taps and end caps, and 16,545 um2 of macros, 25,192 um2 in all.
 At 56% that asks for a core of 44,986 um2, and the core of 225.0 x 196.8 um (44,280 um2, aspect 1.14) gives 56.9%.
 The die, with a margin of 2.2 um on each side of the core, is 229.3 x 201.3 um (46,167 um2).
+
+Revision B
+----------
+
+Revision B takes a hold uncertainty of 10 ps and a transition limit of 110 ps, with every other target of A.
+It is a timing ECO on A's routed database, so the floorplan, pins, grid, clock tree and function above hold for it unchanged.
+
+- Transitions are repaired to 100 ps, 10 ps inside the limit, because each repaired net is routed again after the repair has timed it.
+- Hold ends are padded to the 10 ps uncertainty plus the difference that we measured between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
+- On the flow's own extraction sign-off reads ends up to 8.0 ps (FF) and 17.6 ps (SS) worse than the flow does, and margins that large pad far more ends, so the ECO times on the parasitics of A's sign-off run.
+- Cells added and moved together stay within 3% of A's 52,170 standard cells, 1,565 cells; resizing in place does not count.

@@ -42,10 +42,11 @@ corner), so the ECO sees the slack that sign-off will read.
   whose pins changed destroyed, detailed route. ``eco/finish.tcl`` fills and writes the database, DEF
   and netlist.
 
-Without sign-off's parasitics (plain ``make eco``) the flow's own extraction reads ends up to 8 ps
-(FF) and 17.6 ps (SS) more pessimistic, and the same stages pad 500 ends and add 524 cells (1.08% of the
-allowance's base), which also passed B's timing group in a trial run (hold FF +2.9 ps, worst transition
-108.8 ps). ``make signoff`` therefore runs the ECO on the parasitics of A's sign-off run.
+Without sign-off's parasitics (plain ``make eco``) sign-off reads ends up to 8.0 ps (FF) and 17.6 ps
+(SS) worse than the flow's own extraction does, so the margins grow to match, and the same stages pad
+500 ends, adding 524 cells and moving 39 (1.08% of A's standard cells). That layout also passed B's
+timing group in a trial run (hold FF +2.9 ps, worst transition 108.8 ps); its frozen check was not run.
+``make signoff`` runs the ECO on the parasitics of A's sign-off run.
 
 Result
 ------
