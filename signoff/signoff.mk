@@ -171,3 +171,18 @@ hold-endpoints:
 	  echo "mode $$mode"; grep -A22 '^Startpoint' $(HOLD_RUN)/hold_endpoints_$$mode.log; \
 	  grep -q '^worst slack' $(HOLD_RUN)/hold_endpoints_$$mode.log || { echo "FAIL hold endpoints: no report in $$mode"; exit 1; }; \
 	done
+
+# RESETS STATIC UNDER THE EXCEPTIONS
+# The reset exceptions may drop hold and bound setup only where the path is static: each reset pin must
+# reach no register, macro or output but the synchronizers' in func and in shift. Capture mode, which no
+# SDC constrains, lets rst_n reach data pins, so the same proof must fail there.
+RESET_STATIC_DIR ?= build/reset_static
+RESET_STATIC_NETLIST ?= build/flow/14_final.v
+reset_static = python3 scripts/reset_static.py $(RESET_STATIC_NETLIST) $(RESET_STATIC_DIR)/$(1) --flow $(FLOW_HOME) \
+    $(foreach mode,$(2),--mode $(mode))
+.PHONY: reset-static reset-static-cases
+reset-static:
+	$(call reset_static,modes,func shift)
+
+reset-static-cases:
+	$(expect_fail) "capture rst_n: a cut pin changes" -- $(call reset_static,capture,capture)
