@@ -210,6 +210,6 @@ IR drop on VDD and VSS                 1.49%, 1.19%                             
 power at TT, workload                  96.85 mW                                 96.85 mW
 ====================================== ======================================== ========================================
 
-The figures come from run record1 (``make signoff`` at commit d31635f, ``runs/release.rst``).
+The figures come from run release1 (``make signoff`` with the release bars at commit 501164a, ``runs/release.rst``), which gave the same figures as run record1.
 The latencies are ``report_clock_latency`` in each corner's view session, from an ideal edge at the pin with the constraints' derates and without the input driving cell, so they differ slightly from the nominal table above.
 For the chip, B's clk latency is within 0.6 ps of A's at every corner, and its pclk latency is A's.

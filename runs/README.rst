@@ -33,11 +33,14 @@ record1 A  make signoff at d31635f: A       +53.4     0      +4.5      124      
            rebuilt, whole sign-off PASS
 record1 B  the same run: B's ECO, whole     +53.4     0      +0.6      n/a       0     57.1%
            sign-off PASS
+release1 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+           501164a: A, PASS (release 1.0)
+release1 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
 ========== ================================ ========= ====== ========= ========= ===== ======
 
-WNS of the placement runs is with ideal clocks. Hold of ``b0``, ``b3`` and ``record1 B`` is against revision B's 10 ps
-uncertainty, the others against revision A's 5 ps. The ECO runs reroute only the nets that they touch,
-so they have no global-route overflow of their own.
+WNS of the placement runs is with ideal clocks. Hold of ``b0``, ``b3``, ``record1 B`` and ``release1 B``
+is against revision B's 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
+only the nets that they touch, so they have no global-route overflow of their own.
 
 Overflow by layer
 -----------------
@@ -55,6 +58,7 @@ route2     0      1      4      0      125    0      130
 grid1      0      0      4      1      117    0      122
 fix1, a1p  0      1      1      0      122    0      124
 record1 A  0      1      1      0      122    0      124
+release1 A 0      1      1      0      122    0      124
 ========== ====== ====== ====== ====== ====== ====== ======
 
 M1 carries no routing. Every overflow lies on the edges of the data banks' columns (``closure.rst``), and
