@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tb/bench.mk
 include signoff/signoff.mk
+include fast.mk
 include views.mk
 include eco/eco.mk
 
@@ -9,12 +10,18 @@ include eco/eco.mk
 
 BUILD_DIR ?= build/flow
 LOG_DIR = $(BUILD_DIR)/logs
-RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
+DESIGN_FILE ?= design.json
+RTL_FILES ?= $(shell python3 scripts/rtl_files.py $(DESIGN_FILE))
 NETLIST ?= $(BUILD_DIR)/synth.v
 CORE_WIDTH ?= 225.0
 CORE_HEIGHT ?= 197.0
 
-export BUILD_DIR NETLIST CORE_WIDTH CORE_HEIGHT
+# Constraints that synthesis and layout close to, and a pin map to take in place of placing the pins.
+# Revision A's are the defaults; fast.mk passes the speed grade's.
+FLOW_SDC ?= constraints/func.sdc
+PIN_MAP ?=
+
+export BUILD_DIR NETLIST CORE_WIDTH CORE_HEIGHT FLOW_SDC PIN_MAP
 
 .PHONY: synth units floorplan macros pins taps pdn scan global_place stitch detail place clock_tree hold \
 	global_route detail_route finish route gds picture congestion-map margins checks routed-checks congestion \
@@ -42,27 +49,27 @@ picture: runs/layout.png
 congestion-map: runs/congestion.png
 
 # SYNTHESIS
-$(NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/libraries.tcl
+$(NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/libraries.tcl
 	mkdir -p $(BUILD_DIR) $(LOG_DIR)
-	$(SYNTHESIZE) $(BUILD_DIR) constraints/func.sdc $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1
+	$(SYNTHESIZE) $(BUILD_DIR) $(FLOW_SDC) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1
 
 units: $(LOG_DIR)/units.log
 
-$(LOG_DIR)/units.log: $(RTL_FILES) constraints/func.sdc tools/units.tcl tools/libraries.tcl
+$(LOG_DIR)/units.log: $(RTL_FILES) $(FLOW_SDC) tools/units.tcl tools/libraries.tcl
 	mkdir -p $(LOG_DIR)
-	$(COUNT_UNITS) constraints/func.sdc $(RTL_FILES) > $@ 2>&1
+	$(COUNT_UNITS) $(FLOW_SDC) $(RTL_FILES) > $@ 2>&1
 
 # LAYOUT
 layout_stage = $(LAYOUT) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1
 
-$(BUILD_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/setup.tcl constraints/func.sdc
+$(BUILD_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/setup.tcl $(FLOW_SDC)
 	mkdir -p $(LOG_DIR)
 	$(call layout_stage,floorplan)
 
 $(BUILD_DIR)/2_macros.odb: $(BUILD_DIR)/1_floorplan.odb flow/macros.tcl flow/setup.tcl
 	$(call layout_stage,macros)
 
-$(BUILD_DIR)/3_pins.odb: $(BUILD_DIR)/2_macros.odb flow/pins.tcl flow/setup.tcl
+$(BUILD_DIR)/3_pins.odb: $(BUILD_DIR)/2_macros.odb flow/pins.tcl flow/setup.tcl $(PIN_MAP)
 	$(call layout_stage,pins)
 
 $(BUILD_DIR)/4_taps.odb: $(BUILD_DIR)/3_pins.odb flow/taps.tcl flow/setup.tcl

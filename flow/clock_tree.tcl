@@ -185,7 +185,7 @@ if {$hung != [dict size $sram_clock_pins]} {
 # TIMING REPAIR
 # The port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::flow_sdc
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20

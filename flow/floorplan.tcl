@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_verilog $::env(NETLIST)
 link_design uop_cache
-read_sdc constraints/func.sdc
+read_sdc $::flow_sdc
 
 # OUTLINE
 # The core is sized from the measured cell area, so make passes it in.

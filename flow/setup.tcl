@@ -1,5 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
+
+# SETTINGS
+# Revision A's values are the defaults; the speed grade's make file passes its own.
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set flow_sdc [setting FLOW_SDC constraints/func.sdc]
 set srams {fakeregfile_64x64 fakeram7_64x256 fakeram7_256x32 fakeram_256x64}
 
 # LIBRARY VIEWS
@@ -45,7 +55,7 @@ foreach corner $corners {
 proc load_stage {name} {
     global build_dir
     read_db $build_dir/$name.odb
-    read_sdc constraints/func.sdc
+    read_sdc $::flow_sdc
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     # The kit's clock wire value is 51 ohm/um, where the tree's M5 has 19.
     set_wire_rc -clock -layer M5

@@ -4,7 +4,9 @@ import pathlib
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
-design = root / "design.json"
+design = root / (sys.argv[1] if len(sys.argv) > 1 else "design.json")
+if len(sys.argv) > 1 and not design.exists():
+    sys.exit(f"no design file {design}")
 if design.exists():
     files = json.loads(design.read_text())["files"]
 else:
