@@ -49,6 +49,66 @@ equivalence-cases:
 	$(expect_fail) "eqcheck exit 1" -- $(MAKE) --no-print-directory equivalence \
 	    EQUIVALENCE_DIR=$(EQUIVALENCE_DIR)_cases/check EQUIVALENCE_RTL_DIR=$(EQUIVALENCE_DIR)_cases/inverted_pslverr
 
+# RTL EQUIVALENCE OF THE SPEED GRADE
+# eqcheck proves the grade's RTL equal to revision A's, register by register, in functional mode. Under
+# paired registers it takes no reset, so the claim holds from any state and the resets are compared as inputs.
+RTL_EQUIVALENCE_DIR ?= build/rtl_equivalence
+RTL_EQUIVALENCE_GOLDEN ?= design.json
+RTL_EQUIVALENCE_DESIGN ?= design_fast.json
+RTL_EQUIVALENCE_RTL_DIR ?= .
+RTL_EQUIVALENCE_JOB ?= tools/equivalence_rtl.yaml
+RTL_EQUIVALENCE_GOLDEN_FILES = $(shell python3 scripts/rtl_files.py $(RTL_EQUIVALENCE_GOLDEN))
+RTL_EQUIVALENCE_FILES = $(shell python3 scripts/rtl_files.py $(RTL_EQUIVALENCE_DESIGN))
+RTL_EQUIVALENCE_LIBRARY_LIST = $(subst ' ','$(EQUIVALENCE_COMMA) ',$(strip $(foreach library,$(REFERENCE_LIBRARIES),'$(library)')))
+
+rtl_reference = gatesyn ref --top uop_cache $(addprefix --lib ,$(REFERENCE_LIBRARIES)) \
+    --findings $(RTL_EQUIVALENCE_DIR)/$(1)_findings.txt -o $(RTL_EQUIVALENCE_DIR)/in/$(1)_reference.v $(2) \
+    > $(RTL_EQUIVALENCE_DIR)/$(1)_reference.log 2>&1
+
+# eqcheck reads neither word cells nor x in a candidate, so Yosys takes both references to gate cells and
+# sets their x to 0. Registers are kept, so that unread bits are compared too.
+rtl_lower = yosys -q -l $(RTL_EQUIVALENCE_DIR)/$(1)_lower.log -p '$(foreach library,$(REFERENCE_LIBRARIES),read_liberty -lib $(library);) \
+    read_verilog -icells $(RTL_EQUIVALENCE_DIR)/in/$(1)_reference.v; hierarchy -top uop_cache; techmap; setundef -zero; \
+    setattr -set keep 1 t:$$_DFF_P_; opt_clean; write_verilog -noattr -noexpr $(RTL_EQUIVALENCE_DIR)/in/$(1).v' > /dev/null
+
+.PHONY: rtl-equivalence rtl-equivalence-cases
+
+rtl-equivalence:
+	rm -rf $(RTL_EQUIVALENCE_DIR) && mkdir -p $(RTL_EQUIVALENCE_DIR)/in
+	$(call rtl_reference,golden,$(RTL_EQUIVALENCE_GOLDEN_FILES))
+	$(call rtl_reference,candidate,$(addprefix $(RTL_EQUIVALENCE_RTL_DIR)/,$(RTL_EQUIVALENCE_FILES)))
+	@for side in golden candidate; do \
+	  unexpected=$$(awk '$$1 !~ /^(wire|memory|module|file|box|warning|x)$$/' $(RTL_EQUIVALENCE_DIR)/$${side}_findings.txt); \
+	  [ -z "$$unexpected" ] || { echo "$$unexpected" | head -n 20; echo "FAIL rtl-equivalence: the $$side reference has findings of a new kind"; exit 1; }; \
+	done
+# Setting x to 0 is sound only where both sides hold the same x, so the x constants and variable selects
+# of the two references must match.
+	@for side in golden candidate; do \
+	  grep -o "[0-9]*'[bh][0-9a-fx]*x[0-9a-fx]*\|[$$]shiftx " $(RTL_EQUIVALENCE_DIR)/in/$${side}_reference.v | sort | uniq -c \
+	    > $(RTL_EQUIVALENCE_DIR)/$${side}_x_sites.txt; \
+	done
+	@diff $(RTL_EQUIVALENCE_DIR)/golden_x_sites.txt $(RTL_EQUIVALENCE_DIR)/candidate_x_sites.txt \
+	  || { echo "FAIL rtl-equivalence: the references differ in their x sites"; exit 1; }
+	$(call rtl_lower,golden)
+	$(call rtl_lower,candidate)
+	sed "s|@LIBRARIES@|$(RTL_EQUIVALENCE_LIBRARY_LIST)|" $(RTL_EQUIVALENCE_JOB) > $(RTL_EQUIVALENCE_DIR)/job.yaml
+	cd "$$(realpath $(RTL_EQUIVALENCE_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out eqcheck.log | tail -n 1; \
+	  [ $$status -eq 0 ] || { echo "FAIL rtl-equivalence: eqcheck exit $$status, see $(RTL_EQUIVALENCE_DIR)/eqcheck.log"; exit 1; }; }
+
+# Copies of the grade's RTL must be found unequal to revision A: one whose queue count takes the wrong case
+# of rename_ready, and one whose queue count resets to x, which setting x to 0 alone would let pass.
+rtl-equivalence-cases:
+	rm -rf $(RTL_EQUIVALENCE_DIR)_cases
+	for case in swapped_queue_count undefined_queue_count; do \
+	  mkdir -p $(RTL_EQUIVALENCE_DIR)_cases/$$case && cp -r rtl $(RTL_EQUIVALENCE_DIR)_cases/$$case/ && \
+	  patch -s -d $(RTL_EQUIVALENCE_DIR)_cases/$$case -p1 < tests/cases/equivalence/$$case.patch || exit 1; \
+	done
+	$(expect_fail) "rtl-equivalence: eqcheck exit 1" -- $(MAKE) --no-print-directory rtl-equivalence \
+	    RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR)_cases/swapped_check RTL_EQUIVALENCE_RTL_DIR=$(RTL_EQUIVALENCE_DIR)_cases/swapped_queue_count
+	$(expect_fail) "rtl-equivalence: the references differ in their x sites" -- $(MAKE) --no-print-directory rtl-equivalence \
+	    RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR)_cases/undefined_check RTL_EQUIVALENCE_RTL_DIR=$(RTL_EQUIVALENCE_DIR)_cases/undefined_queue_count
+
 # The tools that the flow names, present on the machine.
 .PHONY: tools-check
 tools-check:

@@ -8,7 +8,7 @@ mkdir -p "$out"
 # FILE LIST
 files="$out/files.f"
 : > "$files"
-for file in $(python3 scripts/rtl_files.py); do
+for file in $(python3 scripts/rtl_files.py "${DESIGN_FILE:-design.json}"); do
   echo "$rtl/$file" >> "$files"
 done
 ls rtl/models/*.sv >> "$files"
@@ -22,7 +22,7 @@ failed=0
 for entry in "$@"; do
   name=$(echo "$entry" | tr -d '+' | tr ' ' ',')
   log="$out/$name.log"
-  timeout 600 poppy sim -f "$files" --top uop_cache_tb --seed 1 $entry +period_ns=1.176 > "$log" 2>&1
+  timeout 600 poppy sim -f "$files" --top uop_cache_tb --seed 1 $entry +period_ns="${FOUR_STATE_PERIOD:-1.176}" > "$log" 2>&1
   status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   monitor=$(grep '^x_monitor: ' "$log" | tail -n 1)
