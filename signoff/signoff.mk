@@ -13,7 +13,8 @@ FINAL_TARGET ?= gds
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
-CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths
+CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths \
+    ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-checks
 
 .PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
 
@@ -51,17 +52,34 @@ ci-checks:
 ci-depths:
 	$(MAKE) --no-print-directory test-depths BENCH_DIR=$(CI_DIR)/bench
 
+# The grade takes its pins from revision A's placed design of ci-place.
+CI_FAST = FAST_DIR=$(CI_DIR)/fast FAST_PIN_SOURCE=$(CI_FLOW_DIR)
+
+ci-fast-place:
+	$(MAKE) --no-print-directory fast-place fast-flow-stops $(CI_FAST)
+
+ci-fast-equivalence:
+	$(MAKE) --no-print-directory fast-equivalence rtl-equivalence $(CI_FAST) FAST_EQUIVALENCE_DB=$(CI_DIR)/fast/9_detail_place.odb
+
+ci-fast-early:
+	$(MAKE) --no-print-directory fast-early $(CI_FAST)
+
+ci-fast-checks:
+	$(MAKE) --no-print-directory fast-checks $(CI_FAST)
+
 # FLOW STOPS
 # The placed design is held to its constraints in each mode, its macros to legal places and every cell to
 # the supply nets.
 STOPS_FLOW_DIR ?= $(CI_FLOW_DIR)
+STOPS_FUNC_SDC ?= constraints/func.sdc
+STOPS_SHIFT_SDC ?= constraints/shift.sdc
 flow_stops = STOPS_DB=$(1) STOPS_CHECKS="$(2)" STOPS_MODE=$(3) STOPS_SDC=$(4) BUILD_DIR=$(STOPS_FLOW_DIR) \
     $(LAYOUT) scripts/flow_stops.tcl 2>&1 | grep -E "^(FAIL|Error|mode|macros|supply|FLOW STOPS)"; exit $${PIPESTATUS[0]}
 
 flow-stops: SHELL = /bin/bash
 flow-stops:
-	$(call flow_stops,$(STOPS_FLOW_DIR)/9_detail_place.odb,constraints macros supplies,func,constraints/func.sdc)
-	$(call flow_stops,$(STOPS_FLOW_DIR)/9_detail_place.odb,constraints,shift,constraints/shift.sdc)
+	$(call flow_stops,$(STOPS_FLOW_DIR)/9_detail_place.odb,constraints macros supplies,func,$(STOPS_FUNC_SDC))
+	$(call flow_stops,$(STOPS_FLOW_DIR)/9_detail_place.odb,constraints,shift,$(STOPS_SHIFT_SDC))
 
 # Each stop must fail on its bad case: a constraint on a missing port, a mode with clocks alone, a tag
 # array turned onto its neighbour, and a flop cut off VDD.
@@ -106,7 +124,7 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 # SIGN-OFF
 # Revision A from a clean build to GDS, its sign-off, own checks and views, then revision B by the ECO on
 # A's routed database with the parasitics that A's sign-off extracted, and B's sign-off, own checks and
-# views. A verdict other than SIGNOFF PASS fails the target, and every step runs even after a failure.
+# views, then the 1 GHz grade from synthesis to GDS, its sign-off, own checks and views. A verdict other than SIGNOFF PASS fails the target, and every step runs even after a failure.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
@@ -121,10 +139,14 @@ own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-e
 signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(1).log; \
     tail -n 1 $(SIGNOFF_LOG_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
+own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
+    views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints
+
 signoff: SHELL = /bin/bash
 signoff:
 	rm -rf build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
-	    $(FOUR_STATE_DIR) build/equivalence_b build/views $(SIGNOFF_LOG_DIR)
+	    $(FOUR_STATE_DIR) build/equivalence_b build/views $(SIGNOFF_LOG_DIR) $(FAST_DIR) build/signoff/uop_cache_fast \
+	    build/scan_fast build/four_state_fast build/equivalence_fast build/exceptions_fast
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(FINAL_TARGET) || status=1; \
@@ -133,6 +155,9 @@ signoff:
 	$(MAKE) --no-print-directory eco SPEF_DIR=build/signoff/uop_cache/parasitics || status=1; \
 	$(call signoff_verdict,uop_cache_b) || { echo "FAIL signoff: uop_cache_b"; status=1; }; \
 	$(MAKE) --no-print-directory -k $(own_checks_b) || { echo "FAIL own checks: revision B"; status=1; }; \
+	$(MAKE) --no-print-directory fast-gds || status=1; \
+	$(call signoff_verdict,uop_cache_fast) || { echo "FAIL signoff: uop_cache_fast"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(own_checks_fast) || { echo "FAIL own checks: 1 GHz grade"; status=1; }; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, commit $$(git rev-parse --short HEAD)"; \
 	exit $$status
 
@@ -141,6 +166,7 @@ signoff:
 # session a mode.
 EXCEPTIONS_DB ?= $(BUILD_DIR)/14_final.odb
 EXCEPTIONS_DIR ?= build/exceptions
+EXCEPTIONS_SUFFIX ?=
 exceptions = mkdir -p $(EXCEPTIONS_DIR) && EXCEPTIONS_DB=$(1) EXCEPTIONS_MODE=$(2) EXCEPTIONS_SDC=$(3) \
     $(LAYOUT) scripts/exceptions.tcl > $(EXCEPTIONS_DIR)/$(2).log 2>&1; \
     status=$$?; grep -E "^(CASE|EXCEPTION|FAIL|Error|mode|EXCEPTIONS)" $(EXCEPTIONS_DIR)/$(2).log; exit $$status
@@ -148,8 +174,8 @@ exceptions = mkdir -p $(EXCEPTIONS_DIR) && EXCEPTIONS_DB=$(1) EXCEPTIONS_MODE=$(
 .PHONY: exceptions exceptions-cases
 
 exceptions: $(EXCEPTIONS_DB) scripts/exceptions.tcl
-	$(call exceptions,$<,func,constraints/func.sdc)
-	$(call exceptions,$<,shift,constraints/shift.sdc)
+	$(call exceptions,$<,func,constraints/func$(EXCEPTIONS_SUFFIX).sdc)
+	$(call exceptions,$<,shift,constraints/shift$(EXCEPTIONS_SUFFIX).sdc)
 
 # The count must fail on an exception that covers nothing and on a line that cannot be read.
 exceptions-cases: $(EXCEPTIONS_DB) scripts/exceptions.tcl
