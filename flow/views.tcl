@@ -48,6 +48,22 @@ puts $report $latency
 close $report
 puts $latency
 
+# Rising-edge arrivals at the register and SRAM clock pins, for the chip's clock balancing.
+proc arrivals {label pins} {
+    set values [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    format "%-11s %6d pins  %7.1f to %7.1f ps  mean %7.1f ps" $label [llength $values] [lindex $values 0] \
+        [lindex $values end] [expr {$sum / [llength $values]}]
+}
+set report [open $views_dir/reports/clock_arrivals_$corner.rpt w]
+puts $report [arrivals "clk flops" [get_pins -of_objects [all_registers -clock clk -cells] -filter "name == CLK"]]
+puts $report [arrivals "clk SRAMs" [get_pins -hierarchical {*u_macro/clk *u_macro/rclk *u_macro/wclk}]]
+puts $report [arrivals "pclk flops" [get_pins -of_objects [all_registers -clock pclk -cells] -filter "name == CLK"]]
+close $report
+
 # TIMING MODEL
 # The model's arcs carry the mode's derates, but its clock tree delays do not, so the top must not derate
 # this cell again. Exceptions with -to are left out of it, so the scan outputs and presetn to apb_pready,
