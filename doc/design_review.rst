@@ -92,3 +92,30 @@ R19  seven predictor macros in one row leave channels under 5 um     two rows, e
 ==== ============================================================== ==================================================================
 
 The tests of the minor findings are the bench runs that exercise them: R12 and R14 in resets, R13 and R15 in training and workload, R17 in every run that checks micro-op contents.
+
+The 1 GHz grade
+---------------
+
+The plan of the grade (Specification of uop_cache, section Speed grade at 1 GHz) carries five risks of its own.
+Each row names the run or check that covers it.
+
+=== =========================================================== ============================================================= ===============================================
+id  case                                                        plan                                                          covered by
+=== =========================================================== ============================================================= ===============================================
+G1  the grade is synthesized and stitched again, so sign-off's  freeze A's ports, pin shapes and outline and the supply       sign-off frozen on the grade, start at A's
+    frozen check cannot keep A's logic, clock tree or scan      straps on M8, V8 and M9; prove the function by equivalence    routed DEF (run fast3); sign-off equiv and rtl;
+    nets, and a drop-in could drift from A's function           of the grade's netlist with its RTL and of that RTL with A's  make fast-equivalence and make rtl-equivalence
+G2  constraints copied from A keep the 1176 ps bound on the     the grade's SDC carry 1000 ps on both crossing directions     sign-off sdc and exceptions (max delays 1 ns,
+    crossings and resets, looser than the locked 1.0 ns         and on both resets in func and shift, and nothing else of A's run fast3); make fast-exceptions
+                                                                constraints changes but period, hold uncertainty and
+                                                                transition limit
+G3  rst_n and the core reset synchronizer gate rename_valid     keep the gating, so that no port accepts or offers a          sign-off slack: rst_n to rename_valid +131.0
+    and rename_kill_valid through the end of the rebuffered     transfer in reset, and give the east outputs a short,         ps, the synchronizer to rename_valid +129.2
+    reset net: 423 ps against 410 at 1.0 ns, and the            low-fan-out gating term of their own; synthesis for 1000 ps   ps at SS (run fast2)
+    synchronizer's path about 62 ps short                       builds one
+G4  A's outline leaves 840 um2 for all that the shorter clock   synthesize for 1000 ps from the start rather than repair a    make fast-routed-checks: 9,444 um2 of cells and
+    costs in cells, SLVT swaps, hold cells and buffers          missed clock, change the RTL only where a path needs it,      taps, 58.7% against 59% (run fast3)
+                                                                and count the area of every run
+G5  with A's pins the rename edge is as crowded as in A, and    detailed routing only after global routing leaves no more     make fast-congestion: 97 gcells, 87 on M6
+    faster cells and more buffers add to it                     overflow than A's 124 gcells (122 on M6)                      (runs fast2 and fast3); router markers 0
+=== =========================================================== ============================================================= ===============================================

@@ -476,3 +476,57 @@ It is a timing ECO on A's routed database, so the floorplan, pins, grid, clock t
 - Hold ends are padded to the 10 ps uncertainty plus the difference that we measured between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
 - On the flow's own extraction sign-off reads ends up to 8.0 ps (FF) and 17.6 ps (SS) worse than the flow does, and margins that large pad far more ends, so the ECO times on the parasitics of A's sign-off run.
 - Cells added and moved together stay within 3% of A's 52,170 standard cells, 1,565 cells; resizing in place does not count.
+
+Speed grade at 1 GHz
+--------------------
+
+The grade (``uop_cache_fast``) is the block for the faster part of the product line.
+It keeps A's function, outline, pin map and supply straps, so that the chip can place it where A stands, and it is closed at a core clock of 1000 ps with B's hold uncertainty and transition limit from the start.
+It is synthesized, placed and routed again by A's flow with its own settings (``fast.mk``), in its own build folder.
+
+=============================== ===================== ======================================================
+item                            revision A            grade
+=============================== ===================== ======================================================
+clk period                      1176 ps               1000 ps
+crossing and reset bounds       1176 ps               1000 ps
+hold uncertainty                5 ps                  10 ps
+transition limit                150 ps                110 ps
+port delays                     as in Port budgets    the same in picoseconds
+synthesis target                1176 ps               1000 ps
+output queue RTL                ``rtl/line_output``   ``rtl/fast/line_output``: the same registers and cycles
+pins                            placed by the flow    A's pin shapes, copied by ``scripts/pin_map.tcl``
+routed repair                   one pass              transitions and setup first, then hold
+=============================== ===================== ======================================================
+
+The grade's constraints (``constraints/func_fast.sdc``, ``constraints/shift_fast.sdc``) differ from A's only in the four values above.
+Their exceptions are those of the table in Timing exceptions, for the reasons given there, with the bounds below.
+On the grade's routed database (run fast3, ``make fast-exceptions``) they cover the same endpoints as A's but for the reset exceptions in shift, whose 741 endpoints include 75 internal pins where case analysis stops a reset path, where A's netlist has 71.
+
+===== ============================================== =========
+mode  exception                                      endpoints
+===== ============================================== =========
+func  max delay 1000 ps from clk to pclk             34
+func  max delay 1000 ps from pclk to clk             38
+func  max delay 1000 ps from rst_n and presetn       1,311
+shift max delay 1000 ps from clk to pclk             34
+shift max delay 1000 ps from pclk to clk             38
+shift max delay 1000 ps from rst_n and presetn       741
+shift hold false path from rst_n and presetn         741
+===== ============================================== =========
+
+The proof that each reset pin is static at every register, macro and output but the synchronizers' holds on the grade's routed netlist too, in func and in shift (``make reset-static RESET_STATIC_NETLIST=build/fast/14_final.v``, run fast3).
+
+The loop budget at 1000 ps leaves 1000 - 35 - 240 - 55 - 15 = 655 ps for the way select, the priority mux, the fan-out and the wires, 176 ps less than at 1176 ps.
+Synthesized for 1000 ps, the loop takes it with about 80 ps to spare at sign-off (run fast3), without a change to its RTL or to the tag arrays' places.
+
+rename_ready leaves the least.
+It arrives 590 ps after the clock edge, so 1000 - 590 - 35 = 375 ps remain for the port buffer, the fan-out to the 2,870 queue and port registers, their data select and setup.
+In A's structure rename_ready first forms the queue's take, load and shift terms, and every register's enable and data select follow them, which took 14 cells.
+The grade's output queue builds each register's next value for both values of rename_ready and selects between them with rename_ready last, so the pin drives a buffer tree and one mux at each register.
+The cycle at every port is A's, the locked bench passes on the grade's RTL unchanged, and ``make rtl-equivalence`` proves that RTL equal to A's register by register.
+
+Ready and valid outputs stay gated by the core reset synchronizer's output, as in A.
+Synthesized for 1000 ps, the gating term of rename_valid and rename_kill_valid is a short chain of its own from the reset mux to the east pins (fan-out 1 to 4), and rst_n reaches rename_valid with 131 ps to spare against the 410 ps that the 1000 ps bound leaves after the 590 ps output delay (sign-off, run fast2).
+
+The outline is A's, so at the 59% that the utilization check allows, cells and taps may take 9,580 um2 of A's core of 44,280 um2, 840 um2 more than A's 8,740 um2.
+The grade takes 9,444 um2 (run fast3): synthesis for the shorter clock, more SLVT cells (20.7% of cells), the duplicated next-state logic of the queue, and hold repair to 20 ps at the faster clock tree (3.6% of cell area in delay cells).

@@ -36,10 +36,20 @@ record1 B  the same run: B's ECO, whole     +53.4     0      +0.6      n/a      
 release1 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
            501164a: A, PASS (release 1.0)
 release1 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+fast0      A's placed design against the    -126.9    -178.0 n/a       n/a       n/a   57.1%
+           1 GHz grade's constraints
+fast1      grade, synthesized for 1000 ps,  -46.2     -65.1  +10.0     136       n/a   58.5%
+           to global route
+fast2      grade, rename_ready last;        +4.1      0      +9.0      97        0     58.7%
+           whole sign-off (electrical fails)
+fast3      grade, routed repair in two      +7.3      0      +9.2      97        0     58.7%
+           passes; whole sign-off, record
 ========== ================================ ========= ====== ========= ========= ===== ======
 
-WNS of the placement runs is with ideal clocks. Hold of ``b0``, ``b3``, ``record1 B`` and ``release1 B``
-is against revision B's 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
+WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
+of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
+Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B`` and
+the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
 only the nets that they touch, so they have no global-route overflow of their own.
 
 Overflow by layer
@@ -59,10 +69,13 @@ grid1      0      0      4      1      117    0      122
 fix1, a1p  0      1      1      0      122    0      124
 record1 A  0      1      1      0      122    0      124
 release1 A 0      1      1      0      122    0      124
+fast1      4      10     22     10     85     5      136
+fast2, 3   2      0      8      0      87     0      97
 ========== ====== ====== ====== ====== ====== ====== ======
 
-M1 carries no routing. Every overflow lies on the edges of the data banks' columns (``closure.rst``), and
-detailed routing cleared it with no marker.
+M1 carries no routing. Every overflow of revision A lies on the edges of the data banks' columns
+(``closure.rst``), and detailed routing cleared it with no marker. The grade's rows are ``make
+fast-congestion`` on each run's own global-route log; fast2 and fast3 share everything up to detailed routing.
 
 Records
 -------
@@ -77,6 +90,7 @@ Records
   the hold endpoints at FF.
 * ``eco_b.rst``: revision B's timing ECO, before and after.
 * ``release.rst``: the clean ``make signoff`` runs of both revisions, and release 1.0.
+* ``fast.rst``: the 1 GHz grade, from A's design against its constraints to its sign-off.
 
 ``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
 wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global

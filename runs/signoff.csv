@@ -39,3 +39,23 @@ uop_cache_b,synth_cells,38124
 uop_cache_b,timed_endpoints,56720
 uop_cache_b,uops_per_ns,6.80272
 uop_cache_b,wire_length_um,630680
+uop_cache_fast,bench_cycles,4850
+uop_cache_fast,bench_steady_end_ns,4095
+uop_cache_fast,bench_steady_start_ns,1095
+uop_cache_fast,bench_training_cycles,485
+uop_cache_fast,bench_uops_per_cycle,8
+uop_cache_fast,cell_area_um2,9231.04
+uop_cache_fast,core_area_um2,44279.7
+uop_cache_fast,die_area_um2,46166.7
+uop_cache_fast,die_aspect,1.13908
+uop_cache_fast,excepted_endpoints,5086
+uop_cache_fast,exceptions,22
+uop_cache_fast,hold_slack_ns,0.009159
+uop_cache_fast,max_delays_ns,1
+uop_cache_fast,period_ns,1
+uop_cache_fast,power_mw,115.236
+uop_cache_fast,setup_slack_ns,0.007273
+uop_cache_fast,synth_cells,38404
+uop_cache_fast,timed_endpoints,56724
+uop_cache_fast,uops_per_ns,8
+uop_cache_fast,wire_length_um,638256

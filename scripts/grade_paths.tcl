@@ -1,5 +1,5 @@
 # The worst setup path of each class that binds the 1 GHz grade, on a stage's database: PATHS_DB, PATHS_SDC,
-# and PATHS_PARASITICS (placement or global_routing). For the run records.
+# and PATHS_PARASITICS (placement, global_routing, or a sign-off run's SS.spef). For the run records.
 set corners {slow}
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -8,7 +8,10 @@ read_sdc $::env(PATHS_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
-if {[setting PATHS_PARASITICS placement] eq "global_routing"} {
+set parasitics [setting PATHS_PARASITICS placement]
+if {[string match *.spef $parasitics]} {
+    read_spef $parasitics
+} elseif {$parasitics eq "global_routing"} {
     global_route -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
 } else {
