@@ -97,10 +97,11 @@ rtl-equivalence:
 	  [ $$status -eq 0 ] || { echo "FAIL rtl-equivalence: eqcheck exit $$status, see $(RTL_EQUIVALENCE_DIR)/eqcheck.log"; exit 1; }; }
 
 # Copies of the grade's RTL must be found unequal to revision A: one whose queue count takes the wrong case
-# of rename_ready, and one whose queue count resets to x, which setting x to 0 alone would let pass.
+# of rename_ready, one whose queue count resets to x, which setting x to 0 alone would let pass, and one
+# with bit 66 of queue entry 1 stuck at 1 as it shifts into entry 0, a mutant that the bench lets survive.
 rtl-equivalence-cases:
 	rm -rf $(RTL_EQUIVALENCE_DIR)_cases
-	for case in swapped_queue_count undefined_queue_count; do \
+	for case in swapped_queue_count undefined_queue_count stuck_entry_bit; do \
 	  mkdir -p $(RTL_EQUIVALENCE_DIR)_cases/$$case && cp -r rtl $(RTL_EQUIVALENCE_DIR)_cases/$$case/ && \
 	  patch -s -d $(RTL_EQUIVALENCE_DIR)_cases/$$case -p1 < tests/cases/equivalence/$$case.patch || exit 1; \
 	done
@@ -108,6 +109,8 @@ rtl-equivalence-cases:
 	    RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR)_cases/swapped_check RTL_EQUIVALENCE_RTL_DIR=$(RTL_EQUIVALENCE_DIR)_cases/swapped_queue_count
 	$(expect_fail) "rtl-equivalence: the references differ in their x sites" -- $(MAKE) --no-print-directory rtl-equivalence \
 	    RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR)_cases/undefined_check RTL_EQUIVALENCE_RTL_DIR=$(RTL_EQUIVALENCE_DIR)_cases/undefined_queue_count
+	$(expect_fail) "rtl-equivalence: eqcheck exit 1" -- $(MAKE) --no-print-directory rtl-equivalence \
+	    RTL_EQUIVALENCE_DIR=$(RTL_EQUIVALENCE_DIR)_cases/stuck_check RTL_EQUIVALENCE_RTL_DIR=$(RTL_EQUIVALENCE_DIR)_cases/stuck_entry_bit
 
 # The tools that the flow names, present on the machine.
 .PHONY: tools-check
