@@ -11,7 +11,7 @@ FAST_VARS = BUILD_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth.v DESIGN_FILE=design
 
 .PHONY: fast-synth fast-place fast-global-route fast-route fast-gds fast-checks fast-routed-checks \
     fast-flow-stops fast-early fast-congestion fast-equivalence fast-scan-shift fast-four-state \
-    fast-exceptions fast-hold-endpoints fast-paths
+    fast-exceptions fast-hold-endpoints fast-paths fast-picture
 
 $(FAST_PIN_MAP): $(FAST_PIN_SOURCE)/3_pins.odb scripts/pin_map.tcl
 	mkdir -p $(FAST_DIR)
@@ -32,6 +32,12 @@ fast-route: $(FAST_PIN_MAP)
 
 fast-gds: $(FAST_PIN_MAP)
 	$(MAKE) --no-print-directory gds $(FAST_VARS)
+
+# The grade's placement picture, made by this rule and committed.
+fast-picture: runs/layout_fast.png
+
+runs/layout_fast.png: $(FAST_DIR)/14_final.def flow/picture.py
+	$(LAYOUT_PYTHON) flow/picture.py --width 480 $< $@ > $(FAST_DIR)/logs/picture.log 2>&1
 
 # OWN CHECKS
 fast-checks: $(FAST_PIN_MAP)

@@ -213,3 +213,41 @@ power at TT, workload                  96.85 mW                                 
 The figures come from run release1 (``make signoff`` with the release bars at commit 501164a, ``runs/release.rst``), which gave the same figures as run record1.
 The latencies are ``report_clock_latency`` in each corner's view session, from an ideal edge at the pin with the constraints' derates and without the input driving cell, so they differ slightly from the nominal table above.
 For the chip, B's clk latency is within 0.6 ps of A's at every corner, and its pclk latency is A's.
+
+Speed grade at 1 GHz
+--------------------
+
+The grade (``uop_cache_fast``) runs clk at 1000 ps and takes A's place on the chip.
+Its outline, pin shapes, LEF pins and M8 and M9 supply straps are A's, so the bumps, pin map and supply feeds above hold for it unchanged, and sign-off's frozen check proves that against A's routed layout.
+Its function at the ports is A's, cycle for cycle.
+Inside, it is synthesized, placed and routed again, so its netlist, clock tree, timing models and parasitics are its own, in ``build/views/fast``.
+
+What differs for the chip team:
+
+- Timing models: use the grade's Liberty views, built at 1000 ps with a hold uncertainty of 10 ps and a transition limit of 110 ps. Port budgets in picoseconds are A's, and the crossing and reset bounds are 1000 ps.
+- Clock insertion delay: the grade's tree is its own. The table below gives the arrivals at each corner, so the chip balances its clock to the grade with these figures and not with A's.
+- Power: the grade draws 115.2 mW at TT on the workload run against A's 96.85 mW, because its clock is 18% faster, its SRAM estimates are scaled to 1 GHz and it has more and faster cells. The chip's supply and drop budget must allow for that; the block's own static drop is 1.75% on VDD and 1.58% on VSS, against A's 1.49% and 1.19%.
+
+====================================== ========================================
+figure                                 grade (run release2)
+====================================== ========================================
+worst setup slack at SS, func          +7.3 ps, rename_ready to the output queue
+worst hold slack at FF, func and shift +9.2 ps (10 ps unc.)
+largest transition at SS               103.6 ps (limit 110)
+clk latency at SS, TT, FF (report)     233.9-336.8, 178.4-249.0, 145.9-200.2 ps
+pclk latency at SS, TT, FF (report)    39.5-48.6, 30.1-36.9, 24.7-30.4 ps
+IR drop on VDD and VSS                 VDD 1.75%, VSS 1.58%
+power at TT, workload                  115.2 mW
+====================================== ========================================
+
+The rising-edge arrivals at the clock pins, from ``reports/clock_arrivals_CORNER.rpt`` of ``make views`` in run release2, each corner in a session of its own, with the constraints' derates and without the input driving cell:
+
+====== ================= =============== ================= ===============
+corner clk flops         clk flops, mean clk SRAMs         pclk flops
+====== ================= =============== ================= ===============
+SS     284.4 to 336.8 ps 304.4 ps        267.4 to 305.7 ps 47.0 to 48.6 ps
+TT     214.3 to 249.0 ps 228.1 ps        203.8 to 228.3 ps 35.4 to 36.9 ps
+FF     171.8 to 200.2 ps 185.2 ps        165.9 to 185.2 ps 28.8 to 30.4 ps
+====== ================= =============== ================= ===============
+
+The SRAM figures and every SRAM arc of the grade's timing models are estimates, as for A.

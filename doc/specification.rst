@@ -524,6 +524,7 @@ It arrives 590 ps after the clock edge, so 1000 - 590 - 35 = 375 ps remain for t
 In A's structure rename_ready first forms the queue's take, load and shift terms, and every register's enable and data select follow them, which took 14 cells.
 The grade's output queue builds each register's next value for both values of rename_ready and selects between them with rename_ready last, so the pin drives a buffer tree and one mux at each register.
 The cycle at every port is A's, the locked bench passes on the grade's RTL unchanged, and ``make rtl-equivalence`` proves that RTL equal to A's register by register.
+The grade adds, removes and retimes no register, so the grade's sign-off configuration has no ``[[retimed]]`` entry, and the bench judges the grade's registers at the same cycles as A's.
 
 Ready and valid outputs stay gated by the core reset synchronizer's output, as in A.
 Synthesized for 1000 ps, the gating term of rename_valid and rename_kill_valid is a short chain of its own from the reset mux to the east pins (fan-out 1 to 4), and rst_n reaches rename_valid with 131 ps to spare against the 410 ps that the 1000 ps bound leaves after the 590 ps output delay (sign-off, run fast2).

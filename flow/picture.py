@@ -63,7 +63,7 @@ def read_placement(path):
                 components.append((words[1], words[2], int(match[1]) / scale, int(match[2]) / scale))
             elif section == "PINS" and words[0] == "-":
                 pin = None if "SPECIAL" in words else words[1]
-            elif section == "PINS" and pin and words[:2] == ["+", "PLACED"]:
+            elif section == "PINS" and pin and words[:2] in (["+", "PLACED"], ["+", "FIXED"]):
                 pins[pin] = (int(words[3]) / scale, int(words[4]) / scale)
     if not die or not rows or not components or not pins:
         raise SystemExit(f"{path}: no die, rows, components or pins read")

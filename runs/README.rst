@@ -41,14 +41,18 @@ fast0      A's placed design against the    -126.9    -178.0 n/a       n/a      
 fast1      grade, synthesized for 1000 ps,  -46.2     -65.1  +10.0     136       n/a   58.5%
            to global route
 fast2      grade, rename_ready last;        +4.1      0      +9.0      97        0     58.7%
-           whole sign-off (electrical fails)
+           sign-off; electrical fails
 fast3      grade, routed repair in two      +7.3      0      +9.2      97        0     58.7%
            passes; whole sign-off, record
+release2 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+           007a478: A, PASS (release 1.1)
+release2 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+release2 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
 of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
-Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B`` and
+Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B`` and
 the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
 only the nets that they touch, so they have no global-route overflow of their own.
 
@@ -69,8 +73,10 @@ grid1      0      0      4      1      117    0      122
 fix1, a1p  0      1      1      0      122    0      124
 record1 A  0      1      1      0      122    0      124
 release1 A 0      1      1      0      122    0      124
+release2 A 0      1      1      0      122    0      124
 fast1      4      10     22     10     85     5      136
 fast2, 3   2      0      8      0      87     0      97
+release2 F 2      0      8      0      87     0      97
 ========== ====== ====== ====== ====== ====== ====== ======
 
 M1 carries no routing. Every overflow of revision A lies on the edges of the data banks' columns
@@ -89,10 +95,12 @@ Records
 * ``closure.rst``: revision A's closure: the bimodal update, sign-off's power and IR drop, congestion and
   the hold endpoints at FF.
 * ``eco_b.rst``: revision B's timing ECO, before and after.
-* ``release.rst``: the clean ``make signoff`` runs of both revisions, and release 1.0.
+* ``release.rst``: the clean ``make signoff`` runs, release 1.0 of both revisions and release 1.1 with the
+  grade.
 * ``fast.rst``: the 1 GHz grade, from A's design against its constraints to its sign-off.
 
 ``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
 wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global
 routing (``make congestion-map``). Both were drawn from the layout of ``a1p``, which the release runs
-rebuild unchanged.
+rebuild unchanged. ``layout_fast.png`` is the same picture of the grade's final layout from run
+``release2`` (``make fast-picture``).

@@ -76,7 +76,8 @@ The flow's finish report shows no transition violator, setup at +13.6 ps and hol
 ``signoff run signoff/uop_cache_fast.toml --record`` on fast3 then passed every check whose line we read: electrical (13 of 13 items), slack (42 of 42), frozen, rtl, equiv, drc, lvs, ir and power.
 Setup at SS was +7.3 ps, on the ready path again, now to a queue entry rather than a port register; 4,313 endpoints had under 176 ps of slack.
 The run wrote the grade's figures to ``runs/signoff.csv`` (setup 7.3 ps, hold 9.2 ps, 115.24 mW, 9,231 um2 of cells without taps).
-Its last lines, the verdict among them, were lost with the machine before we read them; the verdict of the same build stands in run ``release2`` (``release.rst``).
+Its last lines, the verdict among them, were lost with the machine before we read them.
+Run ``release2`` (``release.rst``) then rebuilt the same grade from a fresh clone at commit 007a478, found every recorded figure again and ended ``SIGNOFF PASS uop_cache_fast: 30 passed`` with the release bars; the paths below are the same in both runs.
 
 ::
 
@@ -85,6 +86,14 @@ Its last lines, the verdict among them, were lost with the machine before we rea
     read_slot to write_address (increment)                slack +82.5 ps
     rst_n to rename_valid                                 slack +131.0 ps
     u_core_reset_sync stage 1 to rename_valid             slack +128.8 ps
+
+Where the grade ends
+--------------------
+
+Against the 840 um2 that A's outline leaves, the grade spends 704 um2 (9,444 um2 of cells and taps against A's 8,740) and keeps 136 um2.
+SLVT cells are 20.7% of the grade's cells against the bar of 25%, and hold buffers 3.6% of its cell area against 10% (``make fast-routed-checks``, release2).
+The ready path binds at +7.3 ps; the next-line loop, the address increment and the reset-gated valid outputs keep 80 to 130 ps.
+The grade's one surviving bench mutant (survivor 23, bit 66 of queue entry 1 stuck at 1 as it shifts into entry 0) lies in its own output queue source; the locked bench does not see it, and the RTL equivalence job with A's RTL does (``make rtl-equivalence-cases``).
 
 Not done
 --------

@@ -3,7 +3,9 @@ Clean sign-off runs
 
 Each run is one ``make signoff`` in a fresh clone with an empty ``build/``: revision A from synthesis to
 GDS, A's whole sign-off and own checks and views, the ECO to revision B on A's routed database and the
-parasitics of A's sign-off, then B's whole sign-off and own checks and views.
+parasitics of A's sign-off, then B's whole sign-off and own checks and views. From release 1.1 on, the
+run then builds the 1 GHz grade from synthesis to GDS and runs its whole sign-off and own checks and
+views, one sign-off at a time.
 
 record1
 -------
@@ -67,3 +69,66 @@ hold endpoints                  worst 5.7 ps func, 7.7 ps shift (own timer)     
 Not part of either run: the bench at checkpoint depths 32 and 48, which CI runs, and the proof of
 the reset exceptions (``make reset-static``), which was added after the release commit and ran on the
 same layout (func and shift proved, capture mode failing as it must).
+
+release2
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 007a478, in a fresh clone with an empty ``build/``:
+8,553 s (143 minutes) of wall time, exit 0. This is release 1.1. All three configurations passed the
+release bars with nothing open, and the record check compared 20 figures of each with
+``runs/signoff.csv`` and found every one as recorded (the grade's from run fast3, ``fast.rst``):
+
+::
+
+    SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: 8553 s, commit 007a478
+
+Revision A's routed DEF from this run is byte for byte the one that release 1.0's commit 501164a builds:
+we rebuilt A to ``14_final.def`` in a second fresh clone of 501164a and compared the two files with
+``cmp``.
+
+Every own check of the three passed. A's and B's came out as in release1 above; the grade's:
+
+=============================== ================================================================
+check                           1 GHz grade
+=============================== ================================================================
+scan shift                      17 chains, 12,510 flops, no error
+four-state simulation           training and resets: 0 unknown control outputs
+placed design checks            utilization 57.4%, SLVT 18.5%, floorplan targets
+routed design checks            utilization 58.7% (9,444 um2), SLVT 20.7%, hold buffers 3.6%
+flow stops                      func and shift
+congestion                      97 gcells over, 87 on M6
+equivalence (flow's job)        routed netlist equal to the grade's RTL
+RTL equivalence                 the grade's RTL equal to A's, register by register
+timing exceptions               func 11 lines, shift 11 lines, each matching
+hand-off views                  11 views, models at SS, TT and FF
+hold endpoints                  worst 9.2 ps func, 9.2 ps shift (own timer)
+=============================== ================================================================
+
+The grade's sign-off, from ``build/signoff/uop_cache_fast/report.json``:
+
+::
+
+    setup/func/SS   0.007273 ns, rename_ready to u_line_output.entry[3][56]$_DFFE_PP_/D
+    setup/shift/SS  0.19181 ns, rst_n to u_verify_predictor.history[31]$_DFFE_PP_/D
+    hold/func/FF    0.009159 ns, u_checkpoint_queue.g_entry[3].read_lost_q[0] to g_entry[22].read_lost_q[0]/SI
+    slew/func/SS    0 pins over; worst sram_clock_tag0/A 0.1036 ns (at most 0.11)
+    drop/VDD        1.7461 % (at most 3);  drop/VSS 1.5763 % (at most 3)
+    power           115.2 mW on the run test=workload, mode func, corner TT
+    frozen          ports, pins, outline, M8, V8, M9: 0 changes against A's routed DEF
+    mutants         29 of 30 caught, 19 of 20 in control logic
+
+At SS in func, 4,313 register endpoints and 276 output endpoints have under 176 ps of setup slack, 2,887
+of them from rename_ready. The loop has +79.8 ps (u_tag_way0 to u_tag_way2's raddr_in[4]), the address
+increment +82.5 ps, rst_n to rename_valid +131.0 ps and the core reset synchronizer to rename_valid
++128.8 ps.
+
+The surviving mutant of the grade is new with its own output queue source: bit 66 of queue entry 1 stuck
+at 1 as it shifts into entry 0 (survivor 23). The locked bench does not see it. ``make
+rtl-equivalence-cases`` now holds it as a bad case, and the RTL equivalence job finds it unequal to A's
+RTL, so the grade's proof against A catches it where the bench does not.
+
+Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, and
+the proof of the reset exceptions (``make reset-static``).
