@@ -13,32 +13,23 @@ FINAL_TARGET ?= gds
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
-CI_STEPS = ci-signoff ci-place flow-stops ci-equivalence ci-early ci-checks flow-stop-cases ci-depths \
-    ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-checks
+# The second phase reads the placed design of the first, and its two groups share no folder.
+CI_PHASE_1 = ci-place ci-signoff ci-depths
+CI_PHASE_2 = flow-stops+ci-equivalence+ci-checks+flow-stop-cases+ci-fast-place+ci-fast-equivalence+ci-fast-checks+ci-fast-early \
+    ci-early
+CI_STEPS = $(CI_PHASE_1) $(subst +, ,$(CI_PHASE_2))
 
 .PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
 
 ci:
-	@mkdir -p $(CI_DIR)
-	@failed=""; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  begin=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then verdict=pass; \
-	  else verdict=FAIL; failed="$$failed $$step"; fi; \
-	  printf '%-18s %-5s %5d s\n' $$step $$verdict $$(( $$(date +%s) - begin )); \
-	  [ $$verdict = pass ] || tail -n 15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
-	done; \
-	echo "ci: $$(( $$(date +%s) - start )) s"; \
-	count=$$(echo $$failed | wc -w); \
-	echo "ci: $$(( $(words $(CI_STEPS)) - count )) passed, $$count failed"; \
-	[ -z "$$failed" ] || { echo "ci failed:$$failed"; exit 1; }
+	bash scripts/ci_steps.sh $(CI_DIR) "$(CI_PHASE_1)" "$(CI_PHASE_2)"
 
 # CI STEPS
 ci-signoff:
 	signoff run signoff/uop_cache.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
 
 ci-place:
-	$(MAKE) --no-print-directory place $(CI_FLOW)
+	$(MAKE) --no-print-directory place $(CI_FLOW_DIR)/9_detail_place.def $(CI_FLOW)
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_FLOW_DIR=$(CI_FLOW_DIR)
