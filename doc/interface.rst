@@ -322,3 +322,50 @@ An access that reaches the core after its reset ends is performed.
 A core reset clears the counters and STATUS.checkpoint_error and sets CONTROL to 0x3.
 
 No port accepts or offers a transfer while the logic behind it is in reset.
+
+Revision C: way disable
+-----------------------
+
+Revision C has the ports, timing and behaviour above, and two register fields more.
+With CONTROL bits 5:2 at 0 in every write it behaves as revision B in every cycle.
+
+======= ========= ====== ====== ===========================================================================
+offset  name      domain access  bits added in revision C
+======= ========= ====== ====== ===========================================================================
+0x010   CONTROL   clk    RW     bits 5:2 way_disable, bit w for way w; reset 0 by presetn alone, kept over rst_n
+0x018   STATUS    clk    RO     bits 19:16 the active mask that fetch and fill use, bit w for way w
+======= ========= ====== ====== ===========================================================================
+
+A CONTROL write under strobe 0 writes bits 5:2 with bits 1:0, except that a write that would set all four bits leaves bits 5:2 as they were; bits 1:0 are written and the access completes without an error.
+A CONTROL write changes STATUS bits 19:16 only through the next walk.
+The active mask loads from way_disable in the last cycle of an invalidate walk, started from COMMAND or by rst_n, and in every cycle of a core reset.
+STATUS.walk_busy falls at the clock edge that loads the mask, so a read that returns walk_busy 0 after a walk returns the new mask.
+
+With way w disabled in the active mask:
+
+- no lookup hits way w, and a lookup that misses reports the miss as in B;
+- no fill is written to way w: the victim is the pseudo-LRU's choice with each tree bit forced away from a disabled way, so the disabled way's pair partner takes its place, and the other pair is used only when both ways of a pair are disabled;
+- no successor pointer names way w, and no pointer write reaches it;
+- a walk clears all four ways;
+- way w's tag array and data banks may return any data, and nothing that they return reaches a port or changes the cache's state.
+
+Reset rules:
+
+============================ ========================== ===================================================
+event                        CONTROL.way_disable        STATUS bits 19:16
+============================ ========================== ===================================================
+presetn alone                0                          kept
+rst_n alone                  kept                       way_disable, loaded at every clk edge in the reset
+invalidate walk from COMMAND kept                       way_disable, from the cycle after the walk's last
+============================ ========================== ===================================================
+
+Requests that meet on the mask:
+
+================================================== =================================================================
+requests                                           outcome
+================================================== =================================================================
+CONTROL write and a walk in progress               the walk loads the mask from way_disable as it is in the walk's last cycle; a write performed after that cycle waits for the next walk
+walk that changes the mask, line in its write window a line whose window opened before the walk request is written under the old mask, as in B, and then cleared by the walk; a closed line whose window had not opened waits over the walk and is written under the new mask
+redirect held over a walk that changes the mask    the redirect restarts fetch after the walk, and its lookup uses the new mask
+rst_n in mid-traffic with a mask set               the mask is kept (loaded again from way_disable), and the walk after the reset clears all four ways
+================================================== =================================================================

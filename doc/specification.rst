@@ -531,3 +531,72 @@ Synthesized for 1000 ps, the gating term of rename_valid and rename_kill_valid i
 
 The outline is A's, so at the 59% that the utilization check allows, cells and taps may take 9,580 um2 of A's core of 44,280 um2, 840 um2 more than A's 8,740 um2.
 The grade takes 9,444 um2 (run fast3): synthesis for the shorter clock, more SLVT cells (20.7% of cells), the duplicated next-state logic of the queue, and hold repair to 20 ps at the faster clock tree (3.6% of cell area in delay cells).
+
+Revision C
+----------
+
+Revision C (``uop_cache_c``) adds way disable, so that a core whose tag array or data bank fails at test still ships with the ways that work.
+It is a functional ECO on B's routed database with B's targets: 850 MHz, 10 ps of hold uncertainty and a 110 ps transition limit.
+A's RTL and B's scripts stay as they are.
+The RTL change is a patch (``eco/c/rtl.patch``) that make applies to a copy in ``build/c``, and the ECO's stages in ``eco/c`` edit B's final database, keeping B's macros, pins, outline, power grid and clock tree buffers.
+With CONTROL bits 5:2 at 0 in every write, C behaves as B cycle for cycle.
+
+State
+~~~~~
+
+==================== ====== ====== ==================================== ============================================================
+register             bits   clock  reset                                loads
+==================== ====== ====== ==================================== ============================================================
+way_disable          4      clk    0, by the APB reset alone            CONTROL bits 5:2 on a performed CONTROL write under strobe 0,
+                                                                        unless all four bits are 1
+active mask          4      clk    none                                 way_disable, in every cycle of a core reset and in the last
+                                                                        cycle of an invalidate walk
+held write data 5:2  4      pclk   none                                 the APB write data while the request path is idle, as bits 1:0
+==================== ====== ====== ==================================== ============================================================
+
+way_disable is reset through the core domain's synchronizer of presetn, the same one that clears the core side of the handshake, so rst_n never clears it and a failed way stays off after every core reset.
+A write that would set all four bits leaves bits 5:2 as they were and writes pointer_enable and override_enable, without an error, so every write that B accepts does the same in C and at least one way is always enabled.
+The held write data bits 5:2 are new flops on the APB side: B reads only bits 1:0 of a core register write, so synthesis kept only those.
+
+The active mask is what fetch and fill use, and a CONTROL write alone changes nothing until the next walk, from COMMAND or after rst_n.
+The walk stops fetch and holds restarts, so the mask changes only while no line is indexed: lines indexed before the walk read their banks under the old mask, and every lookup, fill write and victim choice after it uses the new one.
+The mask has no reset of its own, because it must survive rst_n; it loads from way_disable in every cycle of a core reset, and way_disable holds over rst_n, so a core reset keeps the mask that the last walk loaded unless CONTROL was written since.
+After power-up both resets are asserted together, so way_disable and then the mask are 0.
+
+====================== ============================ ==================================
+event                  way_disable                  active mask
+====================== ============================ ==================================
+presetn alone          cleared to 0                 kept until the next walk or rst_n
+rst_n alone            kept                         loaded from way_disable
+walk from COMMAND      kept                         loaded in the walk's last cycle
+both resets            0                            0
+====================== ============================ ==================================
+
+Function with a way disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed macro can return anything, so no read data of a disabled way may reach a valid transfer or the cache's state.
+The mask is applied where the arrays' data enters the logic and where their enables leave it.
+
+=========================== =======================================================================================
+function                    with way w disabled
+=========================== =======================================================================================
+tag compare                 w's valid bit (bit 63 of its entry) reads 0 at the tag array's output, so w never hits
+                            and no field of its entry is selected; the hit way is the first valid and enabled way,
+                            lowest first, whose tag matches
+lookup miss                 stage_way and fetch_way take the lowest enabled way in place of way 0
+victim                      each tree bit of the pseudo-LRU is forced away from a disabled way (below)
+tag array writes            w's write enable is held off but during a walk, so no fill or pointer write reaches w and
+                            the walk still clears all four ways
+data bank enables           both banks of w have chip and write enables held off
+tag array read enable       not gated: it lies on the next-line loop and is shared by the four arrays; w's entry is
+                            masked instead
+STATUS bits 19:16           the active mask
+CONTROL bits 5:2            way_disable
+=========================== =======================================================================================
+
+The victim is chosen as in B when the line closes, and remapped under the active mask whenever it is used.
+The stored victim holds the tree's pair bit and the bit of its own pair.
+If both ways of the stored pair are disabled, the other pair is used and its bit is read from the set's pseudo-LRU at the write address; a disabled way then gives way to its pair partner.
+The pair bit of the tree follows every fetch and fill, so with one pair off the other pair's two ways still alternate by their own tree bit, and with one way off its partner takes every victim of that pair.
+The remapped victim is also what the victim register holds from the cycle after the line closes, so a closed line that waits over a walk takes an enabled way under the new mask.
