@@ -289,7 +289,7 @@ pointer writes with the pointer queue full          the new pointer write is dro
 predictor update and prediction read of one table  the update takes the table's port; that table gives no prediction for the line whose read was lost, and a line without a target prediction is never overridden
 redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
 redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
-invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line, and fetch stays idle after the walk until a redirect
+invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line but keeps the beats queued at its pins, so the first line after the walk starts at the head beat's first micro-op not yet taken, and fetch stays idle after the walk until a redirect
 redirect while a walk is pending or running        the redirect is held and restarts fetch when the walk ends, pending or running alike; with room in the fill queue, fill_ready rises at the end of the walk, and the redirect's line or miss request comes after that
 walk and a line closed shortly before it           a line whose write window starts by the walk request, the cycle before fill_ready falls, is written and then cleared by the walk, and a later one is written after the walk and kept; the window starts at most six cycles after the line enters the write register, so a line that entered it seven or more cycles before fill_ready fell is cleared, and for a later one the order is free
 retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)

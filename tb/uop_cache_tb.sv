@@ -152,6 +152,10 @@ module uop_cache_tb;
   int          minimum_kills = 0;
   int          minimum_offsets = 0;
   int          minimum_full_rate_drops = 0;
+  int          prone_hold_min = 0;         // cycles that a line which overrode before is held on the port
+  int          prone_hold_max = 0;
+  bit          drop_at_kill = 0;           // rename_ready low while a waiting kill goes out
+  int          minimum_kill_drops = 0;
   int          minimum_flush_windows = 0;
   int          continue_permille = 0;      // decode goes on with its stream across a redirect
   int          minimum_continued = 0;
@@ -391,6 +395,8 @@ module uop_cache_tb;
     built_load[partial_address] = load;
     built_cycle[partial_address] = cycle;
     set_fill_cycle[partial_address[7:2]] = cycle;
+    if (collect_lines)
+      collected_lines.push_back(partial_address);
     lines_built++;
     if (trace)
       $display("%0d: built %h count %0d taken %b mask %b exit %0d", cycle, partial_address, partial_count,
@@ -421,6 +427,7 @@ module uop_cache_tb;
     partial_count = 0;
     partial_branches = 0;
     partial_taken = '0;
+    alternatives.delete();
   endtask
 
   task automatic clear_cache_model();
@@ -439,20 +446,24 @@ module uop_cache_tb;
   // is written after the walk and stays.  A window starts at most six cycles
   // after the line enters the write register, so a line that entered it
   // seven or more cycles before fill_ready fell is gone, and a later one may
-  // stay.  The runs request a walk only once the fill unit
-  // has taken every beat, so that no queued beat starts a line after it.
-  task automatic walk_cache_model();
+  // stay.  The fall is given as its earliest possible cycle.
+  task automatic walk_cache_model(int fall);
+    logic [47:0] gone [$];
     if (trace)
-      $display("%0d: walk requested", cycle);
+      $display("%0d: walk requested, fill_ready fell in cycle %0d or later", cycle, fall);
     fill_generation++;
     old_lines_allowed = 1;
+
+    // The simulator stops a foreach at the first entry deleted inside it, so the entries go afterwards.
     foreach (built_cycle[address])
-      if (built_load[address] < cycle - 6)
-        built_cycle.delete(address);
+      if (built_load[address] < fall - 6)
+        gone.push_back(address);
       else
         walk_near_lines++;
+    foreach (gone[i])
+      built_cycle.delete(gone[i]);
     foreach (built_generation[key])
-      if (built_generation[key] == fill_generation - 1 && built_key_load[key] >= cycle - 6)
+      if (built_generation[key] == fill_generation - 1 && built_key_load[key] >= fall - 6)
         built_generation[key] = fill_generation;
     delivered_cycle.delete();
     for (int s = 0; s < 64; s++)
@@ -460,11 +471,136 @@ module uop_cache_tb;
     drop_partial();
   endtask
 
+  // Beats that a walk may find queued.  The walk drops the partial line,
+  // and the fill unit goes on from the head beat of its two-beat queue, so
+  // after the walk a line may start at the first micro-op of either of the
+  // last two beats taken, or where a line closed inside them.  Each such
+  // start is followed as an alternative partial line through the beats that
+  // decode sends after the walk, until it meets the model's own partial
+  // line or a beat with fill_start.
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic        start;
+    logic [47:0] address;
+    logic [2:0]  count;
+    logic [7:0]  kinds;
+    logic [3:0]  taken;
+    logic [3:0]  line_starts;                // micro-ops at which the model started a line
+  } beat_t;
+
+  typedef struct packed {
+    logic [47:0] address;
+    logic [3:0]  count;
+    logic [1:0]  branches;
+    logic [1:0]  taken;
+    logic [1:0]  last_kind;
+  } partial_t;
+
+  beat_t       beat_log [$];
+  partial_t    alternatives [$];
+  bit          collect_lines = 0;
+  logic [47:0] collected_lines [$];          // lines that the model closed while collect_lines is set
+  logic [47:0] alternative_lines [$];        // lines that an alternative closed
+  int          alternative_keys = 0;
+
+  task automatic add_alternative_line(partial_t state);
+    logic [1:0] mask;
+    logic [57:0] key;
+    mask = state.branches == 0 ? 2'b00 : (state.branches == 1 ? 2'b01 : 2'b11);
+    key = line_key(state.address, int'(state.count), state.taken, mask, state.last_kind);
+    if (!built_generation.exists(key) || built_generation[key] != fill_generation) begin
+      built_generation[key] = fill_generation;
+      alternative_keys++;
+      if (trace)
+        $display("%0d: line %h count %0d taken %b may start from a queued beat", cycle, state.address, state.count,
+                 state.taken & mask);
+    end
+    built_key_load[key] = cycle + 100;
+    built_load[state.address] = cycle + 100;
+    built_cycle[state.address] = cycle;
+    alternative_lines.push_back(state.address);
+  endtask
+
+  task automatic feed_alternative(inout partial_t state, input beat_t beat, input int first);
+    for (int j = first; j < int'(beat.count); j++) begin
+      int kind;
+      kind = int'(beat.kinds[2*j +: 2]);
+      if (kind == BRANCH && state.branches == 2) begin
+        add_alternative_line(state);
+        state = '0;
+      end
+      if (state.count == 0)
+        state.address = beat.address + 48'(4 * j);
+      if (kind == BRANCH) begin
+        state.taken[state.branches[0]] = beat.taken[j];
+        state.branches++;
+      end
+      state.count++;
+      state.last_kind = 2'(kind);
+      if (kind == INDIRECT || kind == JUMP || (kind == BRANCH && beat.taken[j]) || state.count == 8) begin
+        add_alternative_line(state);
+        state = '0;
+      end
+    end
+  endtask
+
+  // Alternatives that equal the model's own partial line, or each other, are dropped.
+  task automatic prune_alternatives();
+    partial_t own;
+    own = '0;
+    if (partial_count > 0) begin
+      own.address = partial_address;
+      own.count = 4'(partial_count);
+      own.branches = 2'(partial_branches);
+      own.taken = partial_taken;
+      own.last_kind = 2'(partial_kind_last);
+    end
+    for (int k = alternatives.size() - 1; k >= 0; k--) begin
+      bit same;
+      same = alternatives[k] == own;
+      for (int other = 0; other < k; other++)
+        if (alternatives[other] == alternatives[k])
+          same = 1;
+      if (same)
+        alternatives.delete(k);
+    end
+  endtask
+
+  task automatic walk_alternatives();
+    int first;
+    alternatives.delete();
+    first = beat_log.size() > 2 ? beat_log.size() - 2 : 0;
+    for (int b = first; b < beat_log.size(); b++)
+      for (int j = 0; j < int'(beat_log[b].count); j++)
+        if (j == 0 || beat_log[b].line_starts[j]) begin
+          partial_t state;
+          state = '0;
+          feed_alternative(state, beat_log[b], j);
+          for (int later = b + 1; later < beat_log.size(); later++) begin
+            if (beat_log[later].start)
+              state = '0;
+            feed_alternative(state, beat_log[later], 0);
+          end
+          alternatives.push_back(state);
+        end
+    prune_alternatives();
+  endtask
+
   task automatic accept_beat(bit start, logic [47:0] address, int count, logic [7:0] kinds, logic [3:0] taken);
     int closes;
+    beat_t logged;
+    logged.cycle = 32'(cycle);
+    logged.start = start;
+    logged.address = address;
+    logged.count = 3'(count);
+    logged.kinds = kinds;
+    logged.taken = taken;
+    logged.line_starts = '0;
     closes = 0;
     if (start)
       drop_partial();
+    for (int k = 0; k < alternatives.size(); k++)
+      feed_alternative(alternatives[k], logged, 0);
     for (int j = 0; j < count; j++) begin
       int kind;
       kind = int'(kinds[2*j +: 2]);
@@ -472,8 +608,10 @@ module uop_cache_tb;
         close_partial(1);
         closes++;
       end
-      if (partial_count == 0)
+      if (partial_count == 0) begin
         partial_address = address + 48'(4 * j);
+        logged.line_starts[j] = 1;
+      end
       if (kind == BRANCH) begin
         partial_taken[partial_branches] = taken[j];
         partial_branches++;
@@ -488,6 +626,10 @@ module uop_cache_tb;
         closes++;
       end
     end
+    beat_log.push_back(logged);
+    if (beat_log.size() > 4)
+      void'(beat_log.pop_front());
+    prune_alternatives();
     if (closes > 1)
       beats_closing_two++;
     if (closes > 0 && write_bound - 7 > beat_consumed_bound)
@@ -1112,6 +1254,11 @@ module uop_cache_tb;
   int          full_rate_drops = 0;
   int          long_drops = 0;
   int          kills_after_take = 0;
+  int          kill_drops = 0;             // kills sent with the port idle and rename_ready low
+  int          kill_drops_held = 0;        // of them, within 20 cycles of a hold on the port
+  int          prone_holds = 0;
+  int          prone_hold_until = -100;
+  bit          prone_line_before = 0;
 
   int          lines_taken = 0;
   int          lines_stale = 0;
@@ -1913,7 +2060,8 @@ module uop_cache_tb;
       if (retire_now)
         restarts_unnamed_retire++;
     end
-    if (next_redirect_kind >= 2 && !next_redirect_boot)
+    // Kinds 2 and 3 free every entry, even when the branch unit held none as the redirect was planned.
+    if (next_redirect_kind >= 2)
       free_all_due = 1;
     next_redirect_resume = 1;
     if (trace)
@@ -2072,10 +2220,28 @@ module uop_cache_tb;
       hold_windows++;
     end
     hold_line_before = rename_valid === 1'b1 && rename_address == hold_address;
-    if (cycle <= hold_until || cycle <= flush_hold_until)
+
+    // A line that overrode before is held on the port, so that the lines of
+    // its override queue up behind it and its kill waits.
+    if (prone_hold_max > 0 && flush_state == 0 && rename_valid === 1'b1 && kill_prone.exists(rename_address) &&
+        cycle > prone_hold_until + 1 && !prone_line_before) begin
+      prone_hold_until = cycle + random_range(prone_hold_min, prone_hold_max) - 1;
+      prone_holds++;
+    end
+    prone_line_before = rename_valid === 1'b1 && kill_prone.exists(rename_address);
+    if (cycle <= hold_until || cycle <= flush_hold_until || cycle <= prone_hold_until)
       ready = 0;
     else if (cycle <= flush_ready_until)
       ready = 1;
+
+    // The port is idle while a waiting kill goes out, so the output queue
+    // moves up into the port with rename_ready low.
+    if (drop_at_kill && rename_kill_valid === 1'b1 && rename_valid === 1'b0) begin
+      ready = 0;
+      kill_drops++;
+      if (cycle <= prone_hold_until + 20)
+        kill_drops_held++;
+    end
     rename_ready <= ready;
     ready_history = (ready_history << 1) | longint'(ready);
     if (!ready)
@@ -2657,6 +2823,8 @@ module uop_cache_tb;
              kill_latency_max, redirect_latency_max_seen, illegal_events);
     $display("rename ready drops after two lines in two cycles %0d; long drops %0d; kills in the cycle after their line %0d",
              full_rate_drops, long_drops, kills_after_take);
+    $display("lines that overrode before held on the port %0d; kills sent with the port idle and rename ready low %0d, %0d of them after a hold",
+             prone_holds, kill_drops, kill_drops_held);
     $display("decode streams that went on across a redirect %0d", streams_continued);
     $display("lines after a plain end not at the next address %0d: %0d overridden, %0d kept; overrides with override_enable at 0 %0d",
              stale_windows, stale_overrides, stale_missed, plain_overrides_off);
@@ -2698,6 +2866,10 @@ module uop_cache_tb;
         flush_permille = 3;
         minimum_flush_windows = 20;
         minimum_full_rate_drops = 40;      // 20 for each pass over the program
+        prone_hold_min = 10;
+        prone_hold_max = 16;
+        drop_at_kill = 1;
+        minimum_kill_drops = 4;
         max_cycles = 80000;
       end
       "fill_replace": begin
@@ -2762,7 +2934,7 @@ module uop_cache_tb;
         answer_pool_only = 1;
         stream_limit = 8;
         first_line_limit = 400;
-        max_cycles = 100000;
+        max_cycles = 140000;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3699,7 +3871,7 @@ module uop_cache_tb;
       walk_command = 1;
       walk_seen = 1;
       walk_request_cycle = cycle;
-      walk_cache_model();
+      walk_cache_model(cycle);
       delay = round < 4 ? 0 : round - 3;
       while (cycle < walk_from + delay)
         settle_cycle();
@@ -3779,6 +3951,175 @@ module uop_cache_tb;
     end
     wait_halt(max_cycles);
     final_checks();
+    run_walk_window();
+  endtask
+
+  // WALK IN A WRITE WINDOW
+  // Decode answers a miss with a long stream, and COMMAND requests a walk in
+  // the middle of it, so that the request meets a closed line in its write
+  // window and beats still queued at the pins.  Decode keeps its beat
+  // offered and goes on with the stream after the walk.  In the stream
+  // fill_ready also falls for a full queue, so the walk is taken to be the
+  // first stretch of twelve cycles with fill_ready at 0, and it was
+  // requested no earlier than the last cycle in which fill_ready was 1.
+  // Every line that the stream closed, before and after the walk, and every
+  // line that an alternative start gave, is then looked up.  A line written
+  // seven or more cycles before the fall must miss, and a line found must be
+  // one that the model allows after the walk.
+  int          window_trials = 0;
+  int          window_streaming = 0;         // walks that fell while decode was offering beats
+  int          window_found = 0;
+  int          window_missed = 0;
+  int          window_alternative_found = 0; // found lines that only an alternative start gives
+
+  task automatic window_quiet_walk();
+    int waited;
+    decode_hold = 1;
+    waited = 0;
+    while ((fill_ready !== 1'b1 || cycle <= beat_consumed_bound) && waited < 3000 && !finished) begin
+      settle_cycle();
+      waited++;
+    end
+    apb_push(APB_WRITE, 12'h014, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+    waited = 0;
+    do begin
+      settle_cycle();
+      waited++;
+    end while (fill_ready !== 1'b0 && waited < 3000 && !finished);
+    walk_from = cycle;
+    walk_command = 1;
+    walk_seen = 1;
+    walk_request_cycle = cycle;
+    walk_cache_model(cycle);
+    apb_wait_all(3000);
+    while (walk_seen && !finished)
+      settle_cycle();
+    decode_hold = 0;
+  endtask
+
+  // Redirects here name no line, so that they never depend on which lines
+  // the branch unit has judged by then.
+  task automatic window_probe(logic [47:0] address, bit alternative_only);
+    int pin;
+    settle_cycle();
+    while (pending.size() > 0 && !finished)
+      settle_cycle();
+    directed_redirect(address, random_range(2, 3));
+    @(negedge clk);
+    #(0.05);
+    pin = last_redirect_cycle;
+    while (!first_offered && !(miss_cycle.exists(address) && miss_cycle[address] >= pin) && cycle < pin + 200 &&
+           !finished)
+      settle_cycle();
+    if (first_offered) begin
+      window_found++;
+      if (alternative_only)
+        window_alternative_found++;
+    end else if (miss_cycle.exists(address) && miss_cycle[address] >= pin) begin
+      window_missed++;
+    end else begin
+      fail($sformatf("the lookup of %h after a walk neither found the line nor missed", address));
+    end
+    wait_cycles(6);
+  endtask
+
+  task automatic run_walk_window();
+    logic [47:0] start_address;
+    logic [47:0] candidates [$];
+    bit          listed [logic [47:0]];
+    bit          own [logic [47:0]];
+    int          pin;
+    int          waited;
+    int          high;
+
+    expect_first = 0;
+    halted = 0;
+    directed_commit = 1;
+    stream_limit = 160;
+    beat_min = 1;
+    start_address = word_address(path_index[0]);
+    for (int trial = 0; trial < 48 && !finished; trial++) begin
+      answer_pool_only = 0;
+      quiet_until = cycle;
+      if (built_cycle.exists(start_address))
+        window_quiet_walk();
+
+      // a stream from a miss, and the walk in the middle of it
+      collected_lines.delete();
+      alternative_lines.delete();
+      collect_lines = 1;
+      settle_cycle();
+      while (pending.size() > 0 && !finished)
+        settle_cycle();
+      directed_redirect(start_address, random_range(2, 3));
+      @(negedge clk);
+      #(0.05);
+      pin = last_redirect_cycle;
+      while (fill_valid !== 1'b1 && cycle < pin + 100 && !finished)
+        settle_cycle();
+      wait_cycles(trial % 16);
+      apb_push(APB_WRITE, 12'h014, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+      high = cycle;
+      waited = 0;
+      while (cycle - high < 12 && waited < 3000 && !finished) begin
+        settle_cycle();
+        waited++;
+        if (fill_ready === 1'b1)
+          high = cycle;
+      end
+      if (waited >= 3000) begin
+        fail("no walk after the COMMAND write in a fill stream");
+        break;
+      end
+      answer_pool_only = 1;
+      walk_from = high + 1;
+      walk_command = 1;
+      walk_seen = 1;
+      walk_request_cycle = high + 1;
+      if (last_beat_cycle >= high - 1)
+        window_streaming++;
+      walk_cache_model(high + 1);
+      walk_alternatives();
+      window_trials++;
+      apb_wait_all(3000);
+
+      // fetch stays idle after the walk until a redirect, while decode ends its stream
+      waited = 0;
+      while ((walk_seen || stream_active || beat_offered || cycle <= beat_consumed_bound + 20) && waited < 3000 &&
+             !finished) begin
+        settle_cycle();
+        waited++;
+        if (!walk_seen && rename_valid === 1'b1)
+          fail($sformatf("line at %h offered after the walk ended, before any redirect", rename_address));
+      end
+      collect_lines = 0;
+
+      candidates.delete();
+      listed.delete();
+      own.delete();
+      foreach (collected_lines[i])
+        own[collected_lines[i]] = 1;
+      foreach (collected_lines[i])
+        if (!listed.exists(collected_lines[i])) begin
+          listed[collected_lines[i]] = 1;
+          candidates.push_back(collected_lines[i]);
+        end
+      foreach (alternative_lines[i])
+        if (!listed.exists(alternative_lines[i])) begin
+          listed[alternative_lines[i]] = 1;
+          candidates.push_back(alternative_lines[i]);
+        end
+      foreach (candidates[i])
+        window_probe(candidates[i], !own.exists(candidates[i]));
+    end
+    answer_pool_only = 0;
+    settle_cycle();
+    directed_redirect(HALT_ADDRESS, 2);
+    wait_cycles(40);
+    while (allocated.size() > 0 && !finished)
+      @(posedge clk);
+    wait_cycles(20);
+    final_checks();
   endtask
 
   initial begin
@@ -3832,6 +4173,9 @@ module uop_cache_tb;
       fail($sformatf("decode went on across only %0d redirects, fewer than %0d", streams_continued, minimum_continued));
     if (full_rate_drops < minimum_full_rate_drops)
       fail($sformatf("only %0d rename ready drops at full rate, fewer than %0d", full_rate_drops, minimum_full_rate_drops));
+    if (kill_drops_held < minimum_kill_drops)
+      fail($sformatf("only %0d kills sent with the port idle and rename ready low after a hold, fewer than %0d",
+                     kill_drops_held, minimum_kill_drops));
     if (minimum_flush_windows > 0) begin
       $display("redirects with a full queue draining at the port %0d", flush_windows);
       if (flush_windows < minimum_flush_windows)
@@ -3926,6 +4270,8 @@ module uop_cache_tb;
       "walk_redirect": begin
         $display("redirects in the first cycle of a pending walk %0d, later in a walk %0d; redirects in a write window %0d (%0d in the lookup sweep); first lines checked after the walk %0d; lines that a walk may leave %0d",
                  walk_pin_pending, walk_pin_active, stall_redirects, window_lookups, walk_waits_checked, walk_near_lines);
+        $display("walks in a fill stream %0d, %0d of them while decode was offering beats; lines looked up after them: %0d found, %0d missed, %0d found that only an alternative start gives; line keys that only an alternative start gives %0d",
+                 window_trials, window_streaming, window_found, window_missed, window_alternative_found, alternative_keys);
         $display("lines of sets 16, 17 and 4 found as the pseudo-LRU order gives after a fifth line: %0d of 12", victims_checked);
         if (victims_checked < 12)
           fail("the pseudo-LRU victim was not checked for all four lines of sets 16, 17 and 4");
@@ -3935,6 +4281,9 @@ module uop_cache_tb;
           fail("not every line of sets 4 and 17 was found as expected after four writes with no fetch between");
         if (walk_pin_pending < 3 || walk_pin_active < 40 || stall_redirects < 10 || walk_waits_checked < 40)
           fail("too few redirects while a walk was pending or running, in a write window, or checked after a walk");
+        if (window_trials < 48 || window_streaming < 24 || window_found < 100 || window_missed < 100 ||
+            window_alternative_found < 20)
+          fail("too few walks in a fill stream, or too few of their lines found, missed or found from an alternative start");
       end
       default: ;
     endcase
