@@ -1,7 +1,11 @@
 # EQUIVALENCE
 # eqcheck proves the placed netlist (or EQUIVALENCE_DB's), with its scan chains stitched, equal to the RTL in functional mode:
 # scan_en and scan_mode are held at 0, and scan_out, which the RTL ties to 0, is taken off both sides.
+# EQUIVALENCE_NETLIST may name a netlist to take in place of EQUIVALENCE_DB's, and EQUIVALENCE_REFERENCE a
+# netlist to take in place of the RTL; two netlists are compared without the synthesis hints.
 EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_NETLIST ?=
+EQUIVALENCE_REFERENCE ?=
 EQUIVALENCE_FLOW_DIR ?= build/flow
 EQUIVALENCE_RTL_DIR ?= .
 EQUIVALENCE_DB ?= $(EQUIVALENCE_FLOW_DIR)/9_detail_place.odb
@@ -25,8 +29,12 @@ REFERENCE_LIBRARIES = $(EQUIVALENCE_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 # with its inputs in in/. Only exit 0 passes.
 equivalence:
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+ifeq ($(EQUIVALENCE_NETLIST),)
 	NETLIST_DB=$(EQUIVALENCE_DB) NETLIST_OUT=$(EQUIVALENCE_DIR)/placed.v BUILD_DIR=$(EQUIVALENCE_FLOW_DIR) \
 	  $(LAYOUT) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1
+else
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/placed.v
+endif
 	python3 scripts/remove_ports.py $(EQUIVALENCE_DIR)/placed.v $(EQUIVALENCE_DIR)/in/netlist.v --port scan_out
 	gatesyn ref --top uop_cache $(addprefix --lib ,$(REFERENCE_LIBRARIES)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/reference_findings.txt -o $(EQUIVALENCE_DIR)/in/reference.v $(addprefix $(EQUIVALENCE_RTL_DIR)/,$(RTL_FILES)) \
@@ -35,8 +43,15 @@ equivalence:
 # check until the job is set for them.
 	@unexpected=$$(awk '$$1 !~ /^(wire|memory|module|file|box|warning|x)$$/' $(EQUIVALENCE_DIR)/reference_findings.txt); \
 	  [ -z "$$unexpected" ] || { echo "$$unexpected" | head -n 20; echo "FAIL equivalence: the reference has findings of a new kind"; exit 1; }
+ifeq ($(EQUIVALENCE_REFERENCE),)
 	cp -r $(EQUIVALENCE_FLOW_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed "s|@LIBRARIES@|$(EQUIVALENCE_LIBRARY_LIST)|" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+else
+# The RTL's reference is kept for its list of boxes, which the netlist shares.
+	python3 scripts/remove_ports.py $(EQUIVALENCE_REFERENCE) $(EQUIVALENCE_DIR)/in/reference.v --port scan_out
+	sed -e "s|@LIBRARIES@|$(EQUIVALENCE_LIBRARY_LIST)|" -e "s|^hints:.*|hints: []|" tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	grep -q '^hints: \[\]$$' $(EQUIVALENCE_DIR)/job.yaml || { echo "FAIL equivalence: the job keeps its hints"; exit 1; }
+endif
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.out eqcheck.log | tail -n 1; \
 	  [ $$status -eq 0 ] || { echo "FAIL equivalence: eqcheck exit $$status, see $(EQUIVALENCE_DIR)/eqcheck.log"; exit 1; }; }
