@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: tools/four_state.sh OUT_DIR RTL_ROOT "PLUSARGS" ...
+# FOUR_STATE_TB_DIR names another copy of tb/, and FOUR_STATE_MONITORS the monitors to bind.
 out=$1
 rtl=$2
 shift 2
@@ -12,9 +13,12 @@ for file in $(python3 scripts/rtl_files.py "${DESIGN_FILE:-design.json}"); do
   echo "$rtl/$file" >> "$files"
 done
 ls rtl/models/*.sv >> "$files"
-echo tb/cell_models.sv >> "$files"
-echo tb/uop_cache_tb.sv >> "$files"
-echo tests/x_monitor.sv >> "$files"
+bench=${FOUR_STATE_TB_DIR:-tb}
+echo "$bench/cell_models.sv" >> "$files"
+echo "$bench/uop_cache_tb.sv" >> "$files"
+for monitor in ${FOUR_STATE_MONITORS:-tests/x_monitor.sv}; do
+  echo "$monitor" >> "$files"
+done
 
 # RUNS
 # A run passes when Poppy exits 0, the bench ends in BENCH PASS and the monitor found no unknown output.
