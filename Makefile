@@ -4,6 +4,8 @@ include signoff/signoff.mk
 include fast.mk
 include views.mk
 include eco/eco.mk
+include eco/c/eco.mk
+include c.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place

@@ -338,6 +338,7 @@ offset  name      domain access  bits added in revision C
 
 A CONTROL write under strobe 0 writes bits 5:2 with bits 1:0, except that a write that would set all four bits leaves bits 5:2 as they were; bits 1:0 are written and the access completes without an error.
 A CONTROL write changes STATUS bits 19:16 only through the next walk.
+A core reset sets CONTROL bits 1:0 to 1 and keeps bits 5:2.
 The active mask loads from way_disable in the last cycle of an invalidate walk, started from COMMAND or by rst_n, and in every cycle of a core reset.
 STATUS.walk_busy falls at the clock edge that loads the mask, so a read that returns walk_busy 0 after a walk returns the new mask.
 
@@ -366,6 +367,6 @@ requests                                           outcome
 ================================================== =================================================================
 CONTROL write and a walk in progress               the walk loads the mask from way_disable as it is in the walk's last cycle; a write performed after that cycle waits for the next walk
 walk that changes the mask, line in its write window a line whose window opened before the walk request is written under the old mask, as in B, and then cleared by the walk; a closed line whose window had not opened waits over the walk and is written under the new mask
-redirect held over a walk that changes the mask    the redirect restarts fetch after the walk, and its lookup uses the new mask
+redirect held over a walk that changes the mask    the redirect restarts fetch after the walk, and its lookup uses the new mask; it can come before a closed line that waited over the walk is written, so a lookup of that line misses, and the refill that follows may place a second copy of the line in another way of the set, where the lookup takes the lowest way that hits and both copies hold the same line (as in B)
 rst_n in mid-traffic with a mask set               the mask is kept (loaded again from way_disable), and the walk after the reset clears all four ways
 ================================================== =================================================================

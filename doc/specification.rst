@@ -584,7 +584,8 @@ function                    with way w disabled
 tag compare                 w's valid bit (bit 63 of its entry) reads 0 at the tag array's output, so w never hits
                             and no field of its entry is selected; the hit way is the first valid and enabled way,
                             lowest first, whose tag matches
-lookup miss                 stage_way and fetch_way take the lowest enabled way in place of way 0
+lookup miss                 stage_way and fetch_way take the lowest enabled way in place of way 0, so no data
+                            of a disabled bank enters the line register; no port shows the way of a miss
 victim                      each tree bit of the pseudo-LRU is forced away from a disabled way (below)
 tag array writes            w's write enable is held off but during a walk, so no fill or pointer write reaches w and
                             the walk still clears all four ways

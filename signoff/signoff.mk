@@ -14,7 +14,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
 # The second phase reads the placed design of the first, and its two groups share no folder.
-CI_PHASE_1 = ci-place ci-signoff ci-depths
+CI_PHASE_1 = ci-place ci-signoff ci-depths ci-c
 CI_PHASE_2 = flow-stops+ci-equivalence+ci-checks+flow-stop-cases+ci-fast-place+ci-fast-equivalence+ci-fast-checks+ci-fast-early \
     ci-early
 CI_STEPS = $(CI_PHASE_1) $(subst +, ,$(CI_PHASE_2))
@@ -27,6 +27,11 @@ ci:
 # CI STEPS
 ci-signoff:
 	signoff run signoff/uop_cache.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
+
+# Revision C's patches must apply with no fuzz, and its patched bench pass with its mutants and coverage.
+ci-c:
+	$(MAKE) --no-print-directory c-sources
+	signoff run signoff/uop_cache_c.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_c
 
 ci-place:
 	$(MAKE) --no-print-directory place $(CI_FLOW_DIR)/9_detail_place.def $(CI_FLOW)
@@ -115,7 +120,10 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 # SIGN-OFF
 # Revision A from a clean build to GDS, its sign-off, own checks and views, then revision B by the ECO on
 # A's routed database with the parasitics that A's sign-off extracted, and B's sign-off, own checks and
-# views, then the 1 GHz grade from synthesis to GDS, its sign-off, own checks and views. A verdict other than SIGNOFF PASS fails the target, and every step runs even after a failure.
+# views, then revision C from its patched sources and the ECO on B's routed database with the parasitics
+# that B's sign-off extracted, and C's sign-off, own checks and views, then the 1 GHz grade from synthesis
+# to GDS, its sign-off, own checks and views. A verdict other than SIGNOFF PASS fails the target, and every
+# step runs even after a failure.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
@@ -130,6 +138,9 @@ own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-e
 signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(1).log; \
     tail -n 1 $(SIGNOFF_LOG_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
+own_checks_c = c-scan-shift c-four-state c-routed-checks eco-c-allowance c-hold-endpoints c-exceptions \
+    c-equivalence c-rtl-equivalence views-c
+
 own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
     views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints
 
@@ -137,7 +148,9 @@ signoff: SHELL = /bin/bash
 signoff:
 	rm -rf build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
 	    $(FOUR_STATE_DIR) build/equivalence_b build/views $(SIGNOFF_LOG_DIR) $(FAST_DIR) build/signoff/uop_cache_fast \
-	    build/scan_fast build/four_state_fast build/equivalence_fast build/exceptions_fast
+	    build/scan_fast build/four_state_fast build/equivalence_fast build/exceptions_fast \
+	    $(C_DIR) $(ECO_C_DIR) build/signoff/uop_cache_c $(C_SCAN_DIR) $(C_FOUR_STATE_DIR) $(C_EQUIVALENCE_DIR) \
+	    build/exceptions_c $(C_ZERO_DIR) build/rtl_equivalence_c
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(FINAL_TARGET) || status=1; \
@@ -146,6 +159,10 @@ signoff:
 	$(MAKE) --no-print-directory eco SPEF_DIR=build/signoff/uop_cache/parasitics || status=1; \
 	$(call signoff_verdict,uop_cache_b) || { echo "FAIL signoff: uop_cache_b"; status=1; }; \
 	$(MAKE) --no-print-directory -k $(own_checks_b) || { echo "FAIL own checks: revision B"; status=1; }; \
+	$(MAKE) --no-print-directory c-synth || status=1; \
+	$(MAKE) --no-print-directory $(ECO_C_TARGET) ECO_C_SPEF_DIR=build/signoff/uop_cache_b/parasitics || status=1; \
+	$(call signoff_verdict,uop_cache_c) || { echo "FAIL signoff: uop_cache_c"; status=1; }; \
+	$(MAKE) --no-print-directory -k $(own_checks_c) || { echo "FAIL own checks: revision C"; status=1; }; \
 	$(MAKE) --no-print-directory fast-gds || status=1; \
 	$(call signoff_verdict,uop_cache_fast) || { echo "FAIL signoff: uop_cache_fast"; status=1; }; \
 	$(MAKE) --no-print-directory -k $(own_checks_fast) || { echo "FAIL own checks: 1 GHz grade"; status=1; }; \

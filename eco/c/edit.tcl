@@ -111,7 +111,6 @@ set apb_running [gate AO22x1 apb_running A1 $scan_mode A2 [pin_net u_core_regist
     B1 $test_off B2 [pin_net u_core_registers.u_apb_reset_sync.u_stage1 QN]]
 set core_running [gate AO22x1 core_running A1 $scan_mode A2 [pin_net u_core_reset_sync.u_stage1 SETN] \
     B1 $test_off B2 [pin_net u_core_reset_sync.u_stage1 QN]]
-set apb_reset [gate INVx1 apb_reset A $apb_running]
 
 # HELD WRITE DATA, BITS 5:2
 # The APB side holds only the write data bits that the core reads, so bits 5:2 are new. Like bits 1:0
@@ -126,7 +125,7 @@ foreach bit {2 3 4 5} {
     }
     set bus_qn [gate INVx1 bus_data_$bit A [[$data findITerm Y] getNet]]
     set held_qn($bit) [odb::dbNet_create $block eco_c_held_data_${bit}_qn]
-    set held($bit) [gate AOI22xp5 held_data_$bit A1 $request_idle A2 $bus_qn B1 $request_busy B2 $held_qn($bit)]
+    set held($bit) [gate AOI22x1 held_data_$bit A1 $request_idle A2 $bus_qn B1 $request_busy B2 $held_qn($bit)]
 }
 foreach bit {2 3 4 5} {
     set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] [db_name "u_apb_regs.core_write_data\[$bit\]\$_DFFE_PP_"]]
@@ -155,13 +154,13 @@ set status_read [gate AND3x1 status_read A $perform B $word_4_or_6 C $address_3]
 
 # WAY DISABLE
 # A write of CONTROL under strobe 0 that would set all four bits leaves them as they were.
-set write_strobe [gate NOR2xp33 write_strobe A [register_qn u_apb_regs.core_write] B [register_qn u_apb_regs.core_write_strobe\[0\]]]
+set write_strobe [gate NOR2x1 write_strobe A [register_qn u_apb_regs.core_write] B [register_qn u_apb_regs.core_write_strobe\[0\]]]
 set some_way_left [gate OR4x1 some_way_left A $held_qn(2) B $held_qn(3) C $held_qn(4) D $held_qn(5)]
 set disable_write [gate AND3x1 disable_write A $control_read B $write_strobe C $some_way_left]
 set disable_keep [gate INVx1 disable_keep A $disable_write]
 foreach way {0 1 2 3} {
     set disable_qn($way) [odb::dbNet_create $block eco_c_way_disable_${way}_qn]
-    set next [gate AOI22xp5 way_disable_next_$way A1 $disable_write A2 $held_qn([expr {$way + 2}]) \
+    set next [gate AOI22x1 way_disable_next_$way A1 $disable_write A2 $held_qn([expr {$way + 2}]) \
         B1 $disable_keep B2 $disable_qn($way)]
     set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] [db_name "u_core_registers.way_disable\[$way\]\$_DFFE_PP_"]]
     lappend added [$inst getName]
@@ -173,18 +172,18 @@ foreach way {0 1 2 3} {
 # ACTIVE MASK
 # Loaded from way_disable in a core reset and in the last cycle of a walk (walk_active with index 63).
 set walk_active_qn [register_qn u_next_line.walk_active]
-set walk_low [gate NOR4xp25 walk_low A $walk_active_qn B [register_qn u_next_line.walk_index\[0\]] \
+set walk_low [gate OR4x1 walk_low A $walk_active_qn B [register_qn u_next_line.walk_index\[0\]] \
     C [register_qn u_next_line.walk_index\[1\]] D [register_qn u_next_line.walk_index\[2\]]]
-set walk_high [gate NOR3xp33 walk_high A [register_qn u_next_line.walk_index\[3\]] \
+set walk_high [gate OR3x1 walk_high A [register_qn u_next_line.walk_index\[3\]] \
     B [register_qn u_next_line.walk_index\[4\]] C [register_qn u_next_line.walk_index\[5\]]]
-set not_walk_last [gate NAND2xp5 not_walk_last A $walk_low B $walk_high]
+set not_walk_last [gate OR2x2 not_walk_last A $walk_low B $walk_high]
 set mask_keep [gate AND2x2 mask_keep A $core_running B $not_walk_last]
 set mask_load [gate INVx1 mask_load A $mask_keep]
 foreach way {0 1 2 3} {
     set enabled($way) [odb::dbNet_create $block eco_c_active_mask_${way}_qn]
     set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] [db_name "u_next_line.active_mask\[$way\]\$_DFFE_PP_"]]
     lappend added [$inst getName]
-    [$inst findITerm D] connect [gate AOI22xp5 active_mask_next_$way A1 $mask_load A2 $disable_qn($way) \
+    [$inst findITerm D] connect [gate AOI22x1 active_mask_next_$way A1 $mask_load A2 $disable_qn($way) \
         B1 $mask_keep B2 $enabled($way)]
     [$inst findITerm QN] connect $enabled($way)
     set disabled($way) [gate INVx1 active_mask_$way A $enabled($way)]
@@ -209,7 +208,7 @@ foreach way {0 1 2 3} {
 # MISS WAY
 # A lookup that misses takes the lowest enabled way. miss_valid's next state is the miss of the cycle outside
 # a core reset, and stage_way and fetch_way hold way 0 then, so the way is ORed in.
-set miss_way_1 [gate NOR2xp33 miss_way_1 A $enabled(0) B $enabled(1)]
+set miss_way_1 [gate NOR2x1 miss_way_1 A $enabled(0) B $enabled(1)]
 set miss_way_0 [gate OA21x2 miss_way_0 A1 $enabled(1) A2 $disabled(2) B $disabled(0)]
 set miss_taken [pin_net "u_next_line.miss_valid\$_DFF_P_" D]
 foreach register {stage_way fetch_way} suffix {_DFFE_PP_ _DFF_P_} {
@@ -270,7 +269,7 @@ set pair0_off $miss_way_1
 set pair1_on [gate OR2x2 pair1_on A $enabled(2) B $enabled(3)]
 set victim_pair [gate AO21x1 victim_pair A1 $pair1_on A2 $stored_1 B $pair0_off]
 set other_bit_qn [gate AO22x1 other_bit_qn A1 $stored_1 A2 $lru_1_qn B1 $stored_1_qn B2 $lru_2_qn]
-set pair_changed [gate XOR2xp5 pair_changed A $victim_pair B $stored_1]
+set pair_changed [gate XOR2x1 pair_changed A $victim_pair B $stored_1]
 set pair_kept [gate INVx1 pair_kept A $pair_changed]
 set within_qn [gate AO22x1 within_qn A1 $pair_kept A2 $stored_0_qn B1 $pair_changed B2 $other_bit_qn]
 set within [gate INVx1 within A $within_qn]
@@ -279,14 +278,32 @@ set lower_way [gate AO21x1 lower_way A1 $enabled(1) A2 $within B $disabled(0)]
 
 # The stored flops move to new nets that keep only their remap inputs and the scan chain; the remap then
 # drives the old nets in the flops' polarity.
+# A chain link that passes a buffer on the old net moves too.
+proc chain_inputs {net} {
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend inputs $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            lappend inputs {*}[chain_inputs [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $inputs
+}
+
 foreach flop [list $victim_0 $victim_1] old [list $stored_0_qn $stored_1_qn] index {0 1} {
     set raw [odb::dbNet_create $block eco_c_victim_${index}_raw]
+    set moving [chain_inputs $old]
     foreach iterm [$old getITerms] {
         set inst_name [[$iterm getInst] getName]
-        if {$inst_name eq [db_name $flop] || [[$iterm getMTerm] getName] eq "SI" || [lsearch -exact $added $inst_name] >= 0} {
-            $iterm disconnect
-            $iterm connect $raw
+        if {$inst_name eq [db_name $flop] || [lsearch -exact $added $inst_name] >= 0} {
+            lappend moving $iterm
         }
+    }
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $raw
     }
 }
 
@@ -299,7 +316,7 @@ proc drive {master name net args} {
     [$inst findITerm Y] connect $net
 }
 drive INVx2 victim_1 $stored_1_qn A $victim_pair
-drive AOI22xp5 victim_0 $stored_0_qn A1 $victim_pair A2 $upper_way B1 $stored_1_qn B2 $lower_way
+drive AOI22x1 victim_0 $stored_0_qn A1 $victim_pair A2 $upper_way B1 $stored_1_qn B2 $lower_way
 
 # ENABLES OF THE ARRAYS
 # Fill and pointer writes never reach a disabled way's tag array, while the walk still clears all four.
