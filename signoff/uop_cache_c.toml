@@ -96,13 +96,14 @@ reason = """each reset sets its synchronizer's output at once, and the registers
 synchronous reset. A register that goes metastable on the asserting edge is reset on the next clock edge,
 because the reset is held for many cycles, and the release is synchronous."""
 
+# The bench's own models of the tag arrays and data banks return random data from a disabled way.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
+model = ["$c/tb/macro_models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["$c/tb/macro_models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
