@@ -119,3 +119,37 @@ G4  A's outline leaves 840 um2 for all that the shorter clock   synthesize for 1
 G5  with A's pins the rename edge is as crowded as in A, and    detailed routing only after global routing leaves no more     make fast-congestion: 97 gcells, 87 on M6
     faster cells and more buffers add to it                     overflow than A's 124 gcells (122 on M6)                      (runs fast2 and fast3); router markers 0
 === =========================================================== ============================================================= ===============================================
+
+Revision C
+----------
+
+The plan of revision C (Specification of uop_cache, section Revision C) carries the failing cases below, worked through it before its RTL patch was written.
+C's own bench phases run after four released runs of the patched bench, each from both resets: ways after lines, ways_loop after fill_replace, ways_walk after walk_redirect and ways_registers after registers.
+Each row names the phase or check that covers it.
+
+=== =========================================================== ============================================================= ===============================================
+id  failing case                                                fix                                                           covered by
+=== =========================================================== ============================================================= ===============================================
+C1  way_disable reset by the core reset: every rst_n turns a    way_disable is reset by the core domain's copy of the APB     bench phase ways_registers (rst_n in
+    failed way back on, and its garbage hits                    reset alone and holds over rst_n; the mask reloads from it    mid-traffic keeps the mask; presetn alone
+                                                                in the reset                                                  clears way_disable, not the mask)
+C2  the mask loaded at the walk's start: a line indexed in the  the mask loads only in the walk's last cycle and in a core    bench phase ways_walk (64 walks at full rate
+    walk's first cycle reads its banks under one mask and is    reset, while no line is indexed; the victim is remapped at    that change the mask, a closed line waiting
+    written or selected under the other                         use, so a closed line waiting over the walk takes the new     and a redirect held over each);
+                                                                mask                                                          ways_registers (STATUS during a walk)
+C3  a next-enabled-way victim rule: with way 0 off, way 1       the pseudo-LRU's tree bits are forced away from disabled      bench phase ways_loop (loops that fit the
+    takes its own victims and way 0's, ways 2 and 3 stay empty  ways, so the partner takes a disabled way's place and the     enabled ways miss once a line, with one, two
+    half the time and the set thrashes                          other pair only when a whole pair is off; the other pair's    and three ways off)
+                                                                bit is read from the set's pseudo-LRU at the write address
+C4  a lookup miss selects way 0, which may be disabled, into    a miss selects the lowest enabled way; no port shows it, so   sign-off equiv and rtl of C's netlist with the
+    stage_way and fetch_way, and its bank's data into the line  the bench cannot see it                                       patched RTL; bench phase ways (way 0 off, its
+    register                                                                                                                  banks return random data)
+C5  a CONTROL write of 0xFF under strobe 0001, which B accepts, writes that would set all four bits keep bits 5:2 and write   bench phase ways_registers (0xFF under strobe
+    would disable every way                                     bits 1:0 without an error                                     0001 and 0x3C, with the mask at 0)
+C6  B's netlist holds only the APB write data bits 1:0 that     the ECO adds bits 5:2 of the held write data as four more     sign-off frozen (twelve added flops listed),
+    the core reads, so bits 5:2 of a CONTROL write never reach  flops on pclk, in the pclk chain                              equiv and rtl; make c-scan-shift
+    the core
+C7  gating the tag arrays' shared read enable puts a gate on    the read enable is not gated; a disabled way's valid bit is   sign-off slack of C (the loop's paths);
+    the one-cycle next-line loop                                masked at the array's output instead, and its data banks'     bench phase ways (random tag and data of
+                                                                chip enables are held off                                     disabled ways)
+=== =========================================================== ============================================================= ===============================================

@@ -251,3 +251,30 @@ FF     171.8 to 200.2 ps 185.2 ps        165.9 to 185.2 ps 28.8 to 30.4 ps
 ====== ================= =============== ================= ===============
 
 The SRAM figures and every SRAM arc of the grade's timing models are estimates, as for A.
+
+Revision C
+----------
+
+Revision C adds way disable (Interface of uop_cache, section Revision C: way disable), so that a core whose tag array or data bank fails at test still ships with the ways that work.
+It is a functional ECO of B's routed database: its pins, LEF, power grid and straps, clock tree buffers and outline are B's, and its hand-off views come from ``make views`` into ``build/views/c``.
+Only its netlist, timing models, SPEF and GDS change, so the chip swaps those files and keeps the placement, routing channels and supply connections of B.
+
+What the chip team must add:
+
+- Program the mask after presetn: write CONTROL bits 5:2 with the ways that failed at test (bit w for way w, under strobe 0, never all four), then start a walk with COMMAND bit 0, and wait for STATUS.walk_busy to read 0. STATUS bits 19:16 then read the mask in use.
+- The mask holds over every rst_n, because only presetn clears CONTROL bits 5:2, so a core reset needs no reprogramming. A presetn alone clears bits 5:2 but leaves the mask in use until the next rst_n or walk, so software that asserts presetn must write bits 5:2 again before either.
+- A CONTROL write that would set all four bits leaves bits 5:2 as they were, so that one way is always enabled.
+- With bits 5:2 at 0 the block behaves as B in every cycle.
+
+Timing models: C's arcs at the ports are those of B's paths, and no port gains or loses an arc.
+The new registers are internal, and their paths from the APB write data and to the read data stay inside the block's own constraints.
+
+====================================== ========================================
+figure                                 revision C (run c1)
+====================================== ========================================
+worst setup slack at SS, func          +44.9 ps
+worst hold slack at FF, func and shift +1.8 ps and +2.6 ps (10 ps unc.)
+IR drop, worst rail                    1.50%
+power at TT, workload                  96.90 mW
+standard cells placed                  52,769 (B: 52,200)
+====================================== ========================================

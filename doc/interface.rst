@@ -366,7 +366,7 @@ Requests that meet on the mask:
 requests                                           outcome
 ================================================== =================================================================
 CONTROL write and a walk in progress               the walk loads the mask from way_disable as it is in the walk's last cycle; a write performed after that cycle waits for the next walk
-walk that changes the mask, line in its write window a line whose window opened before the walk request is written under the old mask, as in B, and then cleared by the walk; a closed line whose window had not opened waits over the walk and is written under the new mask
+walk that changes the mask, line in write window   a line whose window opened before the walk request is written under the old mask, as in B, and then cleared by the walk; a closed line whose window had not opened waits over the walk and is written under the new mask
 redirect held over a walk that changes the mask    the redirect restarts fetch after the walk, and its lookup uses the new mask; it can come before a closed line that waited over the walk is written, so a lookup of that line misses, and the refill that follows may place a second copy of the line in another way of the set, where the lookup takes the lowest way that hits and both copies hold the same line (as in B)
 rst_n in mid-traffic with a mask set               the mask is kept (loaded again from way_disable), and the walk after the reset clears all four ways
 ================================================== =================================================================

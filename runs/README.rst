@@ -48,11 +48,15 @@ release2 A make signoff --release at        +53.4     0      +4.5      124      
            007a478: A, PASS (release 1.1)
 release2 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
 release2 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+c1         revision C ECO on release2's B;  +44.9     0      +1.8      n/a       0     57.2%
+           whole sign-off, record
+c2         c1's layout, C's final bench;    n/a       n/a    n/a       n/a       n/a   57.2%
+           mutants, coverage, gatesim
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
 of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
-Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B`` and
+Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1`` and
 the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
 only the nets that they touch, so they have no global-route overflow of their own.
 
@@ -98,6 +102,7 @@ Records
 * ``release.rst``: the clean ``make signoff`` runs, release 1.0 of both revisions and release 1.1 with the
   grade.
 * ``fast.rst``: the 1 GHz grade, from A's design against its constraints to its sign-off.
+* ``eco_c.rst``: revision C's functional ECO, its edit, cells, timing before and after, and its bench.
 
 ``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
 wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global

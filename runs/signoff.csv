@@ -39,6 +39,26 @@ uop_cache_b,synth_cells,38124
 uop_cache_b,timed_endpoints,56720
 uop_cache_b,uops_per_ns,6.80272
 uop_cache_b,wire_length_um,630680
+uop_cache_c,bench_cycles,4802
+uop_cache_c,bench_steady_end_ns,4811
+uop_cache_c,bench_steady_start_ns,1283
+uop_cache_c,bench_training_cycles,485
+uop_cache_c,bench_uops_per_cycle,8
+uop_cache_c,cell_area_um2,8589.4
+uop_cache_c,core_area_um2,44279.7
+uop_cache_c,die_area_um2,46166.7
+uop_cache_c,die_aspect,1.13908
+uop_cache_c,excepted_endpoints,5130
+uop_cache_c,exceptions,22
+uop_cache_c,hold_slack_ns,0.001791
+uop_cache_c,max_delays_ns,1.176
+uop_cache_c,period_ns,1.176
+uop_cache_c,power_mw,96.9033
+uop_cache_c,setup_slack_ns,0.04487
+uop_cache_c,synth_cells,38452
+uop_cache_c,timed_endpoints,56770
+uop_cache_c,uops_per_ns,6.80272
+uop_cache_c,wire_length_um,635788
 uop_cache_fast,bench_cycles,4850
 uop_cache_fast,bench_steady_end_ns,4095
 uop_cache_fast,bench_steady_start_ns,1095
