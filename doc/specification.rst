@@ -601,3 +601,26 @@ The stored victim holds the tree's pair bit and the bit of its own pair.
 If both ways of the stored pair are disabled, the other pair is used and its bit is read from the set's pseudo-LRU at the write address; a disabled way then gives way to its pair partner.
 The pair bit of the tree follows every fetch and fill, so with one pair off the other pair's two ways still alternate by their own tree bit, and with one way off its partner takes every victim of that pair.
 The remapped victim is also what the victim register holds from the cycle after the line closes, so a closed line that waits over a walk takes an enabled way under the new mask.
+
+Timing of revision C
+~~~~~~~~~~~~~~~~~~~~
+
+C is closed with B's constraints (``constraints/func_b.sdc``, ``constraints/shift_b.sdc``) unchanged, and no new path needs an exception of its own.
+The held write data crosses from pclk to clk into way_disable under the same one-period bound as the other held request fields, and the APB reset reaches way_disable, and the core reset the active mask, through the reset muxes under the reset bounds.
+On C's routed database (``make c-exceptions``, run c1) B's exceptions cover these endpoints more than in B; every other count is B's:
+
+===== ============================================== ========= =========
+mode  exception                                      B         C
+===== ============================================== ========= =========
+func  max delay 1176 ps from pclk to clk             38        42
+func  hold false path from pclk to clk               38        42
+func  max delay 1176 ps from rst_n and presetn       1,311     1,317
+func  hold false path from rst_n and presetn         1,312     1,318
+shift max delay 1176 ps from pclk to clk             38        42
+shift hold false path from pclk to clk               38        42
+shift max delay 1176 ps from rst_n and presetn       737       749
+shift hold false path from rst_n and presetn         737       749
+===== ============================================== ========= =========
+
+The victim remap adds a path from the write address through the pseudo-LRU read and the remapped way to the pointer queue, which is C's worst at SS with +44.9 ps (sign-off, run c1).
+The tag valid mask adds one gate between each tag array's valid bit and the compare, and the next-line loop keeps its one cycle.
