@@ -266,8 +266,8 @@ What the chip team must add:
 - A CONTROL write that would set all four bits leaves bits 5:2 as they were, so that one way is always enabled.
 - With bits 5:2 at 0 the block behaves as B in every cycle.
 
-Timing models: C's arcs at the ports are those of B's paths, and no port gains or loses an arc.
-The new registers are internal, and their paths from the APB write data and to the read data stay inside the block's own constraints.
+No port is added or removed, and the new registers are internal: the held write data loads from apb_pwdata on pclk, as SCRATCH does, and way_disable and the mask reach apb_prdata only through the core's response register.
+C's timing models are written from C's routed database in the same way as B's; we have not compared their arcs with B's.
 
 ====================================== ========================================
 figure                                 revision C (run c1)
