@@ -52,6 +52,11 @@ c1         revision C ECO on release2's B;  +44.9     0      +1.8      n/a      
            whole sign-off, record
 c2         c1's layout, C's final bench;    n/a       n/a    n/a       n/a       n/a   57.2%
            mutants, coverage, gatesim
+release3 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+           083bd36: A, PASS (release 1.2)
+release3 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+release3 C the same run: C, PASS            +44.9     0      +1.8      n/a       0     57.2%
+release3 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
@@ -99,8 +104,8 @@ Records
 * ``closure.rst``: revision A's closure: the bimodal update, sign-off's power and IR drop, congestion and
   the hold endpoints at FF.
 * ``eco_b.rst``: revision B's timing ECO, before and after.
-* ``release.rst``: the clean ``make signoff`` runs, release 1.0 of both revisions and release 1.1 with the
-  grade.
+* ``release.rst``: the clean ``make signoff`` runs, release 1.0 of both revisions, release 1.1 with the
+  grade and release 1.2 with revision C.
 * ``fast.rst``: the 1 GHz grade, from A's design against its constraints to its sign-off.
 * ``eco_c.rst``: revision C's functional ECO, its edit, cells, timing before and after, and its bench.
 

@@ -83,8 +83,8 @@ The twelve new flops take their clocks from five existing leaf nets, with no clo
 ``clknet_leaf_6_pclk`` and ``clknet_leaf_7_pclk`` (the held write data), ``clknet_leaf_157_clk``
 (way_disable), ``clknet_leaf_139_clk`` and ``clknet_leaf_379_clk`` (the mask). After routing their clock-pin
 slew is at most 48.8 ps at the worse corner, and their arrival lies within -1.6 to +2.0 ps of the other sinks
-of the same leaf buffer (finish stage report). Each joins its clock's nearest chain: the pclk flops chain 16,
-the clk flops chains of the core clock.
+of the same leaf buffer (finish stage report). Each joins its clock's nearest chain: the held write data chain 16
+(pclk), way_disable chain 6 and the mask chains 10 (three) and 9 (one).
 
 Sign-off of run c1, whole, with ``--record`` (41 minutes):
 

@@ -132,3 +132,58 @@ RTL, so the grade's proof against A catches it where the bench does not.
 
 Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, and
 the proof of the reset exceptions (``make reset-static``).
+
+release3
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 083bd36, in a fresh clone with an empty ``build/``:
+12,309 s (205 minutes) of wall time, exit 0. This is release 1.2. The run rebuilt revision A, ran the ECO
+to revision B on A's sign-off parasitics, the ECO to revision C on B's, and the 1 GHz grade, one sign-off at a
+time; a CI run in another clone shared the machine during A's sign-off. The record check compared 20 figures
+of each configuration with ``runs/signoff.csv`` (C's from run c1, ``eco_c.rst``):
+
+::
+
+    SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: 12309 s, commit 083bd36
+
+A's routed DEF is byte for byte release 1.1's (run release2's, compared with ``cmp``), B's final DEF is
+release 1.1's, and C's final DEF is run c1's. Every own check of C passed:
+
+=============================== ================================================================
+check                           revision C
+=============================== ================================================================
+scan shift                      17 chains, 12,522 flops, no error; the 12 added flops in chains
+                                16 (4), 6 (4), 10 (3) and 9 (1)
+four-state simulation           training and resets: 0 unknown control outputs and active mask
+routed design checks            utilization 57.2%, SLVT 2.3%, hold buffers 1.2%, floorplan
+ECO allowance                   569 added and 21 moved, 590 of 1,566; 19 of 19 macros in place
+hold endpoints                  reports in func and shift at FF
+timing exceptions               func 11 lines, shift 11 lines, each matching
+equivalence (flow's job)        routed netlist equal to the synthesized one, that equal to the RTL
+RTL equivalence                 C's RTL with way_disable and the mask at 0 equal to A's
+hand-off views                  11 views, models at SS, TT and FF
+=============================== ================================================================
+
+C's sign-off, from ``build/signoff/uop_cache_c/report.json``:
+
+::
+
+    setup/func/SS   0.04487 ns, u_fill_unit.write_address[3]$_DFFE_PP_/QN to u_pointer_update.count[2]$_DFF_P_/D
+    setup/shift/SS  0.27091 ns, rst_n to u_verify_predictor.history[17]$_DFFE_PP_/D
+    hold/func/FF    0.001791 ns, fill_uop[166] to u_fill_unit.beat_uop[0][166]$_DFFE_PP_/D
+    hold/shift/FF   0.002564 ns, scan_in[0] to u_fill_unit.beat_uop[1][60]$_DFFE_PP_/SI
+    slew/func/SS    0 pins over; worst load_slew4173/A 0.11 ns (at most 0.11)
+    drop/VDD        1.4953 % (at most 3);  drop/VSS 1.1931 % (at most 3)
+    frozen          ports 0 changes; clock_tree: frozen.except allows 12 changes
+    mutants         30 of 30 caught, 19 of 20 in control logic (survivor 92)
+
+Every own check of A, B and the grade passed as in release2. The grade's figures are release2's, but for its
+mutants: the bench's backpressure run now catches survivor 23, and sign-off counts 30 of 30 and 19 of 20 in
+control logic.
+
+Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, the
+proof of the reset exceptions (``make reset-static``), and the bad cases of the equivalence jobs.
