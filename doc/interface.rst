@@ -370,3 +370,45 @@ walk that changes the mask, line in write window   a line whose window opened be
 redirect held over a walk that changes the mask    the redirect restarts fetch after the walk, and its lookup uses the new mask; it can come before a closed line that waited over the walk is written, so a lookup of that line misses, and the refill that follows may place a second copy of the line in another way of the set, where the lookup takes the lowest way that hits and both copies hold the same line (as in B)
 rst_n in mid-traffic with a mask set               the mask is kept (loaded again from way_disable), and the walk after the reset clears all four ways
 ================================================== =================================================================
+
+Revision D1: refused way disable
+--------------------------------
+
+Revision D1 has C's ports, timing and behaviour, and one status bit more.
+With no CONTROL write that would set all four way_disable bits, it behaves as C in every cycle and STATUS bit 20 reads 0.
+
+======= ========= ====== ====== ===========================================================================
+offset  name      domain access  bits added in revision D1
+======= ========= ====== ====== ===========================================================================
+0x014   COMMAND   clk    WO     bit 2: clear STATUS.way_disable_refused
+0x018   STATUS    clk    RO     bit 20 way_disable_refused (sticky); reset 0 by presetn alone, kept over rst_n
+======= ========= ====== ====== ===========================================================================
+
+STATUS.way_disable_refused is set by a performed CONTROL write under strobe 0 whose bits 5:2 are all 1, the write that leaves way_disable as it was.
+It is cleared by a performed COMMAND write under strobe 0 with bit 2 set, and a COMMAND write of bits 0 and 2 together starts a walk and clears it.
+A write without strobe 0 leaves it as it was, and so does a CONTROL write with any other value of bits 5:2.
+A write that completes with apb_pslverr has no effect on it.
+The bit changes at the clk edge at which the core performs the write, so a STATUS read that follows the write's completion returns the new value.
+
+================================================== =================================================================
+event                                              STATUS.way_disable_refused
+================================================== =================================================================
+CONTROL write 0x3C or 0xFF under strobe 0001       set; CONTROL bits 1:0 written, bits 5:2 kept
+CONTROL write with three of bits 5:2 set           kept; way_disable written as in C
+CONTROL write of 0xFF under strobe 0000 or 0010    kept
+COMMAND write of bit 2 under strobe 0001           cleared
+COMMAND write of bit 2 under strobe 0000           kept
+COMMAND write of bits 0 and 2 under strobe 0001    cleared, and a walk starts
+presetn alone                                      cleared; every access in progress is dropped as above
+rst_n alone                                        kept
+================================================== =================================================================
+
+Requests that meet on the bit:
+
+================================================== =================================================================
+requests                                           outcome
+================================================== =================================================================
+setting CONTROL write and clearing COMMAND write   never meet: APB gives one access at a time, and the core performs one write in a cycle
+setting write answered in the last cycle of rst_n  completes with apb_pslverr and leaves the bit as it was; one answered in the first cycle after the core leaves reset is performed and sets it
+setting write and presetn                          the write is dropped and the bit cleared; the first access after presetn rises is performed as usual
+================================================== =================================================================

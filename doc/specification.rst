@@ -624,3 +624,39 @@ shift hold false path from rst_n and presetn         737       749
 
 The victim remap adds a path from the write address through the pseudo-LRU read and the remapped way to the pointer queue, which is C's worst at SS with +44.9 ps (sign-off, run c1).
 The tag valid mask adds one gate between each tag array's valid bit and the compare, and the next-line loop keeps its one cycle.
+
+Revision D1
+-----------
+
+Revision D1 (``uop_cache_d1``) tells software that a CONTROL write was refused.
+Since C, a write that would set all four way_disable bits leaves them as they were and completes without an error, so firmware could not tell that its write did nothing.
+D1 adds one sticky status bit for it, as a metal-only change on revision D, which is C with spare cells (below).
+The RTL change is a patch (``eco/d1/rtl.patch``) that make applies to a copy in ``build/d1`` after C's patches.
+With no CONTROL write that sets all four bits, D1 behaves as C cycle for cycle and STATUS bit 20 reads 0.
+
+==================== ====== ====== ==================================== ============================================================
+register             bits   clock  reset                                loads
+==================== ====== ====== ==================================== ============================================================
+way_disable_refused  1      clk    0, by the APB reset alone            1 on a performed CONTROL write under strobe 0 whose bits 5:2
+                                                                        are all 1; 0 on a performed COMMAND write under strobe 0
+                                                                        whose bit 2 is 1
+==================== ====== ====== ==================================== ============================================================
+
+The bit is reset as way_disable is, through the core domain's synchronizer of presetn, so rst_n never clears it.
+A write is performed when the core answers it outside its own reset, as every core register write is; a write answered with an error leaves the bit as it was.
+The set term is C's CONTROL write with the term that already keeps way_disable, and the clear term decodes COMMAND with the held write data bit 2.
+APB gives one access at a time and the core performs at most one in a cycle, so a setting and a clearing write never meet, and the register gives the set priority only for completeness.
+The APB reset wins over both, since no access is performed while the core domain's copy of it is asserted.
+
+====================================== ================================================================
+event                                  way_disable_refused
+====================================== ================================================================
+CONTROL write, strobe 0, bits 5:2 1111 set; bits 1:0 written and bits 5:2 kept, as in C
+CONTROL write, strobe 0, other bits    kept
+CONTROL write without strobe 0         kept, whatever the data
+COMMAND write, strobe 0, bit 2         cleared; bits 0 and 1 act as in C in the same write
+COMMAND write without strobe 0         kept
+presetn alone                          cleared
+rst_n alone                            kept
+both resets                            0
+====================================== ================================================================
