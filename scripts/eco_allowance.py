@@ -85,6 +85,8 @@ def main():
     parser.add_argument("after", help="routed DEF after the ECO")
     parser.add_argument("--allowance", type=float, default=3.0,
                         help="percent of the base's standard cells that may be added or moved")
+    parser.add_argument("--no-moves", action="store_true",
+                        help="fail on any cell of the base that moved or was removed")
     parser.add_argument("--list", type=int, default=5, help="names shown for each kind")
     args = parser.parse_args()
     try:
@@ -120,6 +122,16 @@ def main():
     if changed:
         print(f"FAIL function: {len(changed)} cells took a master of another function, such as {sorted(changed)[:5]}")
         failed += 1
+
+    # A spare-cell ECO keeps every cell of the base in its place.
+    if args.no_moves:
+        fixed = counts["moved"] + counts["removed"]
+        if fixed:
+            print(f"FAIL places: {len(counts['moved'])} cells of the base moved and {len(counts['removed'])} were "
+                  f"removed, such as {sorted(fixed)[:5]}")
+            failed += 1
+        else:
+            print(f"PASS places: every one of {base} standard cells of the base keeps its place")
 
     # MACROS
     macros = {name: place for name, place in before.items() if MACRO.match(place[0])}

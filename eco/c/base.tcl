@@ -18,11 +18,11 @@ proc write_base_lists {suffix source margins} {
     write_base_list hold$suffix $source $short
     set over [lmap name [nets_over_limit] { list $name [net_slew [get_nets $name]] }]
     write_base_list slew$suffix $source $over
-    puts "ECO C before: [llength $short] ends short of the hold margins $margins, [llength $over] nets over the\
+    puts "ECO $::revision before: [llength $short] ends short of the hold margins $margins, [llength $over] nets over the\
         transition limit, on $source"
 }
 write_base_lists "" [parasitics_source] $hold_margins
 
-read_spef $base_dir/5_final.spef
+read_spef $base_dir/$::base_name.spef
 report_slack "before (flow extraction)"
-write_base_lists _routed $base_dir/5_final.spef $routed_hold_margins
+write_base_lists _routed $base_dir/$::base_name.spef $routed_hold_margins

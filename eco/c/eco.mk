@@ -53,7 +53,7 @@ $(ECO_C_DIR)/4_scan.odb: $(ECO_C_DIR)/3_clock.odb eco/c/scan.tcl $(ECO_C_SCRIPTS
 $(ECO_C_DIR)/5_repair.odb: $(ECO_C_DIR)/4_scan.odb eco/c/repair.tcl eco/c/repairs.tcl $(ECO_C_SCRIPTS)
 	$(call eco_c_stage,repair,eco/c/repair.tcl)
 
-$(ECO_C_DIR)/6_route.odb: $(ECO_C_DIR)/5_repair.odb eco/c/route.tcl eco/c/repairs.tcl $(ECO_C_SCRIPTS)
+$(ECO_C_DIR)/6_route.odb: $(ECO_C_DIR)/5_repair.odb eco/c/route.tcl eco/c/routing.tcl eco/c/repairs.tcl $(ECO_C_SCRIPTS)
 	$(call eco_c_stage,route,eco/c/route.tcl)
 
 $(ECO_C_DIR)/final.odb: $(ECO_C_DIR)/6_route.odb eco/c/finish.tcl $(ECO_C_SCRIPTS)

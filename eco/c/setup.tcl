@@ -4,6 +4,12 @@ set_thread_count 4
 # Revision B's build folder, whose extraction stands in when no sign-off parasitics are named.
 set base_dir [setting ECO_C_BASE_DIR build/eco]
 
+# The base database's name in that folder, and the revision and allowance that the reports name. Revision D
+# runs these stages on C's final database.
+set base_name [setting ECO_BASE_NAME 5_final]
+set revision [setting ECO_REVISION C]
+set allowance_percent [setting ECO_ALLOWANCE_PERCENT 3]
+
 proc physical_only {master} {
     regexp {^(TAPCELL|FILLER|DECAP)} $master
 }
@@ -133,24 +139,24 @@ proc cell_changes {} {
     return $changes
 }
 
-# Cells added and moved together against 3% of the base's standard cells, as the allowance is counted.
+# Cells added and moved together against the allowance, a share of the base's standard cells.
 proc report_changes {label} {
     global base_standard
     set changes [cell_changes]
-    set allowance [expr {$base_standard * 3 / 100}]
+    set allowance [expr {$base_standard * $::allowance_percent / 100}]
     set used [expr {[llength [dict get $changes added]] + [llength [dict get $changes moved]]}]
     dict for {kind names} $changes {
         foreach name [lsort $names] {
             puts "$kind $name"
         }
     }
-    puts [format "ECO C %s: %d added, %d moved, %d resized, %d changed in Vt, %d changed in function, %d removed;\
+    puts [format "ECO $::revision %s: %d added, %d moved, %d resized, %d changed in Vt, %d changed in function, %d removed;\
         %d added and moved against %d (%.2f%% of %d standard cells)" $label [llength [dict get $changes added]] \
         [llength [dict get $changes moved]] [llength [dict get $changes resized]] \
         [llength [dict get $changes {changed Vt}]] [llength [dict get $changes {changed function}]] \
         [llength [dict get $changes removed]] $used $allowance [expr {100.0 * $used / $base_standard}] $base_standard]
     if {$used > $allowance} {
-        puts "ECO C $label: over the allowance"
+        puts "ECO $::revision $label: over the allowance"
     }
     return $changes
 }
@@ -277,7 +283,7 @@ proc read_parasitics {} {
         read_spef -corner slow [filter_spef $::env(SPEF_DIR)/SS.spef $build_dir/parasitics_slow.spef $stale]
         read_spef -corner fast [filter_spef $::env(SPEF_DIR)/FF.spef $build_dir/parasitics_fast.spef $stale]
     } else {
-        read_spef [filter_spef $base_dir/5_final.spef $build_dir/parasitics.spef $stale]
+        read_spef [filter_spef $base_dir/$::base_name.spef $build_dir/parasitics.spef $stale]
     }
 }
 
@@ -305,7 +311,7 @@ proc report_slack {label} {
     foreach corner $::corners {
         set setup [worst_path max $corner]
         set hold [worst_path min $corner]
-        puts [format "ECO C %s %s: worst setup %.2f ps at %s, worst hold %.2f ps at %s" $label $corner \
+        puts [format "ECO $::revision %s %s: worst setup %.2f ps at %s, worst hold %.2f ps at %s" $label $corner \
             [get_property $setup slack] [get_full_name [get_property $setup endpoint]] \
             [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
     }
@@ -366,7 +372,7 @@ proc report_new_sinks {label flops} {
                 lappend others $other
             }
         }
-        puts [format "ECO C %s clock sink %s on %s (%s, %d other sinks): slew %.1f ps at the worse corner" \
+        puts [format "ECO $::revision %s clock sink %s on %s (%s, %d other sinks): slew %.1f ps at the worse corner" \
             $label $name [$net getName] $driver [llength $others] [get_property $pin slew_max]]
         foreach corner $::corners {
             set late [lindex [clock_arrival $pin $corner] 1]
@@ -377,7 +383,7 @@ proc report_new_sinks {label flops} {
                 set first [expr {min($first, $other_late)}]
                 set last [expr {max($last, $other_late)}]
             }
-            puts [format "ECO C %s clock sink %s %s: arrival %.1f ps, the other sinks %.1f to %.1f ps, skew %+.1f to\
+            puts [format "ECO $::revision %s clock sink %s %s: arrival %.1f ps, the other sinks %.1f to %.1f ps, skew %+.1f to\
                 %+.1f ps" $label $name $corner $late $first $last [expr {$late - $last}] [expr {$late - $first}]]
         }
     }
@@ -668,5 +674,5 @@ proc parasitics_source {} {
     if {[signoff_parasitics]} {
         return $::env(SPEF_DIR)
     }
-    return "$::base_dir/5_final.spef"
+    return "$::base_dir/$::base_name.spef"
 }
