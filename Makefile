@@ -5,7 +5,9 @@ include fast.mk
 include views.mk
 include eco/eco.mk
 include eco/c/eco.mk
+include eco/d/eco.mk
 include c.mk
+include d.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place

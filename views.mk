@@ -1,18 +1,20 @@
 # HAND-OFF VIEWS
-# Revision A is taken from the flow's build folder, revisions B and C from their ECOs' and the 1 GHz grade from its own. Each view is
+# Revision A is taken from the flow's build folder, the later revisions from their ECOs' and the 1 GHz grade from its own. Each view is
 # written in its own session, and the timing models and SPEF in one session a corner.
 BUILD_DIR ?= build/flow
 VIEWS_DIR ?= build/views
 ECO_DIR ?= build/eco
 ECO_DB ?= $(ECO_DIR)/5_final.odb
 ECO_C_DIR ?= build/eco_c
+ECO_D_DIR ?= build/eco_d
+ECO_D1_DIR ?= build/eco_d1
 VIEWS_CORNERS = ss tt ff
 VIEWS_FILES = uop_cache.gds uop_cache.lef uop_cache.v uop_cache_func.sdc uop_cache_shift.sdc \
     $(foreach corner,$(VIEWS_CORNERS),uop_cache_$(corner).lib uop_cache_$(corner).spef)
 
-.PHONY: views views-a views-b views-c views-fast views-cases
+.PHONY: views views-a views-b views-c views-d views-d1 views-fast views-cases
 
-views: views-a views-b views-c views-fast
+views: views-a views-b views-c views-d views-d1 views-fast
 
 # Arguments: revision, its build folder, its routed database, its functional SDC, its shift SDC.
 define views_rules
@@ -55,6 +57,8 @@ endef
 $(eval $(call views_rules,a,$(BUILD_DIR),$(BUILD_DIR)/14_final.odb,constraints/func.sdc,constraints/shift.sdc))
 $(eval $(call views_rules,b,$(ECO_DIR),$(ECO_DB),constraints/func_b.sdc,constraints/shift_b.sdc))
 $(eval $(call views_rules,c,$(ECO_C_DIR),$(ECO_C_DIR)/final.odb,constraints/func_b.sdc,constraints/shift_b.sdc))
+$(eval $(call views_rules,d,$(ECO_D_DIR),$(ECO_D_DIR)/final.odb,constraints/func_b.sdc,constraints/shift_b.sdc))
+$(eval $(call views_rules,d1,$(ECO_D1_DIR),$(ECO_D1_DIR)/final.odb,constraints/func_b.sdc,constraints/shift_b.sdc))
 $(eval $(call views_rules,fast,$(FAST_DIR),$(FAST_DIR)/14_final.odb,constraints/func_fast.sdc,constraints/shift_fast.sdc))
 
 # The check must fail on a folder with a missing, an empty and a wrong-corner view.
