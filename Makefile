@@ -8,6 +8,7 @@ include eco/c/eco.mk
 include eco/d/eco.mk
 include c.mk
 include d.mk
+include d1.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place
