@@ -6,6 +6,7 @@ include views.mk
 include eco/eco.mk
 include eco/c/eco.mk
 include eco/d/eco.mk
+include eco/d1/eco.mk
 include c.mk
 include d.mk
 include d1.mk
