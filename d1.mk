@@ -141,9 +141,9 @@ d1-equivalence-cases: d1-synth
 # D1's two phases and C's registers phase must fail on each broken copy of D1's RTL in tests/cases/d1, built as
 # the bench is, with the copy's bench and macro models.
 D1_BENCH_CASES_DIR ?= build/d1_bench_cases
-D1_CASE_RUNS = "+test=overrides +seed=4 +refused=refused_writes +refused_seed=31" \
-    "+test=resets +seed=6 +refused=refused_resets +refused_seed=32" \
-    "+test=registers +seed=9 +ways=ways_registers +ways_seed=24"
+D1_CASE_RUNS = '+test=overrides +seed=4 +refused=refused_writes +refused_seed=31' \
+    '+test=resets +seed=6 +refused=refused_resets +refused_seed=32' \
+    '+test=registers +seed=9 +ways=ways_registers +ways_seed=24'
 D1_CASE_MODELS = rtl/models/fakeram7_256x32.sv rtl/models/fakeram_256x64.sv $(D1_DIR)/tb/macro_models/fakeram7_64x256.sv \
     $(D1_DIR)/tb/macro_models/fakeregfile_64x64.sv
 
