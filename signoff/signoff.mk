@@ -13,11 +13,12 @@ FINAL_TARGET ?= gds
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
-# The second phase reads the placed design of the first, and its two groups share no folder.
-CI_PHASE_1 = ci-place ci-signoff ci-depths ci-c
+# D1's sources follow C's, which they build on. The second phase reads the placed design of the first, and
+# its two groups share no folder.
+CI_PHASE_1 = ci-place ci-signoff ci-depths ci-c+ci-d1
 CI_PHASE_2 = flow-stops+ci-equivalence+ci-checks+flow-stop-cases+ci-fast-place+ci-fast-equivalence+ci-fast-checks+ci-fast-early \
     ci-early
-CI_STEPS = $(CI_PHASE_1) $(subst +, ,$(CI_PHASE_2))
+CI_STEPS = $(subst +, ,$(CI_PHASE_1) $(CI_PHASE_2))
 
 .PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
 
@@ -32,6 +33,12 @@ ci-signoff:
 ci-c:
 	$(MAKE) --no-print-directory c-sources
 	signoff run signoff/uop_cache_c.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_c
+
+# Revision D1's patches must apply with no fuzz after C's, and its patched bench pass with its mutants and
+# coverage. D's bench is C's, so it is not run again.
+ci-d1:
+	$(MAKE) --no-print-directory d1-sources
+	signoff run signoff/uop_cache_d1.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_d1
 
 ci-place:
 	$(MAKE) --no-print-directory place $(CI_FLOW_DIR)/9_detail_place.def $(CI_FLOW)
@@ -118,12 +125,12 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 	$(expect_fail) "chain 12 position 40" -- $(scan_shift) --netlist $(SCAN_DIR)/cases/misordered_chain.v --out $(SCAN_DIR)/cases/misordered
 
 # SIGN-OFF
-# Revision A from a clean build to GDS, its sign-off, own checks and views, then revision B by the ECO on
-# A's routed database with the parasitics that A's sign-off extracted, and B's sign-off, own checks and
-# views, then revision C from its patched sources and the ECO on B's routed database with the parasitics
-# that B's sign-off extracted, and C's sign-off, own checks and views, then the 1 GHz grade from synthesis
-# to GDS, its sign-off, own checks and views. A verdict other than SIGNOFF PASS fails the target, and every
-# step runs even after a failure.
+# Every level from a clean build to GDS, its sign-off, own checks and views: revision A; B by the ECO on A's
+# routed database with the parasitics that A's sign-off extracted; C from its patched sources by the ECO on
+# B's routed database with B's sign-off parasitics; D by the spare-cell ECO on C's with C's sign-off
+# parasitics; D1 from its patched sources by the metal-only ECO on D's; and the 1 GHz grade from synthesis.
+# scripts/signoff_steps.sh runs the steps below side by side where their inputs allow, and a verdict other
+# than SIGNOFF PASS fails its step. Every step runs even after a failure.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
@@ -135,39 +142,78 @@ own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-e
     SCAN_STAGE=$(ECO_FINAL) SCAN_STITCH_LOG=build/flow/logs/scan_stitch.log ROUTED_DEF=$(ECO_FINAL).def \
     EQUIVALENCE_DIR=build/equivalence_b EQUIVALENCE_DB=$(ECO_FINAL).odb HOLD_RUN=build/signoff/uop_cache_b \
     HOLD_DB=$(ECO_FINAL).odb HOLD_SUFFIX=_b
-signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(1).log; \
-    tail -n 1 $(SIGNOFF_LOG_DIR)/$(1).log | grep -q '^SIGNOFF PASS'
 
 own_checks_c = c-scan-shift c-four-state c-routed-checks eco-c-allowance c-hold-endpoints c-exceptions \
     c-equivalence c-rtl-equivalence views-c
 
+# D's RTL, bench and four-state check are C's.
+own_checks_d = d-scan-shift d-routed-checks eco-d-allowance d-hold-endpoints d-exceptions d-equivalence \
+    eco-d1-trial d-leaf-shift views-d d-cases
+
+own_checks_d1 = d1-scan-shift d1-four-state d1-routed-checks d1-hold-endpoints d1-exceptions d1-equivalence \
+    d1-rtl-equivalence views-d1
+
 own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
     views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints
 
-signoff: SHELL = /bin/bash
+SIGNOFF_DIRS = build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
+    $(FOUR_STATE_DIR) build/equivalence build/equivalence_b build/views $(SIGNOFF_LOG_DIR) $(FAST_DIR) \
+    build/signoff/uop_cache_fast build/scan_fast build/four_state_fast build/equivalence_fast build/exceptions_fast \
+    $(C_DIR) $(ECO_C_DIR) build/signoff/uop_cache_c $(C_SCAN_DIR) $(C_FOUR_STATE_DIR) $(C_EQUIVALENCE_DIR) \
+    $(C_EQUIVALENCE_DIR)_synthesis build/exceptions_c $(C_ZERO_DIR) build/rtl_equivalence_c \
+    $(ECO_D_DIR) build/signoff/uop_cache_d $(D_SCAN_DIR) $(D_EQUIVALENCE_DIR) build/exceptions_d $(ECO_D1_TRIAL_DIR) \
+    $(D1_DIR) $(ECO_D1_DIR) build/signoff/uop_cache_d1 $(D1_SCAN_DIR) $(D1_FOUR_STATE_DIR) $(D1_EQUIVALENCE_DIR) \
+    $(D1_EQUIVALENCE_DIR)_synthesis build/exceptions_d1 $(D1_ZERO_DIR) $(D1_RTL_EQUIVALENCE_DIR)
+
+.PHONY: signoff signoff-level build-a build-b build-c build-d build-d1 own-checks-a own-checks-b own-checks-c \
+    own-checks-d own-checks-d1 own-checks-fast
+
 signoff:
-	rm -rf build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
-	    $(FOUR_STATE_DIR) build/equivalence_b build/views $(SIGNOFF_LOG_DIR) $(FAST_DIR) build/signoff/uop_cache_fast \
-	    build/scan_fast build/four_state_fast build/equivalence_fast build/exceptions_fast \
-	    $(C_DIR) $(ECO_C_DIR) build/signoff/uop_cache_c $(C_SCAN_DIR) $(C_FOUR_STATE_DIR) $(C_EQUIVALENCE_DIR) \
-	    build/exceptions_c $(C_ZERO_DIR) build/rtl_equivalence_c
+	rm -rf $(SIGNOFF_DIRS)
+	bash scripts/signoff_steps.sh $(SIGNOFF_LOG_DIR); status=$$?; \
+	echo "make signoff: commit $$(git rev-parse --short HEAD)"; exit $$status
+
+# STEPS
+signoff-level: SHELL = /bin/bash
+signoff-level:
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory $(FINAL_TARGET) || status=1; \
-	$(call signoff_verdict,uop_cache) || { echo "FAIL signoff: uop_cache"; status=1; }; \
-	$(MAKE) --no-print-directory -k $(own_checks_a) || { echo "FAIL own checks: revision A"; status=1; }; \
-	$(MAKE) --no-print-directory eco SPEF_DIR=build/signoff/uop_cache/parasitics || status=1; \
-	$(call signoff_verdict,uop_cache_b) || { echo "FAIL signoff: uop_cache_b"; status=1; }; \
-	$(MAKE) --no-print-directory -k $(own_checks_b) || { echo "FAIL own checks: revision B"; status=1; }; \
-	$(MAKE) --no-print-directory c-synth || status=1; \
-	$(MAKE) --no-print-directory $(ECO_C_TARGET) ECO_C_SPEF_DIR=build/signoff/uop_cache_b/parasitics || status=1; \
-	$(call signoff_verdict,uop_cache_c) || { echo "FAIL signoff: uop_cache_c"; status=1; }; \
-	$(MAKE) --no-print-directory -k $(own_checks_c) || { echo "FAIL own checks: revision C"; status=1; }; \
-	$(MAKE) --no-print-directory fast-gds || status=1; \
-	$(call signoff_verdict,uop_cache_fast) || { echo "FAIL signoff: uop_cache_fast"; status=1; }; \
-	$(MAKE) --no-print-directory -k $(own_checks_fast) || { echo "FAIL own checks: 1 GHz grade"; status=1; }; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s, commit $$(git rev-parse --short HEAD)"; \
-	exit $$status
+	signoff run signoff/$(SIGNOFF_LEVEL).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$(SIGNOFF_LEVEL).log
+	tail -n 1 $(SIGNOFF_LOG_DIR)/$(SIGNOFF_LEVEL).log | grep -q '^SIGNOFF PASS'
+
+build-a:
+	$(MAKE) --no-print-directory $(FINAL_TARGET)
+
+build-b:
+	$(MAKE) --no-print-directory eco SPEF_DIR=build/signoff/uop_cache/parasitics
+
+build-c:
+	$(MAKE) --no-print-directory c-synth
+	$(MAKE) --no-print-directory $(ECO_C_TARGET) ECO_C_SPEF_DIR=build/signoff/uop_cache_b/parasitics
+
+build-d:
+	$(MAKE) --no-print-directory eco-d ECO_D_SPEF_DIR=build/signoff/uop_cache_c/parasitics
+
+build-d1:
+	$(MAKE) --no-print-directory d1-synth
+	$(MAKE) --no-print-directory eco-d1
+
+own-checks-a:
+	$(MAKE) --no-print-directory -k $(own_checks_a)
+
+own-checks-b:
+	$(MAKE) --no-print-directory -k $(own_checks_b)
+
+own-checks-c:
+	$(MAKE) --no-print-directory -k $(own_checks_c)
+
+own-checks-d:
+	$(MAKE) --no-print-directory -k $(own_checks_d)
+
+own-checks-d1:
+	$(MAKE) --no-print-directory -k $(own_checks_d1)
+
+own-checks-fast:
+	$(MAKE) --no-print-directory -k $(own_checks_fast)
 
 # TIMING EXCEPTIONS
 # Endpoints that each exception and case analysis of each mode covers on the routed database, one
