@@ -55,4 +55,4 @@ eco-d1-trial: $(ECO_D_DIR)/2_place.odb eco/d1/edit.tcl $(ECO_D1_SCRIPTS)
 	cp $< $(ECO_D1_TRIAL_DIR)/0_base.odb
 	$(call eco_d1_trial_stage,eco/c/base.tcl)
 	$(call eco_d1_trial_stage,eco/d1/edit.tcl) || { tail -n 5 $(ECO_D1_TRIAL_DIR)/logs/edit.log; exit 1; }
-	grep -E "^(gate|flop|the change|ECO D1)" $(ECO_D1_TRIAL_DIR)/logs/edit.log
+	grep -E "^(gate|load|flop|the change|ECO D1)" $(ECO_D1_TRIAL_DIR)/logs/edit.log

@@ -5,10 +5,12 @@ read_base_record
 set block [ord::get_db_block]
 
 # SOURCES
-# The change reads registers and ports only, since C's logic keeps no net for the CONTROL, COMMAND or STATUS
-# decode. A register's value is its QN pin inverted, as synthesis maps every flop to one with QN alone, and
-# the synchronizers' stage 1 QN is their output. The two reset synchronizers' outputs are rebuilt from
-# their stage 1 and the test mode, which selects the reset pin.
+# C's edit left named gates for the core register decode: the performed access, the CONTROL and STATUS
+# accesses, the write under strobe 0, the APB reset as the core sees it and the test that keeps one way
+# enabled. The change reads those, and registers for what they lack: a register's value is its QN inverted,
+# as every synthesized flop has QN alone. The outputs of the address bit 2 and write data bit 2 registers
+# are weak and already near the transition limit, so each feeds a spare buffer that takes over one of its far
+# loads and drives the new ones.
 proc source_net {source} {
     set block [ord::get_db_block]
     lassign [split $source :] kind name
@@ -38,6 +40,13 @@ proc source_net {source} {
             }
             return $net
         }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "no net $name"
+            }
+            return $net
+        }
         gate {
             set net [$block findNet "refused_$name"]
             if {$net eq "NULL"} {
@@ -53,40 +62,31 @@ set address {u_apb_regs.core_address\[%d\]$_DFFE_PP_/QN}
 set data {u_apb_regs.core_write_data\[%d\]$_DFFE_PP_/QN}
 
 # MAPPING
-# Each gate of the change, its spare cell type and its inputs, in the order of the specification's
-# mapping table. The flop is the core group's first spare flop, and its QN gives the bit inverted.
+# Each cell of the change, its spare cell type and its inputs, in the order of the specification's mapping
+# table. The flop is the core group's first spare flop, and its QN gives the bit inverted.
 set flop spare_core_flop_0
 set read_flop {u_core_registers.core_read_data\[20\]$_DFFE_PP_}
 set mapping [list \
-    scan_mode_low   INVx1   [list A port:scan_mode] \
-    apb_reset       AOI22x1 [list A1 port:scan_mode A2 port:presetn B1 gate:scan_mode_low \
-                                B2 pin:u_core_registers.u_apb_reset_sync.u_stage1/QN] \
-    core_reset      AOI22x1 [list A1 port:scan_mode A2 port:rst_n B1 gate:scan_mode_low \
-                                B2 pin:u_core_reset_sync.u_stage1/QN] \
-    apb_reset_low   INVx1   [list A gate:apb_reset] \
-    out_of_reset    NOR2x1  [list A gate:apb_reset B gate:core_reset] \
-    upper_zero_high AND3x1  [list A pin:[format $address 11] B pin:[format $address 10] C pin:[format $address 9]] \
-    upper_zero_low  AND3x1  [list A pin:[format $address 8] B pin:[format $address 7] C pin:[format $address 6]] \
-    upper_zero      AND3x1  [list A gate:upper_zero_high B gate:upper_zero_low C pin:[format $address 5]] \
-    address_4       INVx1   [list A pin:[format $address 4]] \
-    request_open    AND3x1  [list A pin:u_core_registers.u_request_sync.u_stage1/QN \
-                                B {pin:u_core_registers.core_acknowledge$_DFFE_PP_/QN} \
-                                C {pin:u_core_registers.awaiting_idle$_DFFE_PP_/QN}] \
-    perform_zero    AND2x2  [list A gate:out_of_reset B gate:upper_zero] \
-    perform_group   AND3x1  [list A gate:request_open B gate:perform_zero C gate:address_4] \
-    write_strobe    NOR2x1  [list A {pin:u_apb_regs.core_write$_DFFE_PP_/QN} \
-                                B {pin:u_apb_regs.core_write_strobe\[0\]$_DFFE_PP_/QN}] \
-    write_group     AND3x1  [list A gate:perform_group B gate:write_strobe C pin:[format $address 3]] \
-    ways_high       NOR3x1  [list A pin:[format $data 5] B pin:[format $data 4] C pin:[format $data 3]] \
-    set_low         NAND3x1 [list A gate:write_group B pin:[format $address 2] C gate:ways_high] \
-    set             NOR2x1  [list A gate:set_low B pin:[format $data 2]] \
-    command_bit     NOR2x1  [list A pin:[format $address 2] B pin:[format $data 2]] \
-    clear           AND2x2  [list A gate:write_group B gate:command_bit] \
-    keep            NOR2x1  [list A pin:$flop/QN B gate:clear] \
-    next            OA21x2  [list A1 gate:set A2 gate:keep B gate:apb_reset_low] \
-    status_bit      NOR2x1  [list A pin:[format $address 3] B pin:$flop/QN] \
-    status_read     AND3x1  [list A gate:perform_group B pin:[format $address 2] C gate:status_bit] \
-    read_data       OR2x2   [list A pin:$read_flop/D B gate:status_read] \
+    upper_low     AND3x1  [list A pin:[format $address 7] B pin:[format $address 6] C pin:[format $address 5]] \
+    command_word  AND3x1  [list A net:eco_c_upper_zero_out B gate:upper_low C net:eco_c_address_4_out] \
+    command_write AND3x1  [list A net:eco_c_perform_out B net:eco_c_write_strobe_out C gate:command_word] \
+    address_2_qn  BUFx2   [list A pin:[format $address 2]] \
+    data_2_qn     BUFx4f  [list A pin:[format $data 2]] \
+    command_bit   NOR2x1  [list A gate:address_2_qn B gate:data_2_qn] \
+    clear         AND3x1  [list A gate:command_write B gate:command_bit C pin:[format $address 3]] \
+    set_low       NAND2x1 [list A net:eco_c_control_read_out B net:eco_c_write_strobe_out] \
+    set           NOR2x1  [list A gate:set_low B net:eco_c_some_way_left_out] \
+    keep          NOR2x1  [list A pin:$flop/QN B gate:clear] \
+    next          OA21x2  [list A1 gate:set A2 gate:keep B net:eco_c_apb_running_out] \
+    refused       INVx1   [list A pin:$flop/QN] \
+    status_term   AND2x2  [list A net:eco_c_status_read_out B gate:refused] \
+    read_data     OR2x2   [list A pin:$read_flop/D B gate:status_term] \
+]
+
+# Loads that move from a weak register output to the spare buffer that it now feeds.
+set moved_loads [list \
+    address_2_qn {u_apb_regs.scratch\[7\]$_DFFE_PP_/SI} \
+    data_2_qn    eco_c_way_disable_next_0/A2 \
 ]
 
 # SPARE CHOICE
@@ -162,6 +162,18 @@ foreach {name cell inputs} $mapping {
         [join [lmap {pin source} $inputs { string cat $pin=[[source_net $source] getName] }] " "]]
 }
 
+foreach {name load} $moved_loads {
+    set slash [string last / $load]
+    set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+    set buffer [[[$block findNet refused_$name] getFirstOutput] getInst]
+    if {[$iterm getNet] ne [[$buffer findITerm A] getNet]} {
+        error "$load is not on the input net of $name"
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet refused_$name]
+    puts "load $load moves to refused_$name"
+}
+
 # The spare flop takes the next state, and the read data flop the read term.
 set flop_data [[$block findInst $flop] findITerm D]
 $flop_data disconnect
@@ -173,7 +185,7 @@ puts "flop $flop: D on refused_next; $read_flop: D on refused_read_data"
 
 # REPORTS
 metal_only edit
-puts "ECO D1 edit: [expr {[llength $mapping] / 3}] spare gates and 1 spare flop used"
+puts "ECO D1 edit: [expr {[llength $mapping] / 3}] spare gates and buffers and 1 spare flop used"
 # The trial mapping on D's placed spares is not timed, since C's parasitics lack D's tie nets.
 if {[setting ECO_D1_TIMED 1]} {
     read_parasitics
