@@ -11,7 +11,7 @@ step() {
   local name=$1 begin verdict
   shift
   begin=$(date +%s)
-  if ${MAKE:-make} --no-print-directory "$@" > "$log_dir/$name.log" 2>&1; then
+  if "$@" > "$log_dir/$name.log" 2>&1; then
     verdict=pass
   else
     verdict=FAIL
@@ -20,8 +20,17 @@ step() {
     | tee -a "$log_dir/steps.txt"
 }
 
+make_step() {
+  local name=$1
+  shift
+  step "$name" ${MAKE:-make} --no-print-directory "$@"
+}
+
+# One sign-off of this design peaks at about 26 GiB (its timing runs six corner and mode sessions at once),
+# so two side by side overrun the machine's 48 GiB: the sign-offs take a lock and run one at a time, and the
+# builds and own checks run beside them.
 level() {
-  step "signoff-$1" signoff-level SIGNOFF_LEVEL="$2"
+  step "signoff-$1" flock "$log_dir/signoff.lock" ${MAKE:-make} --no-print-directory signoff-level SIGNOFF_LEVEL="$2"
 }
 
 # MEMORY
@@ -35,27 +44,27 @@ sampler=$!
 # GRADE
 # The 1 GHz grade shares nothing with the ECOs and runs beside them.
 grade() {
-  step build-fast fast-gds
+  make_step build-fast fast-gds
   level fast uop_cache_fast
-  step checks-fast own-checks-fast
+  make_step checks-fast own-checks-fast
 }
 
 # CHAIN
 # Each ECO times on the sign-off parasitics of the level before it, so it follows that sign-off, while that
-# level's own checks run beside it. D1 times on D's own extraction, so D's sign-off and D1 run side by side.
+# level's own checks run beside it. D1 times on D's own extraction, so D1 is built beside D's sign-off.
 chain() {
-  step build-a build-a
+  make_step build-a build-a
   level a uop_cache
-  step checks-a own-checks-a &
-  step build-b build-b
+  make_step checks-a own-checks-a &
+  make_step build-b build-b
   level b uop_cache_b
-  step checks-b own-checks-b &
-  step build-c build-c
+  make_step checks-b own-checks-b &
+  make_step build-c build-c
   level c uop_cache_c
-  step checks-c own-checks-c &
-  step build-d build-d
-  { level d uop_cache_d; step checks-d own-checks-d; } &
-  { step build-d1 build-d1; level d1 uop_cache_d1; step checks-d1 own-checks-d1; } &
+  make_step checks-c own-checks-c &
+  make_step build-d build-d
+  { level d uop_cache_d; make_step checks-d own-checks-d; } &
+  { make_step build-d1 build-d1; level d1 uop_cache_d1; make_step checks-d1 own-checks-d1; } &
   wait
 }
 
