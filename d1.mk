@@ -160,6 +160,6 @@ d1-bench-cases: $(D1_SOURCES)
 	    || { tail -n 5 $$copy/build.log; exit 1; }; \
 	  echo "$$name:"; \
 	  $(expect_fail) "FAIL bench" -- bash -c "tb/run_bench.sh $$copy/obj/V$(BENCH_TOP) $$copy/logs $(D1_CASE_RUNS) \
-	    | sed 's/BENCH FAIL/FAIL bench/' | tee $$copy/runs.txt; exit \$${PIPESTATUS[0]}" || exit 1; \
+	    | sed -E 's/^(.*)BENCH FAIL(.*)$$/FAIL bench: \\1\\2/' | tee $$copy/runs.txt; exit \$${PIPESTATUS[0]}" || exit 1; \
 	  grep -h "FAIL bench" $$copy/runs.txt | cut -c1-100; \
 	done
