@@ -153,3 +153,24 @@ C7  gating the tag arrays' shared read enable puts a gate on    the read enable 
     the one-cycle next-line loop                                masked at the array's output instead, and its data banks'     bench phase ways (random tag and data of
                                                                 chip enables are held off                                     disabled ways)
 === =========================================================== ============================================================= ===============================================
+
+The plan of revisions D and D1 (Specification of uop_cache, sections Revision D and Revision D1) was reviewed the same way before D's ECO was written.
+The reviewer worked D1's register through each reset alone and in mid-traffic, APB's one access at a time, unused spare flops with scan_en at 0, each keep item of both frozen tables and the wall time of six levels, and found the faults below.
+
+=== =========================================================== ============================================================= ===============================================
+id  failing case                                                fix                                                           covered by
+=== =========================================================== ============================================================= ===============================================
+S1  spare flops load existing clock leaves: two on the leaf of  at most one spare flop a leaf, none on a leaf that clocks a   D's ECO timing at SS and FF on C's sign-off
+    fill_uop[166]'s register add about 5.4 fF and slow every    port register or has an end under 8 ps of hold at either      parasitics (make eco-d) and D's sign-off;
+    sink there by 2 to 3 ps at FF, which takes C's +1.8 ps of   corner before the change; D is timed on C's sign-off          make d-leaf-shift (each touched leaf's
+    hold at FF and +2.6 ps in shift below zero, and D's plan    parasitics and its hold repaired inside the 2%                arrival shift at SS and FF)
+    had no timing step
+S2  D1 cannot be built from one small group: the clear term     every group has three-input AND, NAND and NOR, AO21, AOI22    make eco-d1-trial (D1's mapping on D's placed
+    decodes COMMAND, which C's netlist does not decode, from    and OA21; the core register group has 42 gates and two        spares before D is routed); D1's ECO and its
+    about ten inputs, and needs about 15 cells against a group  flops; D1 was mapped onto D's placed spares before D was      sign-off frozen check with base_layers
+    of four two-input gates, two inverters and one AND-OR gate  routed
+S3  the nearest leaf of a spare flop in the checkpoint queue    a spare flop takes only a register leaf whose buffers reach   make d-spare-leaves (each spare flop's leaf and
+    sits behind an entry's clock gate, so the flop is clocked   clk or pclk with no clock gate between, never an SRAM leaf;   its buffers to the clock port), seen to fail
+    about once in 24 lines and a metal fix that uses it reads   the specification lists each spare flop's leaf                on a copy with a spare flop behind a
+    stale data, and shift cannot show it                                                                                      checkpoint entry's clock gate (make d-cases)
+=== =========================================================== ============================================================= ===============================================

@@ -14,7 +14,7 @@ Figures below were measured on the routed database of Revision A at commit e88db
 Hand-off views
 --------------
 
-``make views`` writes the views of each revision into ``build/views/a`` and ``build/views/b``.
+``make views`` writes the views of each revision into ``build/views/a``, ``b``, ``c``, ``d`` and ``d1``, and those of the grade into ``build/views/fast``.
 
 ===================== ========================================== ==============================================================
 view                  files                                      contents
@@ -278,3 +278,31 @@ IR drop, worst rail                    1.50%
 power at TT, workload                  96.90 mW
 standard cells placed                  52,769 (B: 52,200)
 ====================================== ========================================
+
+Revisions D and D1
+------------------
+
+Revision D is C with spare cells, so that a fix found late can be made in the metal masks alone (Specification of uop_cache, section Revision D).
+Its function, ports, pins, LEF, power grid and straps, outline and clock tree buffers are C's, and no cell of C moves: only its netlist, timing models, SPEF and GDS change, so the chip swaps those files and keeps C's placement, routing channels and supply connections.
+The 707 spare cells sit in 43 groups among the registers, with every input tied low and every output open, so they have no function.
+The 33 spare flops are scan flops in the clk chains, each on an existing register leaf of the clk tree, so the chains are longer (17 chains of 86 to 783 flops, against C's 86 to 779) and the shift pattern count changes with them.
+
+Revision D1 is the first metal-only change on D (Interface of uop_cache, section Revision D1: refused way disable).
+It adds STATUS bit 20, way_disable_refused, a sticky bit that a CONTROL write of all four way_disable bits sets and a COMMAND write of bit 2 clears; the COMMAND bit is new, and bits 31:21 of STATUS still read 0.
+Software that writes CONTROL bits 5:2 can read STATUS bit 20 to learn that the write left way_disable as it was, and must clear it with COMMAND bit 2 before the next such write if it wants to see that one too.
+The bit is reset by presetn alone, as way_disable is.
+D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 32 nets), and V7, M8, V8 and M9 are D's.
+D1's LEF is D's, and its netlist, timing models, SPEF and GDS change.
+
+The timing models of D and D1 are written from their routed databases as C's are; we have not compared their arcs with C's.
+
+====================================== ======================================== ========================================
+figure                                 revision D (run spare1)                  revision D1 (run metal2)
+====================================== ======================================== ========================================
+worst setup slack at SS, func          +44.9 ps                                 +44.9 ps
+worst hold slack at FF, func and shift +2.7 ps and +3.5 ps (10 ps unc.)         +2.5 ps and +3.3 ps (10 ps unc.)
+IR drop, worst rail                    1.50%                                    1.50%
+power at TT, workload                  96.95 mW                                 96.96 mW
+standard cells placed                  53,506 (C: 52,769)                       53,506, D's cells
+scan chains                            17, of 86 to 783 flops (C: 86 to 779)    D's
+====================================== ======================================== ========================================

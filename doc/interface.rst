@@ -348,7 +348,7 @@ With way w disabled in the active mask:
 - no fill is written to way w: the victim is the pseudo-LRU's choice with each tree bit forced away from a disabled way, so the disabled way's pair partner takes its place, and the other pair is used only when both ways of a pair are disabled;
 - no successor pointer names way w, and no pointer write reaches it;
 - a walk clears all four ways;
-- way w's tag array and data banks may return any data, and nothing that they return reaches a port or changes the cache's state.
+- way w's tag array and data banks may return any data, and nothing that they return reaches a valid transfer or changes the cache's state; the rename data outputs may carry it while rename_valid is 0, when they have no defined value.
 
 Reset rules:
 
@@ -388,6 +388,7 @@ STATUS.way_disable_refused is set by a performed CONTROL write under strobe 0 wh
 It is cleared by a performed COMMAND write under strobe 0 with bit 2 set, and a COMMAND write of bits 0 and 2 together starts a walk and clears it.
 A write without strobe 0 leaves it as it was, and so does a CONTROL write with any other value of bits 5:2.
 A write that completes with apb_pslverr has no effect on it.
+STATUS bits 31:21 read 0.
 The bit changes at the clk edge at which the core performs the write, so a STATUS read that follows the write's completion returns the new value.
 
 ================================================== =================================================================

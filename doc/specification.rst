@@ -575,17 +575,16 @@ both resets            0                            0
 Function with a way disabled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A failed macro can return anything, so no read data of a disabled way may reach a valid transfer or the cache's state.
+A failed macro can return anything, so no read data of a disabled way may reach a valid transfer or any state that a later choice reads.
 The mask is applied where the arrays' data enters the logic and where their enables leave it.
 
 =========================== =======================================================================================
 function                    with way w disabled
 =========================== =======================================================================================
 tag compare                 w's valid bit (bit 63 of its entry) reads 0 at the tag array's output, so w never hits
-                            and no field of its entry is selected; the hit way is the first valid and enabled way,
-                            lowest first, whose tag matches
-lookup miss                 stage_way and fetch_way take the lowest enabled way in place of way 0, so no data
-                            of a disabled bank enters the line register; no port shows the way of a miss
+                            and no field of its entry reaches a valid line; the hit way is the first valid and enabled
+                            way, lowest first, whose tag matches
+lookup miss                 stage_way and fetch_way take the lowest enabled way in place of way 0 (below)
 victim                      each tree bit of the pseudo-LRU is forced away from a disabled way (below)
 tag array writes            w's write enable is held off but during a walk, so no fill or pointer write reaches w and
                             the walk still clears all four ways
@@ -601,6 +600,58 @@ The stored victim holds the tree's pair bit and the bit of its own pair.
 If both ways of the stored pair are disabled, the other pair is used and its bit is read from the set's pseudo-LRU at the write address; a disabled way then gives way to its pair partner.
 The pair bit of the tree follows every fetch and fill, so with one pair off the other pair's two ways still alternate by their own tree bit, and with one way off its partner takes every victim of that pair.
 The remapped victim is also what the victim register holds from the cycle after the line closes, so a closed line that waits over a walk takes an enabled way under the new mask.
+
+A lookup that misses still loads stage_way and fetch_way, because both registers load in every cycle.
+B loads way 0 there, and C loads the lowest enabled way.
+No transfer, no valid, ready or miss output, no register that APB reads and no state that a later choice reads shows that way, because each of its readers ignores it or is qualified by a valid bit that the miss leaves at 0.
+Cycles are named as in Pipeline, with I the lookup's compare cycle.
+
+============================ ========== ===========================================================================
+reader                       cycle      why the way of a miss has no effect
+============================ ========== ===========================================================================
+next set, tag read enable    I          no entry is selected, so no pointer is followed and the next set is the
+                                        redirect's, the pending restart's or the current one
+data bank enables            I on       a lookup enables the banks of every enabled way, and stage_way enables a
+                                        bank only together with stage_fetch, which a miss never sets
+pointer training             I          the trained pointer takes hit_way and is written only after a hit, and the
+                                        line before the miss is trained by the restart that later hits
+miss request                 I+1        miss_valid and miss_address carry no way, nor does STATUS.miss_pending
+pointer check                I+1 on     stage_way selects an entry, but a pointer is followed or held only in a
+                                        cycle with a fetched, held or hit line
+fetched line                 I+1        line_new is 0 in I, so fetch_valid and then line_valid stay 0
+pseudo-LRU                   I+1        a fetched line updates the tree of its set only with fetch_valid
+checkpoint queue             I+1        an entry is allocated, and its clock enabled, only with fetch_valid
+verify predictor             I+1 to I+4 table reads and history follow fetch_valid, the way passes the stage registers
+                                        with their valid bits at 0, and next_way is compared only for a valid line
+============================ ========== ===========================================================================
+
+What the remap changes is the source of the registers that load in every cycle, with no enable, and are judged by a valid bit.
+After a miss they load from the arrays of the way that stage_way and fetch_way name, in I+1 and in every idle cycle until the next lookup.
+The fetched line's fields are fetch_address bits 47:8, fetch_count, fetch_taken, fetch_mask, fetch_exit and fetch_pointer.
+With way 0 disabled and no remap, these registers would load from way 0's failed arrays: the line register from data banks whose chip enables are held off, and the fetched line's fields from way 0's tag array with only its valid bit masked.
+
+======================================= =========== ====================================================
+register                                loads from  source
+======================================= =========== ====================================================
+line register, micro-ops and immediates end of I+1  both data banks of fetch_way
+fetched line's fields                   end of I+1  tag entry of stage_way
+line register, address and line fields  end of I+2  the fetched line's fields
+output port register                    end of I+2  the line register, while the port and the output
+                                                    queue are empty
+verify predictor stage registers        end of I+1  the fetched line's fields and fetch_way, one stage a
+                                                    cycle
+======================================= =========== ====================================================
+
+The remap covers a taken miss alone.
+These registers still load a disabled way's arrays, always with their valid bits at 0, in two cases:
+
+- in idle cycles after a walk or a core reset that disables the way that stage_way last took, until the first lookup, because stage_way has no reset and holds over both;
+- after a lookup without a hit in a cycle in which a redirect is accepted, a restart is pending or the core is in reset, because no miss is taken and the lookup selects hit_way, which is way 0 whatever the mask.
+
+The rename data outputs (rename_uop, rename_immediate, rename_address, rename_count, rename_taken, rename_branch_mask and rename_exit) come from the port register.
+In cycles with rename_valid at 0 they can therefore carry a disabled way's data, or the data of the way that a miss selected.
+They have no defined value in those cycles, and the testbench reads them only on a transfer.
+Scan shift shows every register above.
 
 Timing of revision C
 ~~~~~~~~~~~~~~~~~~~~
@@ -625,12 +676,111 @@ shift hold false path from rst_n and presetn         737       749
 The victim remap adds a path from the write address through the pseudo-LRU read and the remapped way to the pointer queue, which is C's worst at SS with +44.9 ps (sign-off, run c1).
 The tag valid mask adds one gate between each tag array's valid bit and the compare, and the next-line loop keeps its one cycle.
 
+Revision D
+----------
+
+Revision D (``uop_cache_d``) is C with spare cells, so that a fix found late can be made in the metal masks alone.
+It has C's function, RTL, bench and targets, and is built as an ECO on C's routed database (``eco/d``), timed on the parasitics of C's sign-off.
+No cell of C moves, and C's macros, pins, outline, power grid and clock tree buffers stay as they are.
+
+Spare group
+~~~~~~~~~~~
+
+C's edit used mostly wide AND-OR gates, and about 17 gates and 29 repair cells a flop, so a group holds what a small change of that kind needs.
+
+============== ===== ===========================================================================
+cell           count reason
+============== ===== ===========================================================================
+SDFHx1         0-1   a register; a scan flop, so that it sits in a chain and shift tests it
+NAND2x1        1     two-input terms in either polarity
+NOR2x1         1
+AND2x2         1
+OR2x2          1
+NAND3x1        1     three-input terms, such as an address decode
+NOR3x1         1
+AND3x1         1
+OR3x1          1
+AO21x1         1     the AND-OR terms of a next state or a read multiplexer
+AOI22x1        1
+OA21x2         1
+INVx1          1     a polarity change
+BUFx2          1     repair of a changed net that is long or loaded
+BUFx4f         1
+TIELOx1        1     ties every input of the group low
+============== ===== ===========================================================================
+
+Every input is tied low through the group's tie cell, and every output is left open, so the spares hold no state that the function reads.
+Gates are marked dont_touch, so that no repair resizes or removes them.
+
+The core register group, at the core side of the APB handshake and the held request (centroid (50.3, 194.6) um), is sized for a new status bit with margin: two flops, eight AND3, eight NOR2, three AND2, three AOI22, two each of NAND2, OR2, NAND3, NOR3, AO21, OA21 and BUFx2, four INVx1, one each of OR3 and BUFx4f, and two tie cells (46 cells).
+
+Grid
+~~~~
+
+Groups follow the registers.
+A 20 um tile of the core that holds at least 150 flops is a register cluster, and gets a group at its flops' centroid (36 groups).
+Elsewhere a 40 um block that holds no cluster and at least 400 standard cells gets one group at its cells' centroid (6 groups).
+No group lies under the soft blockages of the data-bank channel, and the one grid group within 12 um of the core register group gives way to it.
+Each group is legalized into the free sites around its point with every cell of C locked, and ends within 4 um of its centroid.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop takes its clock from an existing leaf net, so that a metal change that uses it needs no clock or chain edit.
+Each adds about 2.7 fF to its leaf, and at FF a leaf driver slows by about 0.4 to 0.6 ps a femtofarad, so a leaf qualifies only if:
+
+- every sink is a register, none of them an SRAM or a clock gate;
+- its buffers lead back to clk or pclk with no clock gate between (so no leaf of a checkpoint entry's clock gates);
+- none of its registers is a port register (captures from a data input or launches to an output through logic alone);
+- every end that it clocks has at least 8 ps of hold at both corners on C's sign-off parasitics, which leaves at least 5 ps after the shift.
+
+A leaf takes at most one spare flop, and no clock buffer is added.
+Each group's flop takes the nearest qualifying leaf of its region's clock within 15 um of the group, and a group with none has no flop.
+Of C's 493 ungated register leaves, 313 clock a port register and 16 have an end under the hold floor, leaving 164 on clk; every pclk leaf clocks the APB port registers, so no spare flop is on pclk.
+Eleven grid groups found no qualifying leaf, and 33 spare flops were placed, two at the core registers.
+The data input of each is tied low, and the flop is stitched into the clk chain in front of the chain flop nearest to it.
+
+================= =================== ================= ===================
+spare flop        leaf net            spare flop        leaf net
+================= =================== ================= ===================
+spare_core_flop_0 clknet_leaf_155_clk spare_20_flop_0   clknet_leaf_193_clk
+spare_core_flop_1 clknet_leaf_158_clk spare_22_flop_0   clknet_leaf_66_clk
+spare_0_flop_0    clknet_leaf_103_clk spare_23_flop_0   clknet_leaf_191_clk
+spare_2_flop_0    clknet_leaf_102_clk spare_24_flop_0   clknet_leaf_83_clk
+spare_3_flop_0    clknet_leaf_113_clk spare_25_flop_0   clknet_leaf_75_clk
+spare_4_flop_0    clknet_leaf_118_clk spare_28_flop_0   clknet_leaf_89_clk
+spare_6_flop_0    clknet_leaf_127_clk spare_29_flop_0   clknet_leaf_91_clk
+spare_7_flop_0    clknet_leaf_245_clk spare_32_flop_0   clknet_leaf_144_clk
+spare_8_flop_0    clknet_leaf_130_clk spare_33_flop_0   clknet_leaf_41_clk
+spare_9_flop_0    clknet_leaf_125_clk spare_34_flop_0   clknet_leaf_49_clk
+spare_10_flop_0   clknet_leaf_349_clk spare_35_flop_0   clknet_leaf_31_clk
+spare_11_flop_0   clknet_leaf_253_clk spare_36_flop_0   clknet_leaf_164_clk
+spare_12_flop_0   clknet_leaf_267_clk spare_37_flop_0   clknet_leaf_479_clk
+spare_13_flop_0   clknet_leaf_362_clk spare_39_flop_0   clknet_leaf_442_clk
+spare_14_flop_0   clknet_leaf_62_clk  spare_40_flop_0   clknet_leaf_452_clk
+spare_15_flop_0   clknet_leaf_63_clk  spare_41_flop_0   clknet_leaf_490_clk
+spare_16_flop_0   clknet_leaf_192_clk
+================= =================== ================= ===================
+
+Cell budget
+~~~~~~~~~~~
+
+The spares and D's repair cells together may add at most 2% of C's standard cells (1,055 of 52,769).
+In run spare1 the 707 spare cells (77.3 um2) and 30 hold delay cells added 737, and utilization rose from 57.2% to 57.4%.
+
+Timing of revision D
+~~~~~~~~~~~~~~~~~~~~
+
+D is closed with B's constraints unchanged, and its spare flops' shift paths are the only new paths.
+Each spare flop sits in front of the chain flop nearest to it, so its QN to SI link is short, and the repair stage pads those ends for hold at FF.
+The leaves that took a spare flop arrive up to 4.4 ps later at SS and 2.5 ps later at FF on sign-off's extraction (run spare1, ``runs/eco_d.rst``), and no port register or end under 8 ps of hold is on them.
+
 Revision D1
 -----------
 
 Revision D1 (``uop_cache_d1``) tells software that a CONTROL write was refused.
 Since C, a write that would set all four way_disable bits leaves them as they were and completes without an error, so firmware could not tell that its write did nothing.
-D1 adds one sticky status bit for it, as a metal-only change on revision D, which is C with spare cells (below).
+D1 adds one sticky status bit for it, as a metal-only change on revision D, which is C with spare cells.
 The RTL change is a patch (``eco/d1/rtl.patch``) that make applies to a copy in ``build/d1`` after C's patches.
 With no CONTROL write that sets all four bits, D1 behaves as C cycle for cycle and STATUS bit 20 reads 0.
 
@@ -660,3 +810,37 @@ presetn alone                          cleared
 rst_n alone                            kept
 both resets                            0
 ====================================== ================================================================
+
+Metal-only build of D1
+~~~~~~~~~~~~~~~~~~~~~~
+
+D1 is built from D's spare cells by changing wires and vias on M1 to M7 alone (``eco/d1``): every cell of D keeps its master, place and orientation, and the fill is D's.
+C's edit left named gates for the core register decode, and D1 reads them: the performed access, the CONTROL and STATUS accesses, the write under strobe 0, the APB reset as the core sees it and the test that keeps one way enabled.
+What they lack, the COMMAND decode and write data bit 2, comes from registers, whose value is their QN inverted.
+The address bit 2 and write data bit 2 registers are SDFHx1 cells whose outputs already stand at about 94 ps at SS, so each feeds a spare buffer that takes over one of its far loads and drives the new ones.
+The core register group builds the change alone, with 14 of its 42 gates and buffers and one of its two flops:
+
+============= ======== =====================================================================================
+cell          type     function
+============= ======== =====================================================================================
+upper_low     AND3x1   address bits 7:5 are 0
+command_word  AND3x1   address bits 11:5 are 0 and bit 4 is 1 (C's upper_zero and address_4)
+command_write AND3x1   a performed write under strobe 0 to words 4 to 7 with that address (C's perform and
+                       write_strobe)
+address_2_qn  BUFx2    address bit 2 inverted; also drives the scan input that it takes over
+data_2_qn     BUFx4f   write data bit 2 inverted; also drives the way_disable[0] next-state input that it takes
+                       over
+command_bit   NOR2x1   address bit 2 and write data bit 2 are 1
+clear         AND3x1   the clear term: a COMMAND write of bit 2 (with address bit 3 at 0)
+set_low       NAND2x1  not a CONTROL write under strobe 0 (C's control_read and write_strobe)
+set           NOR2x1   the set term: that write with bits 5:2 all 1 (C's some_way_left at 0)
+keep          NOR2x1   the bit, unless cleared
+next          OA21x2   next state: set or kept, and no APB reset (C's apb_running)
+refused       INVx1    the bit, from the flop's QN
+status_term   AND2x2   a performed STATUS access with the bit at 1 (C's status_read)
+read_data     OR2x2    bit 20 of the core read data's next state, with the STATUS term added
+============= ======== =====================================================================================
+
+The flop is the core group's spare_core_flop_0, whose data input takes ``next``, and bit 20 of the core read data register takes ``read_data`` in place of its old input, which becomes one of its inputs.
+The added term is 1 only on a performed STATUS access, where C's next state of bit 20 is STATUS bit 20, which is 0, so the OR gives D1's next state in every cycle.
+The mapping was first tried on D's placed spares, before D was routed (``make eco-d1-trial``): a first mapping from registers and ports alone took 24 gates, all from the core group, and is the one that broke the transition limit (``runs/eco_d1.rst``).
