@@ -57,6 +57,13 @@ release3 A make signoff --release at        +53.4     0      +4.5      124      
 release3 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
 release3 C the same run: C, PASS            +44.9     0      +1.8      n/a       0     57.2%
 release3 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+spare1     revision D, spare cells on       +44.9     0      +2.7      n/a       0     57.4%
+           release3's C; whole sign-off,
+           record
+metal1     revision D1 from registers and   n/a       n/a    n/a       n/a       0     57.4%
+           ports; electrical fails
+metal2     revision D1 from C's decode      +44.9     0      +2.5      n/a       0     57.4%
+           gates; whole sign-off, record
 ========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
@@ -108,6 +115,8 @@ Records
   grade and release 1.2 with revision C.
 * ``fast.rst``: the 1 GHz grade, from A's design against its constraints to its sign-off.
 * ``eco_c.rst``: revision C's functional ECO, its edit, cells, timing before and after, and its bench.
+* ``eco_d.rst``: revision D's spare cells, their groups and flops, the touched clock leaves, and D's sign-off.
+* ``eco_d1.rst``: revision D1's metal-only change, its two mappings onto the spares, and its sign-off.
 
 ``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
 wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global

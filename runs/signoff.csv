@@ -59,6 +59,46 @@ uop_cache_c,synth_cells,38452
 uop_cache_c,timed_endpoints,56770
 uop_cache_c,uops_per_ns,6.80272
 uop_cache_c,wire_length_um,635788
+uop_cache_d,bench_cycles,4802
+uop_cache_d,bench_steady_end_ns,4811
+uop_cache_d,bench_steady_start_ns,1283
+uop_cache_d,bench_training_cycles,485
+uop_cache_d,bench_uops_per_cycle,8
+uop_cache_d,cell_area_um2,8668.93
+uop_cache_d,core_area_um2,44279.7
+uop_cache_d,die_area_um2,46166.7
+uop_cache_d,die_aspect,1.13908
+uop_cache_d,excepted_endpoints,5130
+uop_cache_d,exceptions,22
+uop_cache_d,hold_slack_ns,0.00267
+uop_cache_d,max_delays_ns,1.176
+uop_cache_d,period_ns,1.176
+uop_cache_d,power_mw,96.9549
+uop_cache_d,setup_slack_ns,0.044906
+uop_cache_d,synth_cells,38452
+uop_cache_d,timed_endpoints,56836
+uop_cache_d,uops_per_ns,6.80272
+uop_cache_d,wire_length_um,636403
+uop_cache_d1,bench_cycles,4802
+uop_cache_d1,bench_steady_end_ns,4811
+uop_cache_d1,bench_steady_start_ns,1283
+uop_cache_d1,bench_training_cycles,485
+uop_cache_d1,bench_uops_per_cycle,8
+uop_cache_d1,cell_area_um2,8668.93
+uop_cache_d1,core_area_um2,44279.7
+uop_cache_d1,die_area_um2,46166.7
+uop_cache_d1,die_aspect,1.13908
+uop_cache_d1,excepted_endpoints,5136
+uop_cache_d1,exceptions,22
+uop_cache_d1,hold_slack_ns,0.002485
+uop_cache_d1,max_delays_ns,1.176
+uop_cache_d1,period_ns,1.176
+uop_cache_d1,power_mw,96.955
+uop_cache_d1,setup_slack_ns,0.044906
+uop_cache_d1,synth_cells,38221
+uop_cache_d1,timed_endpoints,56838
+uop_cache_d1,uops_per_ns,6.80272
+uop_cache_d1,wire_length_um,636557
 uop_cache_fast,bench_cycles,4850
 uop_cache_fast,bench_steady_end_ns,4095
 uop_cache_fast,bench_steady_start_ns,1095
