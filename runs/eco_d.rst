@@ -112,4 +112,6 @@ running beside it. The third:
 Sign-off's equiv compared D's routed netlist with the synthesized netlist of C's RTL with no entry for the
 spare flops, whose data inputs are tied low and whose outputs reach only the chains. Own checks on spare1's
 build: 17 chains and 12,555 flops shifted, the 33 added flops each in a chain, utilization 57.4%, SLVT 2.3%,
-hold buffers 1.2%, the allowance, the views, and both modes' exceptions as in C.
+hold buffers 1.2%, the allowance, the views, both modes' exceptions as in C, and the flow's equivalence job,
+which proves D's routed netlist equal to the synthesized netlist of C's RTL (``make d-equivalence``). D's RTL,
+bench and four-state check are C's and were not run again.

@@ -88,6 +88,10 @@ hold, shift, FF    +3.5    scan_in[0] to                              +3.3    th
                            u_fill_unit.beat_uop[1][60]/SI
 ================== ======= ========================================== ======= ==========================================
 
+The change's own ends are far from binding. On metal2's sign-off parasitics, in one STA session with B's func
+constraints, the spare flop's data input has +733.7 ps of setup at SS (from the held address, under the pclk
+to clk bound) and +51.3 ps of hold at FF, and bit 20 of the core read data has +555.2 ps and +63.1 ps.
+
 The worst transition is still B's 110 ps pin, IR drop 1.50% on VDD and 1.19% on VSS, power 96.96 mW at TT,
 port register skew 15.6 ps and clock-pin slew 33.1 ps, as in D. The hold ends moved by 0.2 to 3.2 ps with
 no cell changed; their paths do not pass the change, and we read the moves as the new wires' coupling in the
@@ -112,3 +116,10 @@ The bench's 12 runs pass on D1's RTL and both netlists, lines (870 of 870) and b
 covered, and the mutants drawn on D1's patched RTL are caught 30 of 30 and 19 of 20 in control logic. No mutant
 of the draw fell in the new register's logic; the seven broken copies stand in for it. The survivor is C's
 and A's #92, the pointer queue's full check; the bench patch did not add a test for it.
+
+Own checks on metal2's build: 17 chains and 12,555 flops shifted on D1's routed DEF, no unknown control output or
+active mask after both resets (training and resets runs of D1's bench), utilization 57.4%, SLVT 2.3%, hold
+buffers 1.2%, the views, both modes' exceptions, the flow's equivalence job in two steps (D1's routed netlist
+equal to the synthesized netlist of D1's RTL, and that equal to the RTL), and D1's RTL with the bit held at 0
+equal to C's. The bad case of the equivalence job (D's routed netlist against D1's synthesized netlist) was not
+run.
