@@ -13,7 +13,7 @@ The patches
 The RTL patch adds one register and STATUS bit 20 to ``core_registers.sv``; the model patch adds a register
 script of 17 writes with a read of STATUS and CONTROL after each, written to a vector file of its own so that
 C's vectors stay as they are (``make d1-sources`` compares them). The bench patch was written from the
-specification by an engineer who had not read the RTL patch. Its two phases follow the overrides and resets
+specification alone, without the RTL patch. Its two phases follow the overrides and resets
 runs after both resets, so the bench keeps 12 runs, and every performed STATUS read of every run is checked for
 bit 20. Both phases and C's registers phase fail on C's RTL, and each of seven broken copies of D1's RTL
 (``tests/cases/d1``) fails at least one of them (``make d1-bench-cases``).
