@@ -155,7 +155,7 @@ C7  gating the tag arrays' shared read enable puts a gate on    the read enable 
 === =========================================================== ============================================================= ===============================================
 
 The plan of revisions D and D1 (Specification of uop_cache, sections Revision D and Revision D1) was reviewed the same way before D's ECO was written.
-The reviewer worked D1's register through each reset alone and in mid-traffic, APB's one access at a time, unused spare flops with scan_en at 0, each keep item of both frozen tables and the wall time of six levels, and found the faults below.
+The review worked D1's register through each reset alone and in mid-traffic, APB's one access at a time, unused spare flops with scan_en at 0, each keep item of both frozen tables and the wall time of six levels, and found the faults below.
 
 === =========================================================== ============================================================= ===============================================
 id  failing case                                                fix                                                           covered by
