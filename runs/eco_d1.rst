@@ -121,5 +121,5 @@ Own checks on metal2's build: 17 chains and 12,555 flops shifted on D1's routed 
 active mask after both resets (training and resets runs of D1's bench), utilization 57.4%, SLVT 2.3%, hold
 buffers 1.2%, the views, both modes' exceptions, the flow's equivalence job in two steps (D1's routed netlist
 equal to the synthesized netlist of D1's RTL, and that equal to the RTL), and D1's RTL with the bit held at 0
-equal to C's. The bad case of the equivalence job (D's routed netlist against D1's synthesized netlist) was not
-run.
+equal to C's. The equivalence job's bad case, D's routed netlist against D1's synthesized netlist, fails as it
+must (``make d1-equivalence-cases``, 18 minutes, exit 1: not equivalent).
