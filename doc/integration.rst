@@ -115,6 +115,10 @@ FF     164.1 to 193.7 ps 178.6 ps        108.1 to 178.4 ps 28.7 to 30.9 ps
 
 The SRAMs are on the register tree but load it with the clock pin capacitance of their typical-only view.
 
+Hold inside the block is thin in revisions B to D1: its worst func slack at FF is +0.6 to +2.7 ps over the 10 ps uncertainty, each figure from the block's sign-off alone with its own extraction (see each revision's table below).
+Flat timing of the chip, with the chip's clock edges at the pins, its parasitics at the port nets and its own OCV, can read these paths lower; the block has not been timed inside a chip.
+The chip team should time hold at FF flat, or with the block's netlist and SPEF, before it takes the timing models' hold figures as the block's.
+
 Port budgets
 ------------
 
