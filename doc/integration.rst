@@ -3,9 +3,10 @@ Integration notes for uop_cache
 
 uop_cache is the micro-op cache of one core, hardened as a block of 229.32 x 201.32 um in ASAP7 with 19 SRAM macros and about 52,000 standard cells.
 The chip places 96 copies of it.
-We deliver two revisions of the same block.
+The block is delivered in five revisions of the same outline and pins, and a speed grade.
 Revision A is the routed design at the specification's targets.
 Revision B is a timing ECO of A for the tighter hold uncertainty and transition limit of the revised aging guard band, and it keeps A's pins, LEF, power grid and clocks.
+Revisions C, D and D1, and the 1 GHz grade, have sections of their own below.
 
 These notes give what the chip team needs to place, connect, clock, reset, test and power the block.
 What the block does at its ports and registers is specified in Interface of uop_cache.
@@ -271,7 +272,7 @@ What the chip team must add:
 - With bits 5:2 at 0 the block behaves as B in every cycle.
 
 No port is added or removed, and the new registers are internal: the held write data loads from apb_pwdata on pclk, as SCRATCH does, and way_disable and the mask reach apb_prdata only through the core's response register.
-C's timing models are written from C's routed database in the same way as B's; we have not compared their arcs with B's.
+C's timing models are written from C's routed database in the same way as B's; their arcs have not been compared with B's.
 
 ====================================== ========================================
 figure                                 revision C (run c1)
@@ -298,7 +299,7 @@ The bit is reset by presetn alone, as way_disable is.
 D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 32 nets), and V7, M8, V8 and M9 are D's.
 D1's LEF is D's, and its netlist, timing models, SPEF and GDS change.
 
-The timing models of D and D1 are written from their routed databases as C's are; we have not compared their arcs with C's.
+The timing models of D and D1 are written from their routed databases as C's are; their arcs have not been compared with C's.
 
 ====================================== ======================================== ========================================
 figure                                 revision D (run spare1)                  revision D1 (run metal2)

@@ -365,8 +365,8 @@ shift hold false path from rst_n and presetn         737       as above
 The 16 exceptions cover 2,785 endpoints in func and 2,282 in shift, 5,067 when each exception's endpoints are counted on their own.
 Sign-off recorded 22 exceptions, case analysis included, over 5,078 endpoints on the layout of fix1.
 
-We checked the two reset exceptions against the netlist, since they are the widest, and found none kinder than the hardware.
-We propose no change to the constraints.
+The two reset exceptions, the widest, were checked against the netlist, and none is kinder than the hardware.
+The constraints need no change for them.
 
 In func the bound and the hold false path cover the six asynchronous pins of the three reset synchronizers (stage 0 clear and stage 1 set of u_core_reset_sync, u_apb_regs.u_reset_sync and u_core_registers.u_apb_reset_sync), 1,297 flop data pins, four internal pins and the outputs fill_ready, miss_valid, rename_valid and rename_kill_valid (apb_pready for hold too).
 
@@ -382,7 +382,7 @@ In shift the exceptions cover the same six synchronizer pins, 660 data pins of s
 - No path from a reset pin is therefore captured in shift, so 1176 ps is not a requirement there and neither is the shift period. The bound is only stricter than needed.
 - In a capture cycle (scan_mode at 1, scan_en at 0) rst_n does reach flop data pins directly against the test clock. No capture mode is constrained, so that timing is unchecked.
 
-For the record we also timed the reset paths for hold at FF with the hold false path taken back, each reset pin given a minimum input delay of 0 from the mean arrival of clk and of pclk as if a register on either clock drove it, and the routed database extracted with the kit's rules.
+For the record, the reset paths were also timed for hold at FF with the hold false path taken back, each reset pin given a minimum input delay of 0 from the mean arrival of clk and of pclk as if a register on either clock drove it, and the routed database extracted with the kit's rules.
 Only the synchronizers' own pins would miss, which is the case that they are built for.
 
 ===== ============================================= =========================================================
@@ -473,7 +473,7 @@ Revision B takes a hold uncertainty of 10 ps and a transition limit of 110 ps, w
 It is a timing ECO on A's routed database, so the floorplan, pins, grid, clock tree and function above hold for it unchanged.
 
 - Transitions are repaired to 100 ps, 10 ps inside the limit, because each repaired net is routed again after the repair has timed it.
-- Hold ends are padded to the 10 ps uncertainty plus the difference that we measured between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
+- Hold ends are padded to the 10 ps uncertainty plus the measured difference between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
 - On the flow's own extraction sign-off reads ends up to 8.0 ps (FF) and 17.6 ps (SS) worse than the flow does, and margins that large pad far more ends, so the ECO times on the parasitics of A's sign-off run.
 - Cells added and moved together stay within 3% of A's 52,170 standard cells, 1,565 cells; resizing in place does not count.
 

@@ -13,7 +13,7 @@ Bimodal update
 Sign-off's mutant runs simulate the RTL as its netlist reader writes it. There the bimodal row update,
 an indexed part-select write, became a select at a negative offset of a 4-bit value, which simulates as
 zero, so mutants of bimodal entries 1 to 7 were judged on a wrong model and the predictor run had kept to
-entry 0. We wrote the update as one constant-offset write per entry (commit e88db32). The flow's
+entry 0. The update was rewritten as one constant-offset write per entry (commit e88db32). The flow's
 equivalence job then proved the placed netlist of the new RTL equal both to the new RTL and to the RTL
 of 29135b6, and the predictor run now trains and checks all eight entries of its bimodal rows.
 

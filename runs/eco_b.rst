@@ -33,7 +33,7 @@ corner), so the ECO sees the slack that sign-off will read.
   no size does, its far loads go behind a BUFx4 placed halfway, or beside the driver where a macro
   covers that point.
 * Hold (``eco/hold.tcl``): a delay cell goes in front of each short end's own pin, sized to its need. The
-  margin is B's 10 ps plus the correlation that we measured between the flow's timer and sign-off on A's
+  margin is B's 10 ps plus the measured correlation between the flow's timer and sign-off on A's
   layout with the same parasitics: sign-off read input-port paths up to 4.7 ps worse at FF and 10.5 ps
   worse at SS, and register-to-register paths the same. A first try with HB1 delay cells at SRAM pins
   gave 121 to 125 ps transitions there, so a BUFx2 is now the first delay cell.

@@ -63,7 +63,7 @@ hold, shift, FF    +2.6    scan_in[0] to                              +3.5    th
 ================== ======= ========================================== ======= ==========================================
 
 No spare flop is on the leaves of those ends, which are port registers. D's worst hold ends moved by 0.9 to 3.0 ps
-in their favour; we have not traced where that comes from, beyond the new wires beside them in the extraction.
+in their favour; where that comes from has not been traced, beyond the new wires beside them in the extraction.
 
 =============================== ====================== ======================
 figure                          C (release3)           D (spare1)

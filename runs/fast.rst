@@ -2,7 +2,7 @@ Runs fast0 to fast3: the 1 GHz grade
 ====================================
 
 The grade is revision A's RTL, outline, pin map and supply straps closed at a 1000 ps clock with revision B's 10 ps hold uncertainty and 110 ps transition limit (``fast.mk``, ``signoff/uop_cache_fast.toml``).
-We judged each idea after the clock tree and hold repair, on the flow's placement parasitics and the grade's own constraints, before any routing.
+Each idea was judged after the clock tree and hold repair, on the flow's placement parasitics and the grade's own constraints, before any routing.
 The flow's figures come from ``make fast-paths`` (``scripts/grade_paths.tcl``) and the stage logs, and sign-off's from its timing table at SS (``timing/func/SS/sta.tsv``); fast3 is fast2 up to detailed routing.
 Area is cells and taps as ``scripts/utilization.py`` counts them, against A's 8,740 um2 and the 9,580 um2 that 59% of A's core leaves.
 
@@ -73,10 +73,10 @@ With ``ROUTED_REPAIR_PASSES=2`` (``fast.mk``) the routed repair first mends tran
 The netlist and everything up to detailed routing are fast2's.
 The flow's finish report shows no transition violator, setup at +13.6 ps and hold at +10.0 ps, and 9,444 um2 of cells and taps, 704 um2 over A's and 136 um2 under the grade's bound.
 
-``signoff run signoff/uop_cache_fast.toml --record`` on fast3 then passed every check whose line we read: electrical (13 of 13 items), slack (42 of 42), frozen, rtl, equiv, drc, lvs, ir and power.
+``signoff run signoff/uop_cache_fast.toml --record`` on fast3 then passed every check whose line was read: electrical (13 of 13 items), slack (42 of 42), frozen, rtl, equiv, drc, lvs, ir and power.
 Setup at SS was +7.3 ps, on the ready path again, now to a queue entry rather than a port register; 4,313 endpoints had under 176 ps of slack.
 The run wrote the grade's figures to ``runs/signoff.csv`` (setup 7.3 ps, hold 9.2 ps, 115.24 mW, 9,231 um2 of cells without taps).
-Its last lines, the verdict among them, were lost with the machine before we read them.
+Its last lines, the verdict among them, were lost with the machine before they were read.
 Run ``release2`` (``release.rst``) then rebuilt the same grade from a fresh clone at commit 007a478, found every recorded figure again and ended ``SIGNOFF PASS uop_cache_fast: 30 passed`` with the release bars; the paths below are the same in both runs.
 
 ::
@@ -99,4 +99,4 @@ Not done
 --------
 
 - No run tried to place the output queue nearer the rename_ready pin, or to retime any register. Neither was needed once the ready path met, and the ready path is still the thinnest at sign-off.
-- The grade's hold repair inserts about 4,700 delay cells (3.6% of cell area) against A's 1.2%, because hold is repaired to 20 ps (10 ps of uncertainty and 10 ps of margin) with faster cells. We did not try to trade that area.
+- The grade's hold repair inserts about 4,700 delay cells (3.6% of cell area) against A's 1.2%, because hold is repaired to 20 ps (10 ps of uncertainty and 10 ps of margin) with faster cells. No run tried to trade that area.

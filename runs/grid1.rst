@@ -14,7 +14,7 @@ Two things built the drop up, as the voltage map of the check showed:
   across that width, which the core's M5 straps, at a 5.4 um pitch, cross only once or twice a rail.
 * The M8 and M9 mesh at a 16.2 um pitch spreads the current from each bump's feed points poorly.
 
-We tried thirteen grid variants on a copy of the routed database (about 23 s each) before choosing.
+Thirteen grid variants were tried on a copy of the routed database (about 23 s each) before choosing.
 Dense M5 straps over the tag arrays alone brought VDD to 2.00%; the denser M8 and M9 mesh alone to
 2.61%. The kit refuses M8 and M9 straps wider than 2.0 um, and only 1.6 um straps have been through its
 DRC here, so the width stays 1.6 um.

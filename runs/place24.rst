@@ -2,8 +2,8 @@ Placement at checkpoint depth 24
 ================================
 
 The first placement at checkpoint depth 32 held 52,311 cells before the clock tree and hold repair, above
-the planned 50,000 that include them, so the depth was set to 24. We placed the new netlist in the old
-outline and then shrank the core to bring utilization back to 56%.
+the planned 50,000 that include them, so the depth was set to 24. The new netlist was placed in the old
+outline, and the core was then shrunk the core to bring utilization back to 56%.
 
 Result
 ------
@@ -25,7 +25,7 @@ the flow's figure at the slow corner with ideal clocks after detailed placement.
 Outline
 -------
 
-The aspect ratio stays 1.14. We took 3 um off the width and 3 um off the height, because each of them
+The aspect ratio stays 1.14. The width and the height each lost 3 um, because each of them
 binds something:
 
 * The predictor row ends 207.3 um left of the east edge, so the bimodal table, which faces the west edge,

@@ -86,7 +86,7 @@ release bars with nothing open, and the record check compared 20 figures of each
     make signoff: 8553 s, commit 007a478
 
 Revision A's routed DEF from this run is byte for byte the one that release 1.0's commit 501164a builds:
-we rebuilt A to ``14_final.def`` in a second fresh clone of 501164a and compared the two files with
+A was rebuilt to ``14_final.def`` in a second fresh clone of 501164a and the two files compared with
 ``cmp``.
 
 Every own check of the three passed. A's and B's came out as in release1 above; the grade's:

@@ -7,8 +7,8 @@ checks (``signoff run ... --only slack,electrical,clocks``).
 
 A first attempt stopped at fill. The router left two M4 spacing markers where wires reach the top pins of
 u_tagged1 and u_tagged2, whose top edges the target banks abutted, and the filler step stopped with
-``DPL-0050`` (no fillers for the SLVT rows). We moved the target row 1.08 um up and gave each threshold
-its own fillers, and the pass below routed with no marker.
+``DPL-0050`` (no fillers for the SLVT rows). The target row moved 1.08 um up and each threshold
+got its own fillers, and the pass below routed with no marker.
 
 Flow figures
 ------------

@@ -1,7 +1,7 @@
 Whole sign-off of the routed block
 ==================================
 
-We ran every check of the sign-off command on the layout of ``route2`` (``signoff run
+Every check of the sign-off command ran on the layout of ``route2`` (``signoff run
 signoff/uop_cache.toml --out build/signoff/full --record``), twice. The figures below are from the second
 run, which took 44 minutes. Its figures are recorded in ``runs/signoff.csv``.
 
@@ -52,7 +52,7 @@ Second run
             fail pending/all: nothing fails under the pending row uop_cache:mutants:all: remove the row
     SIGNOFF FAIL uop_cache (not signed off): 25 passed; failed: mutants; open: power, ir
 
-The bench had caught up with the mutants between the two runs, so the only failure was our own pending
+The bench had caught up with the mutants between the two runs, so the only failure was the project's own pending
 row for them, which is now removed. Power and IR drop stay open in ``signoff/pending``. With the row
 removed the run would end OPEN. That run was not made.
 
@@ -75,7 +75,7 @@ wire length            620,839 um, M2 to M7
 Third run
 ---------
 
-With the mutant row removed we ran the whole sign-off again on the same layout (``--out
+With the mutant row removed, the whole sign-off ran again on the same layout (``--out
 build/signoff/full3 --record``, 46 minutes). It ended OPEN, with only power and IR drop open:
 
 ::
@@ -103,7 +103,7 @@ is a miss as well as open.
 Power and IR drop, estimated
 ----------------------------
 
-To see the IR drop at all, we ran power and ir once (``--only power,ir``) on a scratch copy of the
+To see the IR drop at all, power and ir ran once (``--only power,ir``) on a scratch copy of the
 configuration whose limits gave the two macros 0.01 mW in place of 0.0. This is no sign-off result.
 
 * Power was 95.4 mW, 78.6 mW of it in the macros, from the Liberty views and the specification's
