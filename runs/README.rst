@@ -8,67 +8,74 @@ and the flow's otherwise. Area is utilization as ``scripts/utilization.py`` give
 macros over the core of 44,280 um2, or 45,552 um2 before ``place24``). Overflow is the number of gcell
 edges over their adjusted capacity after global routing, and DRC the router's markers.
 
-========== ================================ ========= ====== ========= ========= ===== ======
-run        stage reached                    WNS (ps)  TNS    hold (ps) overflow  DRC   area
-========== ================================ ========= ====== ========= ========= ===== ======
-place32    detailed placement, depth 32     +74.7     0      n/a       n/a       n/a   56.4%
-place24    detailed placement, depth 24     +56.8     0      n/a       n/a       n/a   56.0%
-route1     routed; slack, electrical,       +44.3     0      -72.0     99        0     57.0%
-           clocks checked
-route2     routed; slack, electrical        +62.9     0      +5.2      125       0     56.9%
-           checked
-signoff    route2's layout; whole sign-off  +62.9     0      +5.2      125       0     56.9%
-           (power and IR drop open)
-grid1      routed, denser grid; whole       +58.7     0      +9.0      122       0     56.8%
-           sign-off (power and IR open)
-fix1       RTL of the second review's       +53.4     0      +4.5      124       0     57.1%
-           fixes; whole sign-off (power
-           and IR open)
-a1p        fix1's layout from the RTL of    +53.4     0      +4.5      124       n/a   57.1%
-           e88db32; power, IR, timing
-b0         fix1's layout judged against     +53.4     0      -0.5      n/a       n/a   57.1%
-           revision B's limits
-b3         revision B ECO on fix1's layout  +53.4     0      +0.6      n/a       0     57.1%
-record1 A  make signoff at d31635f: A       +53.4     0      +4.5      124       0     57.1%
-           rebuilt, whole sign-off PASS
-record1 B  the same run: B's ECO, whole     +53.4     0      +0.6      n/a       0     57.1%
-           sign-off PASS
-release1 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
-           501164a: A, PASS (release 1.0)
-release1 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
-fast0      A's placed design against the    -126.9    -178.0 n/a       n/a       n/a   57.1%
-           1 GHz grade's constraints
-fast1      grade, synthesized for 1000 ps,  -46.2     -65.1  +10.0     136       n/a   58.5%
-           to global route
-fast2      grade, rename_ready last;        +4.1      0      +9.0      97        0     58.7%
-           sign-off; electrical fails
-fast3      grade, routed repair in two      +7.3      0      +9.2      97        0     58.7%
-           passes; whole sign-off, record
-release2 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
-           007a478: A, PASS (release 1.1)
-release2 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
-release2 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
-c1         revision C ECO on release2's B;  +44.9     0      +1.8      n/a       0     57.2%
-           whole sign-off, record
-c2         c1's layout, C's final bench;    n/a       n/a    n/a       n/a       n/a   57.2%
-           mutants, coverage, gatesim
-release3 A make signoff --release at        +53.4     0      +4.5      124       0     57.1%
-           083bd36: A, PASS (release 1.2)
-release3 B the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
-release3 C the same run: C, PASS            +44.9     0      +1.8      n/a       0     57.2%
-release3 F the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
-spare1     revision D, spare cells on       +44.9     0      +2.7      n/a       0     57.4%
-           release3's C; whole sign-off,
-           record
-metal1     revision D1 from registers and   n/a       n/a    n/a       n/a       0     57.4%
-           ports; electrical fails
-metal2     revision D1 from C's decode      +44.9     0      +2.5      n/a       0     57.4%
-           gates; whole sign-off, record
-========== ================================ ========= ====== ========= ========= ===== ======
+=========== ================================ ========= ====== ========= ========= ===== ======
+run         stage reached                    WNS (ps)  TNS    hold (ps) overflow  DRC   area
+=========== ================================ ========= ====== ========= ========= ===== ======
+place32     detailed placement, depth 32     +74.7     0      n/a       n/a       n/a   56.4%
+place24     detailed placement, depth 24     +56.8     0      n/a       n/a       n/a   56.0%
+route1      routed; slack, electrical,       +44.3     0      -72.0     99        0     57.0%
+            clocks checked
+route2      routed; slack, electrical        +62.9     0      +5.2      125       0     56.9%
+            checked
+signoff     route2's layout; whole sign-off  +62.9     0      +5.2      125       0     56.9%
+            (power and IR drop open)
+grid1       routed, denser grid; whole       +58.7     0      +9.0      122       0     56.8%
+            sign-off (power and IR open)
+fix1        RTL of the second review's       +53.4     0      +4.5      124       0     57.1%
+            fixes; whole sign-off (power
+            and IR open)
+a1p         fix1's layout from the RTL of    +53.4     0      +4.5      124       n/a   57.1%
+            e88db32; power, IR, timing
+b0          fix1's layout judged against     +53.4     0      -0.5      n/a       n/a   57.1%
+            revision B's limits
+b3          revision B ECO on fix1's layout  +53.4     0      +0.6      n/a       0     57.1%
+record1 A   make signoff at d31635f: A       +53.4     0      +4.5      124       0     57.1%
+            rebuilt, whole sign-off PASS
+record1 B   the same run: B's ECO, whole     +53.4     0      +0.6      n/a       0     57.1%
+            sign-off PASS
+release1 A  make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+            501164a: A, PASS (release 1.0)
+release1 B  the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+fast0       A's placed design against the    -126.9    -178.0 n/a       n/a       n/a   57.1%
+            1 GHz grade's constraints
+fast1       grade, synthesized for 1000 ps,  -46.2     -65.1  +10.0     136       n/a   58.5%
+            to global route
+fast2       grade, rename_ready last;        +4.1      0      +9.0      97        0     58.7%
+            sign-off; electrical fails
+fast3       grade, routed repair in two      +7.3      0      +9.2      97        0     58.7%
+            passes; whole sign-off, record
+release2 A  make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+            007a478: A, PASS (release 1.1)
+release2 B  the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+release2 F  the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+c1          revision C ECO on release2's B;  +44.9     0      +1.8      n/a       0     57.2%
+            whole sign-off, record
+c2          c1's layout, C's final bench;    n/a       n/a    n/a       n/a       n/a   57.2%
+            mutants, coverage, gatesim
+release3 A  make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+            083bd36: A, PASS (release 1.2)
+release3 B  the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+release3 C  the same run: C, PASS            +44.9     0      +1.8      n/a       0     57.2%
+release3 F  the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+spare1      revision D, spare cells on       +44.9     0      +2.7      n/a       0     57.4%
+            release3's C; whole sign-off,
+            record
+metal1      revision D1 from registers and   n/a       n/a    n/a       n/a       0     57.4%
+            ports; electrical fails
+metal2      revision D1 from C's decode      +44.9     0      +2.5      n/a       0     57.4%
+            gates; whole sign-off, record
+release4 A  make signoff --release at        +53.4     0      +4.5      124       0     57.1%
+            cf50373: A, PASS (release 1.3)
+release4 B  the same run: B, PASS            +53.4     0      +0.6      n/a       0     57.1%
+release4 C  the same run: C, PASS            +44.9     0      +1.8      n/a       0     57.2%
+release4 D  the same run: D, PASS            +44.9     0      +2.7      n/a       0     57.4%
+release4 D1 the same run: D1, PASS           +44.9     0      +2.5      n/a       0     57.4%
+release4 F  the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+=========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
 of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
-Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1`` and
+Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1``, the B to D1 rows of ``release3`` and ``release4``, ``spare1``, ``metal2`` and
 the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
 only the nets that they touch, so they have no global-route overflow of their own.
 

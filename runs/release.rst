@@ -5,7 +5,8 @@ Each run is one ``make signoff`` in a fresh clone with an empty ``build/``: revi
 GDS, A's whole sign-off and own checks and views, the ECO to revision B on A's routed database and the
 parasitics of A's sign-off, then B's whole sign-off and own checks and views. From release 1.1 on, the
 run then builds the 1 GHz grade from synthesis to GDS and runs its whole sign-off and own checks and
-views, one sign-off at a time.
+views, one sign-off at a time. Release 1.2 added the ECO to revision C, and release 1.3 the ECOs to
+revisions D and D1, each on the database and sign-off parasitics of the level before it.
 
 record1
 -------
@@ -187,3 +188,126 @@ control logic.
 
 Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, the
 proof of the reset exceptions (``make reset-static``), and the bad cases of the equivalence jobs.
+
+release4
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit cf50373, in a fresh clone with an empty ``build/``
+(``build/`` a link to an empty folder): 14,356 s (239 minutes) of wall time, exit 0, peak memory
+27.4 GiB of the machine's 47 GiB, on 15 cores. This is release 1.3. The run rebuilt revision A, ran the ECOs
+to B, C and D each on the sign-off parasitics of the level before it, and D1's metal-only ECO on D's database
+beside D's sign-off, and built the 1 GHz grade beside the chain; the six sign-offs ran one at a time. Every
+sign-off ran with the release bars and compared its 20 figures with ``runs/signoff.csv`` (record), and the lock
+check compared the limits with the locked ones:
+
+::
+
+    SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_d1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: 14356 s, peak memory 27.4 GiB
+    make signoff: 18 of 18 steps passed, 0 not recorded
+    make signoff: commit cf50373
+
+The steps, from ``build/signoff/logs/steps.txt`` (a sign-off's time counts from the moment that it asked for
+the one sign-off slot, so it includes the wait for the sign-off before it):
+
+::
+
+    build-a      pass     194 s  from      0 s
+    build-fast   pass     323 s  from      0 s
+    signoff-a    pass    2068 s  from    194 s
+    build-b      pass      82 s  from   2262 s
+    checks-a     pass     269 s  from   2262 s
+    signoff-fast pass    4344 s  from    323 s
+    checks-fast  pass     353 s  from   4667 s
+    signoff-b    pass    4425 s  from   2344 s
+    checks-b     pass     146 s  from   6769 s
+    build-c      pass     150 s  from   6769 s
+    signoff-c    pass    2435 s  from   6919 s
+    build-d      pass     169 s  from   9354 s
+    checks-c     pass     240 s  from   9354 s
+    build-d1     pass     113 s  from   9523 s
+    signoff-d    pass    2442 s  from   9523 s
+    checks-d     pass     346 s  from  11965 s
+    signoff-d1   pass    4420 s  from   9636 s
+    checks-d1    pass     300 s  from  14056 s
+
+The six sign-offs themselves ran 2,068 s (A), 2,405 s (the grade), 2,102 s (B), 2,435 s (C), 2,442 s (D) and
+2,091 s (D1), 13,543 s of the 14,356; the rest is A's build before the first sign-off and D1's own checks
+after the last. The peak of 27.4 GiB is the machine's used memory, sampled every 10 s
+(``build/signoff/logs/memory.txt``).
+
+A's routed DEF, B's final DEF and C's final DEF are release 1.2's byte for byte. Release 1.2's build folder was
+not on this machine, so commit 083bd36 was checked out in a second clone and A rebuilt there from scratch
+(``make gds``); B and C were rebuilt there with release 1.2's targets (``make eco`` and ``make c-synth eco-c``) on
+copies of this run's A and B sign-off parasitics, and the three pairs compared with ``cmp``. Their SHA-256 sums,
+for later releases:
+
+======================= ================================================================
+file                    SHA-256
+======================= ================================================================
+A ``flow/14_final.def`` e2ef76cb079c2a76a6c070b944fea9e3ff0bb71398e19a7e1dc87ff713e39a95
+B ``eco/5_final.def``   d42d2cde7a41e89391e688c71a0e3394293f272f262c41fcc0d18aebd3d3b4e2
+C ``eco_c/final.def``   62d7b994ee3f11229e2ff7e79413bc663462ec8640775c362567ca343e26a886
+D ``eco_d/final.def``   daec96173fd89ce0d14793f59b2e86bd9cd37ec1e346c389be659d2ba5d58cdc
+D1 ``eco_d1/final.def`` 7d6b55846f279f5833d5e6f333f53b307669b0a8680bd3d8c8f52a03c910ddcf
+======================= ================================================================
+
+Every own check of the six levels passed (``checks-*`` in the steps). Those of D and D1:
+
+=============================== ===================================================== =====================================================
+check                           revision D                                            revision D1
+=============================== ===================================================== =====================================================
+scan shift                      17 chains, 12,555 flops, no error; 33 added flops,    17 chains, 12,555 flops, no error
+                                none removed
+spare flop leaves               33 spare flops on 33 leaves, each reached from its    D's
+                                clock port through buffers alone; the gated-leaf
+                                case fails as it must
+leaf arrival shift              33 leaves, at most 4.4 ps at SS and 2.5 ps at FF      n/a (no clock change)
+four-state simulation           C's RTL and bench, not run again                      training and resets: 0 unknown core and APB samples
+routed design checks            utilization 57.4%, SLVT 2.3%, hold buffers 1.2%,      utilization 57.4%, SLVT 2.3%, hold buffers 1.2%,
+                                floorplan                                             floorplan
+ECO allowance                   737 added and 0 moved, 737 of 1,055; every one of     n/a (sign-off's frozen base_layers: 0 changes)
+                                C's 52,769 cells in place; 19 of 19 macros
+D1 trial mapping                the change built from the core register group         n/a
+hold endpoints                  reports in func and shift at FF (worst 1.98 and       reports in func and shift at FF
+                                3.07 ps, own timer)
+timing exceptions               func and shift, each matching                         func and shift, each matching
+equivalence (flow's job)        routed netlist equal to the synthesized netlist of    routed netlist equal to the synthesized netlist of
+                                C's RTL                                               D1's RTL, and that equal to the RTL
+RTL equivalence                 D's RTL is C's                                        D1's RTL with the bit held at 0 equal to C's
+hand-off views                  11 views, models at SS, TT and FF                     11 views, models at SS, TT and FF
+=============================== ===================================================== =====================================================
+
+D's and D1's sign-offs, from ``build/signoff/uop_cache_d/report.json`` and ``uop_cache_d1/report.json``:
+
+::
+
+    D   setup/func/SS   0.044906 ns, u_fill_unit.write_address[3]$_DFFE_PP_/QN to u_pointer_update.count[2]$_DFF_P_/D
+        setup/shift/SS  0.27083 ns, rst_n to u_verify_predictor.history[17]$_DFFE_PP_/D
+        hold/func/FF    0.00267 ns, fill_uop[166] to u_fill_unit.beat_uop[0][166]$_DFFE_PP_/D
+        hold/shift/FF   0.003465 ns, scan_in[0] to u_fill_unit.beat_uop[1][60]$_DFFE_PP_/SI
+        slew/func/SS    0 pins over; worst load_slew4173/A 0.11 ns (at most 0.11)
+        drop/VDD        1.4957 % (at most 3);  drop/VSS 1.1941 % (at most 3)
+        power           96.95 mW on the run test=workload, mode func, corner TT
+        frozen          ports, pins, outline, clock_tree, placement, V7, M8, V8, M9: 0 changes
+        mutants         30 of 30 caught, 19 of 20 in control logic
+    D1  setup/func/SS   0.044906 ns, u_fill_unit.write_address[3]$_DFFE_PP_/QN to u_pointer_update.count[2]$_DFF_P_/D
+        setup/shift/SS  0.27083 ns, rst_n to u_verify_predictor.history[17]$_DFFE_PP_/D
+        hold/func/FF    0.002485 ns, fill_uop[166] to u_fill_unit.beat_uop[0][166]$_DFFE_PP_/D
+        hold/shift/FF   0.00328 ns, scan_in[0] to u_fill_unit.beat_uop[1][60]$_DFFE_PP_/SI
+        slew/func/SS    0 pins over; worst load_slew4173/A 0.11 ns (at most 0.11)
+        drop/VDD        1.4957 % (at most 3);  drop/VSS 1.1941 % (at most 3)
+        power           96.96 mW on the run test=workload, mode func, corner TT
+        frozen          ports, pins, outline, clock_tree, base_layers, V7, M8, V8, M9: 0 changes
+        mutants         30 of 30 caught, 19 of 20 in control logic
+
+Every figure equals run spare1's (D, ``eco_d.rst``) and metal2's (D1, ``eco_d1.rst``) within the record check.
+
+Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, the
+proof of the reset exceptions (``make reset-static``), the bad cases of the equivalence jobs, and D's bench,
+which is C's.
