@@ -124,9 +124,83 @@ Records
 * ``eco_c.rst``: revision C's functional ECO, its edit, cells, timing before and after, and its bench.
 * ``eco_d.rst``: revision D's spare cells, their groups and flops, the touched clock leaves, and D's sign-off.
 * ``eco_d1.rst``: revision D1's metal-only change, its two mappings onto the spares, and its sign-off.
+* ``status.rst``: what is released, closed and open at each level, the sources of the README's figures, and
+  what a later metal-only change on D needs from the spare cells.
 
 ``layout.png`` is the placement of revision A's final layout, with each SRAM outlined and named by its
 wrapper and the pins on their edges (``make picture``); ``congestion.png`` is its gcell usage after global
 routing (``make congestion-map``). Both were drawn from the layout of ``a1p``, which the release runs
 rebuild unchanged. ``layout_fast.png`` is the same picture of the grade's final layout from run
 ``release2`` (``make fast-picture``).
+
+Commands
+--------
+
+Every run is made by one of these commands. ``build/`` holds every result and is never committed.
+
+========================== ===========================================================================
+command                    what it does
+========================== ===========================================================================
+``make ci``                the test command: sign-off of lock, design, bench, mutants and coverage; the
+                           flow through detailed placement with its stops; equivalence; early sign-off;
+                           floorplan checks and the bad cases of every own check; the bench at
+                           checkpoint depths 32 and 48; the same flow, stops, floorplan and utilization
+                           checks, equivalence and early sign-off for the 1 GHz grade, the proof
+                           that the grade's RTL equals A's, and revision C's patches applied with no
+                           fuzz and its patched bench with mutants and coverage, and the same for
+                           revision D1's patches after C's
+``make signoff``           revision A from a clean build to GDS, then revision B by the ECO, C by its
+                           ECO on B, D by its spare-cell ECO on C, D1 by its metal-only ECO on D, and
+                           the 1 GHz grade from synthesis to GDS, each with its whole sign-off and own
+                           checks; builds and own checks run side by side and the sign-offs one at a
+                           time (``scripts/signoff_steps.sh``); only SIGNOFF PASS of all six passes
+                           (``SIGNOFF_FLAGS=--record`` or ``--release`` as needed)
+``make bench``             every bench run in Verilator
+``make place``             synthesis to detailed placement
+``make route gds``         clock tree, hold repair, routing, fill and GDS of revision A
+``make picture``           the placement picture of revision A (``layout.png``)
+``make fast-place``        the 1 GHz grade, synthesized for 1000 ps with its own design file and
+                           constraints and A's pin map, to detailed placement in ``build/fast``; then
+                           ``make fast-route fast-gds``; ``fast.mk`` lists the grade's own checks
+``make fast-paths``        the worst path of each class that binds the grade, at a stage of its flow
+``make rtl-equivalence``   a proof that the grade's RTL equals A's, register by register
+``make eco``               revision B's ECO on A's routed database into ``build/eco``; with
+                           ``SPEF_DIR=build/signoff/uop_cache/parasitics`` it times on A's sign-off
+                           extraction, as make signoff does
+``make c-sources``         revision C's RTL, bench and model: the released ones with the patches of
+                           ``eco/c`` applied to copies in ``build/c``, and the bench's vectors
+``make eco-c``             revision C's ECO on B's routed database into ``build/eco_c``; with
+                           ``ECO_C_SPEF_DIR=build/signoff/uop_cache_b/parasitics`` it times on B's
+                           sign-off extraction, as make signoff does; ``c.mk`` lists C's own checks
+``make c-rtl-equivalence`` a proof that C's RTL with way_disable and the active mask held at 0 equals
+                           A's, register by register
+``make eco-d``             revision D's spare cells on C's routed database into ``build/eco_d``; with
+                           ``ECO_D_SPEF_DIR`` it times on a sign-off extraction of C; ``d.mk`` lists
+                           D's own checks
+``make d1-sources``        revision D1's RTL, bench and model: C's patched copies with the patches of
+                           ``eco/d1`` applied after C's, in ``build/d1``
+``make eco-d1``            revision D1's metal-only change on D's routed database into ``build/eco_d1``;
+                           ``make eco-d1-trial`` maps it onto D's placed spares; ``d1.mk`` lists D1's
+                           own checks, the RTL proof and the bench's bad cases
+``make views``             the hand-off views of the five revisions and the grade into
+                           ``build/views/a``, ``b``, ``c``, ``d``, ``d1`` and ``fast``
+``make scan-shift``        shift simulation through all 17 scan chains
+``make four-state``        four-state simulation with no unknown control output after reset
+``make eco-allowance``     cells added, resized, changed in Vt and moved by the ECO against 3%, and
+                           every macro in place
+``make exceptions``        the endpoints that each timing exception covers, by mode
+``make congestion``        global-route overflow by layer; ``make congestion-map`` draws it
+``make hold-endpoints``    the 20 worst hold endpoints of each mode at FF
+``make reset-static``      a proof that each reset pin is static but at its synchronizers in func and
+                           shift, as the reset exceptions assume
+========================== ===========================================================================
+
+CI takes A and the grade through detailed placement only. It leaves out their clock trees, routing and
+GDS, the ECOs to revisions B, C, D and D1, every whole sign-off, and the own checks that read a routed
+layout or run long: scan shift, four-state simulation, routed checks, congestion, views, the exception
+count, hold endpoints, the spare flops' leaves and arrival shifts, the reset proof, the RTL proofs of C and
+D1 against their bases, D1's trial mapping and bench cases, and the bad cases of the equivalence jobs. For
+revisions C and D1 it applies the patches with no fuzz, D1's after C's, and runs each patched bench with
+its mutants and coverage. D's bench is C's, so it is not run again. ``make signoff`` runs all of them but
+the reset proof and the bad cases, apart from those of D's leaf and allowance checks. CI took 1,010 s at
+e4ab0c3 and 1,017 s at 814c5ec before it.

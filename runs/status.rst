@@ -1,0 +1,176 @@
+Status of uop_cache
+===================
+
+Revisions A, B, C, D and D1 of uop_cache and the 1 GHz grade are signed off and released.
+Revision E, an all-layer ECO on D1 with hold margin for flat chip timing, a capture test mode and D's spares restored, is not yet built or signed off.
+
+Releases
+--------
+
+Release 1.3 is commit cf50373 (tag ``release-1.3``).
+Release 1.2, commit 083bd36, held A, B, C and the grade, release 1.1, commit 007a478, held A, B and the grade, and release 1.0, commit 501164a, held A and B.
+
+In run ``release4``, one clean ``make signoff`` of commit cf50373 with the release bars (14,356 s, peak memory 27.4 GiB), sign-off ended SIGNOFF PASS for ``uop_cache`` (revision A, 29 checks), ``uop_cache_b`` (B, 30), ``uop_cache_c`` (C, 30), ``uop_cache_d`` (D, 30), ``uop_cache_d1`` (D1, 30) and ``uop_cache_fast`` (the grade, 30).
+Every own check of all six passed, and nothing is pending in ``signoff/pending``.
+A's routed DEF and B's and C's final DEFs from that run are release 1.2's byte for byte, compared with a rebuild of commit 083bd36 on the same machine (``release.rst``, section release4, which gives their SHA-256 sums).
+
+The RTL of A, B and the grade is frozen at commit 29135b6.
+It changed since only at e88db32, where the bimodal update was recoded and proved equal to the frozen RTL.
+The grade's one source of its own, ``rtl/fast/line_output.sv``, is proved equal to it register by register.
+C's RTL is A's with the patch ``eco/c/rtl.patch``, D's is C's, and D1's is C's with ``eco/d1/rtl.patch``.
+
+Figures and their sources
+-------------------------
+
+Every measured figure in the targets tables of the README comes from run ``release4``, and every one is within sign-off's record check of ``signoff.csv``.
+Where the source is the bench or the specification, the figure is the same for every configuration, because they share the function at the ports.
+Skew at the port registers and insertion delay at each corner are sign-off's clock figures and the views' latency reports (Integration notes for uop_cache, section Clocks).
+
+=============================== ======================================
+target                          source
+=============================== ======================================
+setup, core clock               sign-off slack, func
+setup, APB clock and scan shift sign-off slack, shift
+hold at FF and SS               sign-off slack, both modes
+maximum transition              sign-off electrical
+SLVT share of cells             make routed-checks
+hold buffers, share of area     make routed-checks
+static IR drop per rail         sign-off ir (estimate)
+power at TT, workload           sign-off power (estimate)
+cells added and moved           sign-off frozen, make eco-allowance
+next-line loop in one cycle     sign-off slack
+line leaves after its index     specification, bench
+override after the line's fetch specification, bench
+peak delivery                   bench workload
+utilization                     sign-off placement, make routed-checks
+cell and tap area               make routed-checks
+die area                        sign-off goals
+die aspect                      sign-off goals, frozen
+placed cells                    sign-off placement
+port register skew              sign-off clocks
+clock-pin slew at TT            sign-off clocks
+mutants caught                  sign-off mutants
+line and branch coverage        sign-off coverage
+DRC, LVS, routing markers       sign-off drc, lvs, routing
+=============================== ======================================
+
+Closed
+------
+
+- The RTL at full size, with its specification, interface, design review and integration notes in ``doc/``.
+- The self-checking testbench. Its 12 runs pass on the RTL and on the synthesized and routed netlists of all five revisions and the grade, and at checkpoint depths 24, 32 and 48. Lines and branches are fully covered. Of the mutants, 30 of 30 over all modules and 19 of 20 in control logic are caught on A's, C's, D1's and the grade's RTL. The backpressure run holds rename_ready low while the output queue moves up, which catches the grade's former survivor (bit 66 of queue entry 1 stuck at 1 as it shifts into entry 0), and the walk run requests walks with a line in its write window and beats queued.
+- Equivalence of the five revisions' and the grade's netlists with their RTL (sign-off's equiv and rtl, and the flow's equivalence job), crossings, structure, DRC, LVS, routing, placement, the power grid, power and IR drop, and timing in both modes at SS, TT and FF.
+- Revision B, a scripted ECO on A's routed database (``eco/``) that adds 30 cells and moves 31 against an allowance of 1,565, with macros, pins, outline, clock tree, logic and the grid-only layers unchanged (``eco_b.rst``).
+- The timing exceptions, tabulated by mode in the specification, with a proof that both resets are static but at their synchronizers in func and shift (``make reset-static``).
+- The 1 GHz grade. It has A's function, outline, pin map and M8 and M9 supply straps (sign-off's frozen check against A's routed layout), and is synthesized for 1000 ps with rename_ready as the last select of each output-queue register. Setup is +7.3 ps at SS and the next-line loop +79.8 ps, 704 of the 840 um2 that A's outline leaves are spent, and SLVT is 20.7% of cells (``fast.rst``).
+- Revision C, way disable as a functional ECO on B's routed database (``eco/c``), specified in the specification's and the interface's Revision C sections. The edit adds 12 flops and 204 gates by query on register, port and pin names, and the stages add 569 cells and move 21 against an allowance of 1,566, with B's ports, pins, outline, clock tree and grid-only layers unchanged (``eco_c.rst``). The patched bench appends C's four phases to four released runs, so that the 12 released runs still run unchanged. C's RTL with way_disable and the mask held at 0 is proved equal to A's (``make c-rtl-equivalence``).
+- Revision D, 707 spare cells in 43 groups on a grid that follows the register clusters, with a larger group at the core registers. They are added by an ECO on C's routed database (``eco/d``) with 30 hold delay cells, 737 of the 1,055 that 2% of C's cells allows, and no cell of C moved. Its 33 spare flops are scan flops in the clk chains, each on its own ungated register leaf with no port register and at least 8 ps of hold, and the leaves' arrivals moved by at most 4.4 ps at SS and 2.5 ps at FF (``eco_d.rst``).
+- Revision D1, the sticky STATUS bit 20 for a refused way-disable write, as RTL, model and bench patches after C's (``eco/d1``). It is built from 14 spare gates and buffers and one spare flop of D by rewiring 32 nets on M1 to M7 (153.8 um of wire), with every cell and the fill of D in place (sign-off's frozen base_layers). The bench's two D1 phases follow two released runs and fail on seven broken copies of the RTL, and D1's RTL with the bit held at 0 is proved equal to C's (``eco_d1.rst``).
+- The project's own checks of the five revisions and the grade: shift through all 17 scan chains, four-state simulation with no unknown control output after reset, utilization, cell mix and hold-buffer share, the floorplan targets, the ECO allowance, the hand-off views and the timing-exception count, each seen to fail on its bad cases in ``tests/cases``.
+
+Open
+----
+
+These items are listed because no check fails on them.
+
+Mutant survivor
+~~~~~~~~~~~~~~~
+
+One control mutant survives, within the bar, on A's and on C's RTL: the pointer queue's full check.
+Its only effect is on a fifth queued pointer write, which needs confidence raises every cycle while fill writes hold the tag write port, and those writes only raise a confidence from 2 to 3, which fetch follows alike.
+No test has shown an output that it changes.
+
+Walk timing
+~~~~~~~~~~~
+
+The walk run takes the walk to start with the first stretch of 12 cycles with fill_ready at 0.
+A trace (not part of the bench) showed about 30% of its 48 trial walks landing in a write window with beats queued.
+The bench accepts either order near the request and does not require a line filled after the walk to be found.
+
+Capture mode
+~~~~~~~~~~~~
+
+No capture mode is constrained in revisions A to D1 or the grade.
+In a capture cycle (scan_mode 1, scan_en 0) rst_n reaches flop data pins directly, and that timing is unchecked.
+Revision E's limits add the capture mode.
+
+Thin hold and transition in B and C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold at FF in func is +0.6 ps in revision B and +1.8 ps in C, and B's worst transition, kept by C, is 109.9 ps against 110 ps.
+Neither ECO bought margin beyond the measured flow-to-sign-off correlation.
+Plain ``make eco``, without A's sign-off parasitics, times on the flow's own extraction and adds 524 cells and moves 39 (1.08%), still inside the allowance.
+
+Lookup miss way in C
+~~~~~~~~~~~~~~~~~~~~
+
+No bench run can show the way that a lookup miss selects in C, and a copy of C's RTL that keeps way 0 passes every run.
+The specification traces every reader of that way and states why none shows it (section Function with a way disabled).
+The rename data outputs, which have no defined value while rename_valid is 0, can carry it then, and the remap covers a taken miss alone.
+The miss way rests on sign-off's equiv and rtl of C's netlist against its RTL.
+
+C's bench phases
+~~~~~~~~~~~~~~~~
+
+C's bench phases rely on a hand-kept list of bench variables that the restart between the released test and C's phase resets.
+The trace comparison that showed each phase equal to its own run is not part of the bench.
+
+Equivalence of C in two steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's equivalence job compares C's routed netlist with the synthesized netlist of C's RTL, and that netlist with the RTL.
+The equivalence checker found no relation between the registers of the edited netlist and the RTL in one step within 1,200 s (``eco_c.rst``, section Equivalence).
+
+Length of make signoff
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the six sign-offs one at a time, because one sign-off of this design peaks at about 26 GiB and a second one beside it ran the 48 GiB machine out of memory.
+With the builds and own checks beside them, release 1.3 took 14,356 s (3.99 hours), 44 s inside the four aimed at, and the sign-offs alone took 13,543 s of it.
+A slower machine of the same size would overrun the aim.
+
+D1's mutants and bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+D1's mutants are drawn by sign-off over all of D1's RTL, and no mutant of the draw fell in the new register's logic.
+The seven broken copies of ``make d1-bench-cases`` stand in for them.
+The bench sees the bit only through STATUS reads after a write completes, so a bit that changed one cycle late would pass.
+
+Hold moves in D and D1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold in D and D1 moved by 0.2 to 3.2 ps on paths that neither change touches.
+It has not been traced beyond the new wires in the extraction (``eco_d.rst``, section Run spare1, and ``eco_d1.rst``, section Run metal2: C's decode gates and two spare buffers).
+
+Spare flops
+~~~~~~~~~~~
+
+No spare flop is on pclk, since every pclk leaf clocks an APB port register.
+Eleven of D's 42 grid groups found no qualifying clk leaf within 15 um and have no spare flop (``eco_d.rst``, section The groups).
+
+Congestion
+~~~~~~~~~~
+
+Global routing leaves 124 gcells over capacity, 122 of them on M6 at the edges of the data banks' columns, which detailed routing clears with no marker (``closure.rst``, section Congestion).
+
+DRC windows
+~~~~~~~~~~~
+
+Sign-off's DRC ran the deck on 97 of the die's 483 windows, as it does by default.
+
+The grade
+~~~~~~~~~
+
+- The grade's ready path is its thinnest: +7.3 ps at SS from rename_ready to an output-queue entry. At SS, 4,313 register endpoints have under 176 ps, 2,887 of them from rename_ready. No run placed the queue nearer the pin (``fast.rst``, section Not done).
+- The grade's hold repair spends 3.6% of its cell area on delay cells against A's 1.2%, and its hold at FF is +9.2 ps.
+- The grade's global routing leaves 97 gcells over capacity, 87 on M6, under A's 124.
+
+Metal-only changes
+------------------
+
+A later fix on D must be built from D's spare cells, with every cell and the fill in place and new wires and vias on M1 to M7 only, as D1 was.
+From the spare cells it needs:
+
+- gates of the types it maps to near the registers that it reads. The core register group holds 42 gates and buffers and two flops, and each of the other 42 groups 14 gates and buffers and at most one flop (Specification of uop_cache, section Revision D).
+- a spare flop for each new register, already on an ungated clk leaf and in a chain, so that no clock or scan edit is needed. Its data input is then moved off the tie net.
+- a spare buffer for every weak register output that it loads. A single new load about 8 um from an SDFHx1 output that stood at 93 ps added 20 to 35 ps at SS (run ``metal1``), so such an output hands a far load to the buffer, which drives the new ones.
+- nets with names to connect to. Synthesized logic has none that stay meaningful, so a change reads register outputs (QN, inverted) or the named gates of C's edit.
