@@ -37,9 +37,11 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off views of one revision: present, not empty, and "
                                      "each timing model at its named corner.")
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--capture", action="store_true", help="the revision also has a capture mode")
     args = parser.parse_args()
 
-    names = OTHER_VIEWS + [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    modes = [f"{DESIGN}_capture.sdc"] if args.capture else []
+    names = OTHER_VIEWS + modes + [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     faults = []
     for name in names:
         path = args.folder / name
