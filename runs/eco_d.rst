@@ -63,7 +63,7 @@ hold, shift, FF    +2.6    scan_in[0] to                              +3.5    th
 ================== ======= ========================================== ======= ==========================================
 
 No spare flop is on the leaves of those ends, which are port registers. D's worst hold ends moved by 0.9 to 3.0 ps
-in their favour; where that comes from has not been traced, beyond the new wires beside them in the extraction.
+in their favour, with nothing changed on their paths (section Hold moves on unchanged paths).
 
 =============================== ====================== ======================
 figure                          C (release3)           D (spare1)
@@ -115,3 +115,87 @@ build: 17 chains and 12,555 flops shifted, the 33 added flops each in a chain, u
 hold buffers 1.2%, the allowance, the views, both modes' exceptions as in C, and the flow's equivalence job,
 which proves D's routed netlist equal to the synthesized netlist of C's RTL (``make d-equivalence``). D's RTL,
 bench and four-state check are C's and were not run again.
+
+Hold moves on unchanged paths
+-----------------------------
+
+In release 1.3 (run ``release4``) hold slack moved between C and D on paths that have no added cell and no changed
+connection. We read release4's sign-off outputs of C and D: the hold slack of every end and the path reports under
+``timing/``, the extracted parasitics (one extraction, which sign-off reads at all three corners) and both final
+DEFs. To split each path into its terms, we ran sign-off's timing again in openroad, on sign-off's own layout
+database and parasitics of each level with ``constraints/func_b.sdc`` and ``shift_b.sdc`` and ``clock_tree_built``
+set, and reported the worst hold path to every end whose slack moved by 0.2 ps or more: 4,738 ends in func at FF,
+5,774 in func at SS and 3,385 in shift at FF. Each of these slacks equals sign-off's within 0.001 ps. A session in
+the layout tool was not used, because there the port budgets took another reference register and the hold cell
+``hold18811`` timed 0.35 ps faster than in sign-off.
+
+The port budgets count from the clock pin of the register whose arrival, midway between early and late, lies
+nearest the mean over clk's register sinks (``at_mean_arrival`` in the SDC). D's 33 spare flops and the shifted
+leaves moved that mean from 190.97 to 191.07 ps at FF and from 325.93 to 326.11 ps at SS, so another register
+became the nearest:
+
+- at FF, ``u_next_line.lookup_address[25]`` in C and ``u_line_output.entry[3][174]`` in D, with early arrivals of
+  177.551 and 178.464 ps
+- at SS, ``u_checkpoint_queue.g_entry[16].provider_row_q[20]`` in C and ``u_verify_predictor.second_plain_end`` in D,
+  with early arrivals of 298.841 and 301.918 ps
+
+The midway arrivals of each pair differ by under 0.2 ps, but the two registers sit on different branches of the
+tree, and their early arrivals lie at different distances below the midway ones (13.42 and 12.61 ps at FF). Hold from
+every input port on clk therefore starts 0.913 ps later at FF and 3.077 ps later at SS, and hold to every output
+port on clk is required that much later, in both modes. The pclk ports kept their reference register.
+This is the whole move of the three worst hold ends in the table above (``fill_uop[166]``, ``retire_target[19]``,
+``scan_in[0]``), whose data paths, capture clocks and library hold times changed by at most 0.06 ps. D1's
+sign-off reports show a third reference register (``u_fill_unit.buffer_uop[4][10]`` at FF,
+``u_checkpoint_queue.g_entry[13].history_q[52]`` at SS), 0.2 ps earlier at FF and 3.1 ps earlier at SS than D's,
+and the same required times on those ends, whose slacks moved by -0.185 and -3.140 ps from D to D1. In a session
+on D1's sign-off database and parasitics the mean moved by only 0.001 ps at each corner, enough to change the
+nearest register. D1's paths were read from its reports and not traced.
+
+The largest move in func at FF on a path with no added cell, no changed connection and no rerouted net is
++1.518 ps, from ``fill_kind[7]`` to ``u_fill_unit.beat_kind[1][7]/D`` (from +10.384 to +11.902 ps, and +4.367 ps at
+SS). The twin end ``beat_kind[0][7]`` moves by the same amount. The path's cells, connections and routing are the
+same in both DEFs. Of the move, 0.913 ps is the port reference. The other 0.605 ps comes from the new clock branch
+of ``clknet_leaf_31_clk`` to ``spare_35_flop_0/CLK``:
+
+- The branch runs on M4 two tracks from ``net138`` (``input138/Y`` to ``_63381_/B1`` and ``_63373_/B1``) for 4.3 um,
+  at y 134.75 um from x 14.17 to 18.49 um. In D's extraction ``net138`` has 0.208 fF of coupling to
+  ``clknet_leaf_31_clk`` and none in C's. Its total capacitance rose from 2.952 to 3.076 fF, while its resistance
+  (635.6 ohm, 9 segments) did not change.
+- ``clknet_6_2__f_clk``, which feeds leaf 31 and the capture leaf 35, gained 0.091 fF of coupling to the same
+  branch, and the capture clock arrives 0.039 ps later.
+
+Stage delays of that path in func at FF, on each level's sign-off parasitics from release4:
+
+=================================================== ========= ========= ========
+term                                                C (ps)    D (ps)    change
+=================================================== ========= ========= ========
+launch, reference clock pin (early)                 177.551   178.464   +0.913
+``fill_kind[7]`` input to ``input138/A``            0.914     0.914     0
+``input138`` (HB2xp67), load 3.556 and 3.681 fF     31.689    32.083    +0.394
+``net138`` wire to ``_63381_/B1``                   1.294     1.344     +0.050
+``_63381_`` (AO32x1), input slew 32.9 and 33.9 ps   18.890    19.089    +0.199
+``_37830_`` wire to the D pin                       0.038     0.038     0
+data arrival                                        230.376   231.933   +1.557
+capture clock at ``beat_kind[1][7]/CLK``            203.216   203.255   +0.039
+uncertainty and library hold time                   16.776    16.776    0
+hold slack                                          +10.384   +11.902   +1.518
+=================================================== ========= ========= ========
+
+Metal fill plays no part, because the final DEF has no fill and sign-off extracts from a database read from that
+DEF. No cell on the path changed size or threshold voltage.
+
+We traced two paths stage by stage (the one above and ``fill_uop[166]`` to ``u_fill_unit.beat_uop[0][166]/D``) and
+split two more into their terms (``retire_target[19]`` at SS and ``scan_in[0]`` in shift). The 4,738 ends that moved
+in func at FF were sorted by the largest term of each path's change, without tracing each one:
+
+- 2,789 have a spare flop on their launch or capture leaf (section The touched leaves)
+- 1,393 are port paths, and every one has the 0.913 ps reference move (764 from inputs, 629 to outputs)
+- 48 pass a spare or repair cell or a rewired scan net
+- 104 have a different worst path in D
+- 404 are register paths with the same cells and clock pins in both. In 71 the largest term is a data net's coupling
+  to D's new or rewired nets, in 6 the router's detour of a data net (``_09186_`` gained 0.204 fF and 90 ohm, and its
+  end ``u_checkpoint_queue.g_entry[12].target_row_q[60]/SI`` moved +1.020 ps), in 13 coupling to other neighbours,
+  and in 314 the clock arrival terms.
+
+Port hold figures can therefore move with any change that adds clock sinks or shifts their arrival, whatever happens
+on the ports' own paths. Here the step was 0.9 ps at FF and 3.1 ps at SS. TT and shift at SS were not run again.

@@ -94,8 +94,9 @@ to clk bound) and +51.3 ps of hold at FF, and bit 20 of the core read data has +
 
 The worst transition is still B's 110 ps pin, IR drop 1.50% on VDD and 1.19% on VSS, power 96.96 mW at TT,
 port register skew 15.6 ps and clock-pin slew 33.1 ps, as in D. The hold ends moved by 0.2 to 3.2 ps with
-no cell changed; their paths do not pass the change, and the moves are read as the new wires' coupling in the
-extraction, which has not been traced.
+no cell changed, and their paths do not pass the change. The worst port ends moved because the port budgets'
+reference register changed once more, by 0.2 ps at FF and 3.1 ps at SS (``runs/eco_d.rst``, Hold moves on
+unchanged paths); D1's other moved paths were not traced.
 
 Sign-off of run metal2, whole, with ``--record``:
 

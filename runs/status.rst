@@ -139,7 +139,8 @@ Hold moves in D and D1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Hold in D and D1 moved by 0.2 to 3.2 ps on paths that neither change touches.
-It has not been traced beyond the new wires in the extraction (``eco_d.rst``, section Run spare1, and ``eco_d1.rst``, section Run metal2: C's decode gates and two spare buffers).
+The port ends moved because the port budgets count from the register nearest the mean clock arrival, and D's spare flops moved that mean enough to pick another register, 0.9 ps later at FF and 3.1 ps at SS; one register path gained 0.6 ps from a spare flop's new clock wire beside its data net (``eco_d.rst``, section Hold moves on unchanged paths).
+Any change that adds clock sinks can move every port's hold figure so, and D1's moved paths other than the port ends were not traced.
 
 Spare flops
 ~~~~~~~~~~~
