@@ -13,11 +13,12 @@ FINAL_TARGET ?= gds
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each step runs in its own make call with its log in $(CI_DIR), and every step runs even after a failure.
-# D1's sources follow C's, which they build on. The second phase reads the placed design of the first, and
-# its two groups share no folder.
-CI_PHASE_1 = ci-place ci-signoff ci-depths ci-c+ci-d1
+# C's and D1's sources are made in one group only, because every call of their rules writes and removes the
+# same temporary file of C's patch checksums. The first phase makes both and their netlists, and the second
+# reads them and the placed design. No two groups of a phase write to one folder.
+CI_PHASE_1 = ci-place+ci-early-b ci-signoff ci-depths ci-c+ci-netlists
 CI_PHASE_2 = flow-stops+ci-equivalence+ci-checks+flow-stop-cases+ci-fast-place+ci-fast-equivalence+ci-fast-checks+ci-fast-early \
-    ci-early
+    ci-early ci-d1 ci-early-c+ci-early-d ci-early-d1+ci-early-e
 CI_STEPS = $(subst +, ,$(CI_PHASE_1) $(CI_PHASE_2))
 
 .PHONY: ci $(CI_STEPS) flow-stops flow-stop-cases scan-shift scan-shift-cases signoff
@@ -69,6 +70,28 @@ ci-fast-early:
 
 ci-fast-checks:
 	$(MAKE) --no-print-directory fast-checks $(CI_FAST)
+
+# EARLY SIGN-OFF OF THE ECO LEVELS
+# B keeps A's netlist, placement and taps, so B's constraints are judged on the placed design of ci-place.
+# That costs no synthesis, and the taps and stitched chains are judged too. CI places none of the other
+# levels, so they are judged on their synthesized netlists without taps: C and D on C's, D1 and E on D1's.
+ci-netlists:
+	$(MAKE) --no-print-directory c-synth d1-synth
+
+ci-early-b:
+	signoff run signoff/uop_cache_b.toml --early $(CI_FLOW_DIR)/9_detail_place.def --out build/signoff/ci_early_b
+
+ci-early-c:
+	signoff run signoff/uop_cache_c.toml --early $(C_DIR)/synth.v --out build/signoff/ci_early_c
+
+ci-early-d:
+	signoff run signoff/uop_cache_d.toml --early $(C_DIR)/synth.v --out build/signoff/ci_early_d
+
+ci-early-d1:
+	signoff run signoff/uop_cache_d1.toml --early $(D1_DIR)/synth.v --out build/signoff/ci_early_d1
+
+ci-early-e:
+	signoff run signoff/uop_cache_e.toml --early $(D1_DIR)/synth.v --out build/signoff/ci_early_e
 
 # FLOW STOPS
 # The placed design is held to its constraints in each mode, its macros to legal places and every cell to
