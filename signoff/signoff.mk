@@ -265,10 +265,11 @@ HOLD_RUN ?= build/signoff/uop_cache
 HOLD_DB ?= $(BUILD_DIR)/14_final.odb
 HOLD_SDC_DIR ?= constraints
 HOLD_SUFFIX ?=
+HOLD_MODES ?= func shift
 .PHONY: hold-endpoints
 hold-endpoints: SHELL = /bin/bash
 hold-endpoints:
-	for mode in func shift; do \
+	for mode in $(HOLD_MODES); do \
 	  HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_RUN)/parasitics/FF.spef HOLD_SDC=$(HOLD_SDC_DIR)/$${mode}$(HOLD_SUFFIX).sdc \
 	    $(LAYOUT) scripts/hold_endpoints.tcl > $(HOLD_RUN)/hold_endpoints_$$mode.log 2>&1 || exit 1; \
 	  echo "mode $$mode"; grep -A22 '^Startpoint' $(HOLD_RUN)/hold_endpoints_$$mode.log; \
