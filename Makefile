@@ -7,9 +7,11 @@ include eco/eco.mk
 include eco/c/eco.mk
 include eco/d/eco.mk
 include eco/d1/eco.mk
+include eco/e/eco.mk
 include c.mk
 include d.mk
 include d1.mk
+include e.mk
 
 # Plain make builds the placed design.
 .DEFAULT_GOAL := place

@@ -29,7 +29,7 @@ sdc = ["constraints/capture_b.sdc"]
 start = "$eco_d1/final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_core_flop_e0"]
+except = ["spare_core_flop_2"]
 reason = """revision E is an all-layer change on revision D1's routed block: it adds hold delay cells and spare
 cells and keeps the macros, pins, outline, power grid and clock tree. The spare flop that replaces the one D1
 used joins a register leaf of the clock tree, as D's spare flops do."""
