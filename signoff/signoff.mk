@@ -151,9 +151,10 @@ scan-shift-cases: $(SCAN_DIR)/placed.v
 # Every level from a clean build to GDS, its sign-off, own checks and views: revision A; B by the ECO on A's
 # routed database with the parasitics that A's sign-off extracted; C from its patched sources by the ECO on
 # B's routed database with B's sign-off parasitics; D by the spare-cell ECO on C's with C's sign-off
-# parasitics; D1 from its patched sources by the metal-only ECO on D's; and the 1 GHz grade from synthesis.
-# scripts/signoff_steps.sh runs the steps below side by side where their inputs allow, and a verdict other
-# than SIGNOFF PASS fails its step. Every step runs even after a failure.
+# parasitics; D1 from its patched sources by the metal-only ECO on D's; E by the ECO on D1's with D1's
+# sign-off parasitics; and the 1 GHz grade from synthesis. scripts/signoff_steps.sh runs the steps below side
+# by side where their inputs and the machine's memory allow, and a verdict other than SIGNOFF PASS fails its
+# step. Every step runs even after a failure.
 # SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
@@ -176,6 +177,9 @@ own_checks_d = d-scan-shift d-routed-checks eco-d-allowance d-hold-endpoints d-e
 own_checks_d1 = d1-scan-shift d1-four-state d1-routed-checks d1-hold-endpoints d1-exceptions d1-equivalence \
     d1-rtl-equivalence views-d1
 
+own_checks_e = e-scan-shift e-routed-checks eco-e-allowance e-hold-endpoints e-hold-margin e-exceptions \
+    e-equivalence e-reset-proofs views-e
+
 own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
     views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints
 
@@ -186,10 +190,12 @@ SIGNOFF_DIRS = build/flow build/eco build/signoff/uop_cache build/signoff/uop_ca
     $(C_EQUIVALENCE_DIR)_synthesis build/exceptions_c $(C_ZERO_DIR) build/rtl_equivalence_c \
     $(ECO_D_DIR) build/signoff/uop_cache_d $(D_SCAN_DIR) $(D_EQUIVALENCE_DIR) build/exceptions_d $(ECO_D1_TRIAL_DIR) \
     $(D1_DIR) $(ECO_D1_DIR) build/signoff/uop_cache_d1 $(D1_SCAN_DIR) $(D1_FOUR_STATE_DIR) $(D1_EQUIVALENCE_DIR) \
-    $(D1_EQUIVALENCE_DIR)_synthesis build/exceptions_d1 $(D1_ZERO_DIR) $(D1_RTL_EQUIVALENCE_DIR)
+    $(D1_EQUIVALENCE_DIR)_synthesis build/exceptions_d1 $(D1_ZERO_DIR) $(D1_RTL_EQUIVALENCE_DIR) \
+    $(ECO_E_DIR) build/signoff/uop_cache_e $(E_SCAN_DIR) $(E_EQUIVALENCE_DIR) build/exceptions_e $(MARGIN_DIR) \
+    build/reset_static_e build/reset_deselect_e
 
-.PHONY: signoff signoff-level build-a build-b build-c build-d build-d1 own-checks-a own-checks-b own-checks-c \
-    own-checks-d own-checks-d1 own-checks-fast
+.PHONY: signoff signoff-level build-a build-b build-c build-d build-d1 build-e own-checks-a own-checks-b \
+    own-checks-c own-checks-d own-checks-d1 own-checks-e own-checks-fast
 
 signoff:
 	rm -rf $(SIGNOFF_DIRS)
@@ -220,6 +226,9 @@ build-d1:
 	$(MAKE) --no-print-directory d1-synth
 	$(MAKE) --no-print-directory eco-d1
 
+build-e:
+	$(MAKE) --no-print-directory eco-e ECO_E_SPEF_DIR=build/signoff/uop_cache_d1/parasitics
+
 own-checks-a:
 	$(MAKE) --no-print-directory -k $(own_checks_a)
 
@@ -234,6 +243,9 @@ own-checks-d:
 
 own-checks-d1:
 	$(MAKE) --no-print-directory -k $(own_checks_d1)
+
+own-checks-e:
+	$(MAKE) --no-print-directory -k $(own_checks_e)
 
 own-checks-fast:
 	$(MAKE) --no-print-directory -k $(own_checks_fast)
@@ -250,9 +262,12 @@ exceptions = mkdir -p $(EXCEPTIONS_DIR) && EXCEPTIONS_DB=$(1) EXCEPTIONS_MODE=$(
 
 .PHONY: exceptions exceptions-cases
 
+EXCEPTIONS_MODES ?= func shift
+exceptions: SHELL = /bin/bash
 exceptions: $(EXCEPTIONS_DB) scripts/exceptions.tcl
-	$(call exceptions,$<,func,constraints/func$(EXCEPTIONS_SUFFIX).sdc)
-	$(call exceptions,$<,shift,constraints/shift$(EXCEPTIONS_SUFFIX).sdc)
+	for mode in $(EXCEPTIONS_MODES); do \
+	  ( $(call exceptions,$<,$$mode,constraints/$${mode}$(EXCEPTIONS_SUFFIX).sdc) ) || exit 1; \
+	done
 
 # The count must fail on an exception that covers nothing and on a line that cannot be read.
 exceptions-cases: $(EXCEPTIONS_DB) scripts/exceptions.tcl
@@ -290,3 +305,21 @@ reset-static:
 
 reset-static-cases:
 	$(expect_fail) "capture rst_n: a cut pin changes" -- $(call reset_static,capture,capture)
+
+# The synchronizers' own reset and set pins carry no hold check in capture and shift. That holds only while
+# scan_mode deselects their outputs: with it at 1, neither stage's QN may reach a register, macro or output
+# pin, stage 1 D aside, nor leave one unknown while it is unknown. In func the stages drive the resets, so
+# both proofs must fail there.
+RESET_DESELECT_DIR ?= build/reset_deselect
+RESET_DESELECT_NETLIST ?= build/eco_e/final.v
+reset_deselect = python3 scripts/reset_deselect.py $(RESET_DESELECT_NETLIST) $(RESET_DESELECT_DIR)/$(1) \
+    --flow $(FLOW_HOME) $(foreach mode,$(2),--mode $(mode)) $(3)
+.PHONY: reset-deselect reset-deselect-cases
+reset-deselect:
+	$(call reset_deselect,modes,capture shift)
+
+reset-deselect-cases:
+	$(expect_fail) "func u_core_reset_sync: stage outputs reach cut pins" -- \
+	    $(call reset_deselect,func_miter,func,--check miter)
+	$(expect_fail) "func u_core_reset_sync: unknown stage outputs reach cut pins" -- \
+	    $(call reset_deselect,func_unknown,func,--check unknown)
