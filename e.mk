@@ -50,7 +50,7 @@ e-hold-margin:
 # The count must fail where the parasitics are missing.
 e-hold-margin-cases:
 	$(expect_fail) "no file build/missing/parasitics/FF.spef" -- $(MAKE) --no-print-directory e-hold-margin \
-	    MARGIN_DB=$(ECO_D1_FINAL).odb MARGIN_RUN=build/missing MARGIN_DIR=build/hold_margin_cases
+	    MARGIN_DB=$(ECO_E_FINAL).odb MARGIN_RUN=build/missing MARGIN_DIR=build/hold_margin_cases
 
 # E's routed netlist against the synthesized netlist of D1's RTL, which D1's own checks hold to the RTL.
 e-equivalence: d1-synth

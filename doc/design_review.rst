@@ -174,3 +174,28 @@ S3  the nearest leaf of a spare flop in the checkpoint queue    a spare flop tak
     about once in 24 lines and a metal fix that uses it reads   the specification lists each spare flop's leaf                on a copy with a spare flop behind a
     stale data, and shift cannot show it                                                                                      checkpoint entry's clock gate (make d-cases)
 === =========================================================== ============================================================= ===============================================
+
+The plan of revision E (Specification of uop_cache, section Revision E) was reviewed the same way before its constraints and ECO were written.
+The review worked each reset through the capture mode's bypasses into both clock domains, the crossing bounds with tester-driven ports, and the reset crossing entries mode by mode, and found the faults below.
+
+=== =========================================================== ============================================================= ===============================================
+id  failing case                                                fix                                                           covered by
+=== =========================================================== ============================================================= ===============================================
+R39 in capture presetn reaches clk registers (way_disable, the  the crossing bounds of capture start at each clock's          E's sign-off (sdc, constrained, slack and
+    refused bit, the handshake's core half) through the core    registers, not at the clock; each reset is an input of both   exceptions in capture); the exceptions table by
+    domain's bypass; as a pclk input with a 4 ns budget it      clocks with a 4 ns budget, held for hold against the clock    mode (make e-exceptions)
+    falls under func's pclk to clk bound of 1176 ps (about -3.0 that captures it, since a capture cycle pulses one clock
+    ns at SS), whose hold false path drops the check that
+    capture should add; rst_n reaches the APB domain's copy
+    alike
+R40 reset hold in capture at FF from the tester's minimum of 0: the synchronizers' clear and set pins carry no hold check in  E's hold in capture at FF and SS (sign-off);
+    removal at u_core_reset_sync.u_stage0 misses by about 49    capture, with a proof that scan_mode deselects their outputs; the count of short ends on D1's sign-off
+    ps, and the resets' data-pin ends were expected a few ps    each reset is padded once, on its capture leg from its input  parasitics (runs/eco_e.rst); make reset-
+    short of the 6 ps goal; padding each of about 1,300 ends    buffer to its bypass mux, where an end is short               deselect and its failing case with scan_mode at
+    would spend most of the allowance and slow functional next-                                                               0
+    state paths
+R41 D1's reset crossing entries have no modes, so sign-off      the reset crossings are judged in func and shift, and capture E's sign-off, crossings in every mode
+    judges capture too, where the bypass carries raw rst_n to   has its own entry for both resets with its reason
+    about 1,300 flop data pins and presetn to way_disable; the
+    reset scheme's rule fails
+=== =========================================================== ============================================================= ===============================================

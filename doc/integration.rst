@@ -3,10 +3,11 @@ Integration notes for uop_cache
 
 uop_cache is the micro-op cache of one core, hardened as a block of 229.32 x 201.32 um in ASAP7 with 19 SRAM macros and about 52,000 standard cells.
 The chip places 96 copies of it.
-The block is delivered in five revisions of the same outline and pins, and a speed grade.
+The block is delivered in six revisions of the same outline and pins, and a speed grade.
 Revision A is the routed design at the specification's targets.
 Revision B is a timing ECO of A for the tighter hold uncertainty and transition limit of the revised aging guard band, and it keeps A's pins, LEF, power grid and clocks.
-Revisions C, D and D1, and the 1 GHz grade, have sections of their own below.
+Revisions C, D, D1 and E, and the 1 GHz grade, have sections of their own below.
+A chip that times the block flat and tests it should take revision E (section Revision E).
 
 These notes give what the chip team needs to place, connect, clock, reset, test and power the block.
 What the block does at its ports and registers is specified in Interface of uop_cache.
@@ -15,7 +16,7 @@ Figures below were measured on the routed database of Revision A at commit e88db
 Hand-off views
 --------------
 
-``make views`` writes the views of each revision into ``build/views/a``, ``b``, ``c``, ``d`` and ``d1``, and those of the grade into ``build/views/fast``.
+``make views`` writes the views of each revision into ``build/views/a``, ``b``, ``c``, ``d``, ``d1`` and ``e``, and those of the grade into ``build/views/fast``.
 
 ===================== ========================================== ==============================================================
 view                  files                                      contents
@@ -119,6 +120,7 @@ The SRAMs are on the register tree but load it with the clock pin capacitance of
 Hold inside the block is thin in revisions B to D1: its worst func slack at FF is +0.6 to +2.7 ps over the 10 ps uncertainty, each figure from the block's sign-off alone with its own extraction (see each revision's table below).
 Flat timing of the chip, with the chip's clock edges at the pins, its parasitics at the port nets and its own OCV, can read these paths lower; the block has not been timed inside a chip.
 The chip team should time hold at FF flat, or with the block's netlist and SPEF, before it takes the timing models' hold figures as the block's.
+Revision E keeps at least 6 ps over the uncertainty at every end, in every mode at FF and SS, for that loss (section Revision E).
 
 Port budgets
 ------------
@@ -311,3 +313,34 @@ power at TT, workload                  96.95 mW                                 
 standard cells placed                  53,506 (C: 52,769)                       53,506, D's cells
 scan chains                            17, of 86 to 783 flops (C: 86 to 779)    D's
 ====================================== ======================================== ========================================
+
+Revision E
+----------
+
+Revision E is D1 with hold margin for flat chip timing, a capture mode for the chip's test, and the spare cells that D1 used put back (Specification of uop_cache, section Revision E).
+Its function, ports, pins, LEF, power grid, outline and clock tree buffers are D1's, and no cell of D1 moves.
+It adds 313 cells: 297 delay cells, 15 spare cells with their own tie cell, and a spare flop on an existing clk leaf in chain 5, so the chains are 17 of 86 to 783 flops.
+The chip swaps the netlist, timing models, SPEF and GDS, and keeps D1's placement, routing channels and supply connections.
+
+E is the revision to take for flat integration.
+Hold inside a block of this size has read 4 to 6 ps worse in flat chip timing than in the block alone, and B to D1 keep only +0.6 to +2.7 ps at FF.
+E keeps at least +6 ps over the 10 ps uncertainty at every end in every mode at FF and SS, by sign-off on its own extraction, and it is the only revision whose capture mode is constrained.
+Its worst end is +6.3 ps, so flat timing may take up to 6 ps from it before an end misses; the chip team should still time hold at FF flat.
+
+The capture constraints are ``uop_cache_capture.sdc`` among E's views, beside ``uop_cache_func.sdc`` and ``uop_cache_shift.sdc``.
+In capture scan_mode is 1 and scan_en 0, clk and pclk come from the tester at 10 ns, and every functional input and output has a 4 ns budget from the neighbouring blocks' scan flops on the same clock.
+rst_n and presetn are data in this mode: each is an input of both clocks with a 4 ns budget, and the tester must hold each for hold against the clock that captures it (a minimum delay of 0 from that clock's edge).
+The test procedure must pulse one clock in each capture cycle, never clk and pclk together, because a path between the clocks keeps func's bound of 1176 ps and has no hold check, and a reset is held for hold only against the clock that captures it.
+At-speed capture is not covered: it needs the chip's clock controller to give a launch and a capture pulse at 1176 ps, and no constraints for it are delivered.
+
+====================================== ========================================
+figure                                 revision E (run hold2)
+====================================== ========================================
+worst setup slack at SS                +44.9 ps func, +270.8 ps shift, +544.2 ps capture
+worst hold slack at FF                 +6.3 ps func, +6.4 ps shift, +6.3 ps capture (10 ps unc.)
+worst hold slack at SS                 +23.1 ps func and capture, +25.1 ps shift
+IR drop, worst rail                    1.50%
+power at TT, workload                  96.96 mW
+standard cells placed                  53,819 (D1: 53,506)
+scan chains                            17, of 86 to 783 flops
+====================================== ========================================

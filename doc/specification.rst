@@ -314,7 +314,7 @@ clk         1176 ps  port clk    everything but the APB block
 pclk        10 ns    port pclk   the APB block, asynchronous to clk
 =========== ======== =========== ================================================
 
-The modes are func and shift.
+The modes are func and shift, and revision E adds capture (section Revision E).
 In shift, scan_mode and scan_en are 1 by case analysis and both clocks run at 10 ns.
 Every flip-flop is scanned except the synchronizer stages, in 16 chains on clk and one on pclk, stitched by location after placement.
 No chain mixes clocks or ends on a synchronizer's first stage.
@@ -380,7 +380,7 @@ In shift the exceptions cover the same six synchronizer pins, 660 data pins of s
 - All 12,510 scan flops have SE at 1 under the mode's case analysis, so their data pins are not sampled, and scan_mode deselects the synchronizers' outputs.
 - With the scan flops' data pins and the functional outputs left out (those outputs are false paths in this mode), the miter with scan_mode and scan_en at 1 and the functional inputs at 0 proves that nothing depends on either reset, scan_out included. With them left in, it fails on them, as it must.
 - No path from a reset pin is therefore captured in shift, so 1176 ps is not a requirement there and neither is the shift period. The bound is only stricter than needed.
-- In a capture cycle (scan_mode at 1, scan_en at 0) rst_n does reach flop data pins directly against the test clock. No capture mode is constrained, so that timing is unchecked.
+- In a capture cycle (scan_mode at 1, scan_en at 0) rst_n does reach flop data pins directly against the test clock. Revisions A to D1 constrain no capture mode, so that timing is unchecked there; revision E's capture mode times it (section Revision E).
 
 For the record, the reset paths were also timed for hold at FF with the hold false path taken back, each reset pin given a minimum input delay of 0 from the mean arrival of clk and of pclk as if a register on either clock drove it, and the routed database extracted with the kit's rules.
 Only the synchronizers' own pins would miss, which is the case that they are built for.
@@ -844,3 +844,103 @@ read_data     OR2x2    bit 20 of the core read data's next state, with the STATU
 The flop is the core group's spare_core_flop_0, whose data input takes ``next``, and bit 20 of the core read data register takes ``read_data`` in place of its old input, which becomes one of its inputs.
 The added term is 1 only on a performed STATUS access, where C's next state of bit 20 is STATUS bit 20, which is 0, so the OR gives D1's next state in every cycle.
 The mapping was first tried on D's placed spares, before D was routed (``make eco-d1-trial``): a first mapping from registers and ports alone took 24 gates, all from the core group, and is the one that broke the transition limit (``runs/eco_d1.rst``).
+
+Revision E
+----------
+
+Revision E (``uop_cache_e``) is the revision for a chip that times the block flat and tests it.
+It has D1's function, RTL, bench and targets, and is built as an ECO on D1's routed database (``eco/e``), timed on the parasitics of D1's sign-off.
+Cells may be added, resized or changed in Vt, and at most 3% of D1's standard cells (1,605 of 53,506) are added or moved together.
+D1's macros, pins, outline, power grid (V7 to M9) and clock tree buffers stay as they are.
+E adds three things to D1: hold margin for flat chip timing, a constrained capture mode, and the spare cells that D1 used.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold inside an ASAP7 block of this size has read 4 to 6 ps worse in flat chip timing than in the block alone, so every hold end of E keeps at least 6 ps over the 10 ps uncertainty, at FF and SS and in every mode.
+Input-port ends count too, because their minimum budget of 0 is what the chip is held to.
+On D1's sign-off parasitics with E's constraints (``make e-hold-margin`` on D1's layout) the ends under 6 ps were:
+
+===== ====== ===== ========== ========== ========= ===== ========
+mode  corner ends  input port scan input SRAM pin  reset register
+===== ====== ===== ========== ========== ========= ===== ========
+func  FF     165   55         100        10        0     0
+shift FF     114   0          104        10        0     0
+capt. FF     170   55         104        10        1     0
+any   SS     0     0          0          0         0     0
+===== ====== ===== ========== ========== ========= ===== ========
+
+A scan input end is a flop's SI pin, reached from the chain flop before it or from scan_in; the check is live in every mode, since the kit's scan flop times SI whatever scan_en holds.
+Each short end is padded with delay cells at its own pin, as in revision B, never on a clock net, and a padded end keeps at least 10 ps of setup at SS.
+The pad is sized for 6 ps plus the most by which sign-off read an end of its kind worse than the ECO's timer on D1's layout: 4.2 ps at FF and 12.3 ps at SS for ends reached from a port, whose clock reference sign-off takes at each corner alone, and 0.7 and 0.2 ps for ends reached from a register.
+Transitions are repaired to 100 ps, 10 ps inside the 110 ps limit.
+
+Capture mode
+~~~~~~~~~~~~
+
+The capture mode (``constraints/capture_b.sdc``) holds scan_mode at 1 and scan_en at 0, so the flops take D and every reset synchronizer is bypassed.
+clk and pclk come from the tester at 10 ns, and the test procedure pulses one clock in each capture cycle.
+Functional inputs and outputs are driven and strobed at the test rate by the neighbouring blocks' scan flops on the same clock, with budgets of 4 ns.
+scan_in is not read, since scan_en is 0, and scan_out keeps its shift budget.
+The tester drives rst_n and presetn as data.
+Through the bypasses each reaches registers of both clocks: rst_n the core flops and the APB domain's copy of the core reset, presetn the APB flops and the core domain's copy of the APB reset, which holds way_disable and the refused bit.
+So each reset is an input of both clocks with the 4 ns budget, and its hold to every flop data pin is checked against the clock that captures it.
+
+Exceptions of capture mode, with the endpoints that each covers on E's routed database (``make e-exceptions``):
+
+======================================================= ========= ==============================================================
+exception                                               endpoints reason
+======================================================= ========= ==============================================================
+case analysis 1 on scan_mode, 0 on scan_en              2 ports   the flops take D and the reset synchronizers are bypassed
+hold false path from pclk through the resets' input     1,248     one clock is pulsed in a capture cycle, so a reset is held
+buffers to clk                                                    for hold against the clock that captures it; its launch on
+                                                                  the other clock keeps the setup check of the test period
+hold false path from clk through the resets' input      69        as above
+buffers to pclk
+max delay 1176 ps from clk's registers to pclk          34        a path between the clocks launches and captures in different
+                                                                  patterns, and keeps func's bound; it starts at the
+                                                                  registers, so that no port of either clock falls under it
+max delay 1176 ps from pclk's registers to clk          43        as above
+hold false path from clk's registers to pclk            34        as above
+hold false path from pclk's registers to clk            43        as above
+hold false path from the resets to the synchronizers'   6         scan_mode deselects the synchronizers' outputs, so a
+clear and set pins                                                removal miss there reaches no register; the recovery check
+                                                                  stays, against the test clock with the tester's budget
+======================================================= ========= ==============================================================
+
+The synchronizers' clear and set pins keep the recovery check of the test clock in capture, not func's 1176 ps bound from the pin.
+The tester's 4 ns budget counts in the arrival there, so a 1176 ps bound would miss by about 3 ns on any layout.
+``make reset-deselect`` proves on the routed netlist that with scan_mode at 1 neither stage of any synchronizer reaches a register, clock gate or macro input or an output, stage 1's own D input aside, by a miter and by an unknown-value check, in capture and in shift; with scan_mode at 0 both fail, as they must (``make reset-deselect-cases``).
+In sign-off the reset crossings are judged in func and shift, and capture has its own entry for both resets, because raw resets reach flop data pins there by design.
+
+Each reset's capture ends are padded once, on its capture leg: the net from its input buffer to the gates of its bypass mux, which synthesis merged into the logic behind it (the pins on the reset's net whose cell also reads the synchronizer's output).
+Only the core domain's copy of presetn was short (awaiting_idle at +1.0 ps at FF on D1), and one BUFx2 in front of its three bypass pins serves it; rst_n's worst data-pin end had +43.9 ps, and presetn's into the APB domain +37.7 ps.
+
+At-speed capture is not part of E.
+It needs the chip's clock controller to give a launch and a capture pulse at 1176 ps, and its paths are func's with the synchronizers bypassed, whose reset inputs an at-speed pattern holds inactive.
+Those paths are timed in func, and the bypass adds only the raw reset's term, which is static in an at-speed pattern.
+
+Spare cells of E
+~~~~~~~~~~~~~~~~
+
+D1 used 14 gates and buffers and one flop of the core register group.
+E puts cells of the same masters back at the group's point, inputs tied low through a tie cell of their own and gates marked dont_touch, so that E carries D's spare set in full.
+The flop takes the nearest qualifying clk leaf under D's rules (section Spare flops), and is stitched into chain 5.
+
+================ ================== ================== ===================== =====================
+cell             core group, D      used by D1         put back in E         core group, E free
+================ ================== ================== ===================== =====================
+SDFHx1           2                  1                  1 (spare_core_flop_2) 2
+AND3x1           8                  4                  4                     8
+NOR2x1           8                  3                  3                     8
+AND2x2           3                  1                  1                     3
+NAND2x1          2                  1                  1                     2
+OR2x2            2                  1                  1                     2
+OA21x2           2                  1                  1                     2
+INVx1            4                  1                  1                     4
+BUFx2            2                  1                  1                     2
+BUFx4f           1                  1                  1                     1
+TIELOx1          2                  0                  1                     3
+================ ================== ================== ===================== =====================
+
+spare_core_flop_2 is on clknet_leaf_152_clk, which clocks no port register and had no end under 8 ps of hold.

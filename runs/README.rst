@@ -71,12 +71,17 @@ release4 C  the same run: C, PASS            +44.9     0      +1.8      n/a     
 release4 D  the same run: D, PASS            +44.9     0      +2.7      n/a       0     57.4%
 release4 D1 the same run: D1, PASS           +44.9     0      +2.5      n/a       0     57.4%
 release4 F  the same run: the grade, PASS    +7.3      0      +9.2      97        0     58.7%
+hold1       revision E on release4's D1;     +44.9     0      +6.0      n/a       n/a   57.5%
+            sign-off timing only
+hold2       revision E, port margin 0.4 ps   +44.9     0      +6.3      n/a       0     57.5%
+            more; whole sign-off, record
 =========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
 of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
-Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1``, the B to D1 rows of ``release3`` and ``release4``, ``spare1``, ``metal2`` and
-the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps. The ECO runs reroute
+Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1``, the B to D1 rows of ``release3`` and ``release4``, ``spare1``, ``metal2``,
+``hold1``, ``hold2`` and the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps; E's
+hold is the worst over its three modes. The ECO runs reroute
 only the nets that they touch, so they have no global-route overflow of their own.
 
 Overflow by layer
@@ -124,6 +129,8 @@ Records
 * ``eco_c.rst``: revision C's functional ECO, its edit, cells, timing before and after, and its bench.
 * ``eco_d.rst``: revision D's spare cells, their groups and flops, the touched clock leaves, and D's sign-off.
 * ``eco_d1.rst``: revision D1's metal-only change, its two mappings onto the spares, and its sign-off.
+* ``eco_e.rst``: revision E's hold margin, capture mode and spares: the short ends before, the margins, its
+  two runs and its sign-off.
 * ``status.rst``: what is released, closed and open at each level, the sources of the README's figures, and
   what a later metal-only change on D needs from the spare cells.
 

@@ -99,6 +99,26 @@ uop_cache_d1,synth_cells,38221
 uop_cache_d1,timed_endpoints,56838
 uop_cache_d1,uops_per_ns,6.80272
 uop_cache_d1,wire_length_um,636557
+uop_cache_e,bench_cycles,4802
+uop_cache_e,bench_steady_end_ns,4811
+uop_cache_e,bench_steady_start_ns,1283
+uop_cache_e,bench_training_cycles,485
+uop_cache_e,bench_uops_per_cycle,8
+uop_cache_e,cell_area_um2,8692.2
+uop_cache_e,core_area_um2,44279.7
+uop_cache_e,die_area_um2,46166.7
+uop_cache_e,die_aspect,1.13908
+uop_cache_e,excepted_endpoints,6619
+uop_cache_e,exceptions,31
+uop_cache_e,hold_slack_ns,0.006304
+uop_cache_e,max_delays_ns,1.176
+uop_cache_e,period_ns,1.176
+uop_cache_e,power_mw,96.9582
+uop_cache_e,setup_slack_ns,0.044901
+uop_cache_e,synth_cells,38221
+uop_cache_e,timed_endpoints,85646
+uop_cache_e,uops_per_ns,6.80272
+uop_cache_e,wire_length_um,636766
 uop_cache_fast,bench_cycles,4850
 uop_cache_fast,bench_steady_end_ns,4095
 uop_cache_fast,bench_steady_start_ns,1095

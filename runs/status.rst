@@ -124,9 +124,11 @@ The equivalence checker found no relation between the registers of the edited ne
 Length of make signoff
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs the six sign-offs one at a time, because one sign-off of this design peaks at about 26 GiB and a second one beside it ran the 48 GiB machine out of memory.
-With the builds and own checks beside them, release 1.3 took 14,356 s (3.99 hours), 44 s inside the four aimed at, and the sign-offs alone took 13,543 s of it.
-A slower machine of the same size would overrun the aim.
+Release 1.3's ``make signoff`` ran its six sign-offs one at a time, because one sign-off of this design peaks at about 26 GiB, and took 14,356 s (3.99 hours), 44 s inside the four aimed at; the sign-offs alone took 13,543 s of it.
+Each sign-off peaks while its timing sessions, DRC and IR drop run, and stays under about 13 GiB once its timing audits have begun (memory over release 1.3's run, sampled every 10 s, against each check's folder).
+With seven levels, ``scripts/signoff_steps.sh`` starts a sign-off only when every running one is past that point and the new one's peak fits under 44 GiB, so that two overlap where their peaks do not meet.
+A replay of release 1.3's memory through that gate, with E's sign-off taken as D1's, gave about 14,700 s and a peak of 38.5 GiB; no whole run has tried it yet.
+E's own sign-off (run ``hold2``) took 2,257 s and peaked at 26.6 GiB with own checks beside it.
 
 D1's mutants and bench
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -39,11 +39,11 @@ used_kib() {
 sampler=$!
 
 # SIGN-OFF GATE
-# Peak of each sign-off above an idle machine, in GiB. E's is D1's with the timing part scaled by 1.5 for its
-# third mode until a run of it is measured.
+# Peak of each sign-off above an idle machine, in GiB, from release 1.3's run and E's run hold2, whose
+# third mode did not raise it.
 limit_gib=44
 reserve_gib=3
-declare -A peak_gib=([a]=27 [fast]=27 [b]=27 [c]=27 [d]=27 [d1]=27 [e]=35)
+declare -A peak_gib=([a]=27 [fast]=27 [b]=27 [c]=27 [d]=27 [d1]=27 [e]=27)
 
 # Sign-offs start in this order. D1 goes ahead of D because E waits for D1, and the grade waits for C's
 # timing audits, where it holds up the chain the least.
