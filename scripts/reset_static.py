@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import re
 import shutil
@@ -11,6 +12,10 @@ NLDM = "{flow}/platforms/asap7/lib/NLDM"
 GROUPS = ("SIMPLE", "AO", "OA", "INVBUF")
 SRAMS = ("fakeregfile_64x64", "fakeram7_64x256", "fakeram7_256x32", "fakeram_256x64")
 INTERFACES = r"(fill_|rename_|redirect_|retire_|apb_)"
+
+# Scan flops by name: synthesis names its registers after their signals, and the spare flops, one of which
+# holds D1's refused bit, keep their spare names.
+SCAN_FLOP_NAMES = ("*$_DFF*", "*$_SDFF*", "spare_*_flop_*")
 
 
 def fail(message):
@@ -55,9 +60,9 @@ def miter_script(cut, widths, mode, port):
         ties.update({name: 0 for name in widths if re.match(INTERFACES, name)})
     lines = [f"read_rtlil {cut}",
              "delete -port uop_cache/w:*_reset_sync.u_stage*.RESETN uop_cache/w:*_reset_sync.u_stage*.SETN"]
-    # In shift the flops' data pins are not sampled, and the functional outputs are false paths.
+    # In shift the scan flops' data pins are not sampled, and the functional outputs are false paths.
     if mode == "shift":
-        lines += ["delete -port uop_cache/w:*$_DFF*.D uop_cache/w:*$_SDFF*.D",
+        lines += ["delete -port " + " ".join(f"uop_cache/w:{pattern}.D" for pattern in SCAN_FLOP_NAMES),
                   "delete -port uop_cache/w:apb_prdata uop_cache/w:apb_pready uop_cache/w:apb_pslverr "
                   "uop_cache/w:fill_ready uop_cache/w:miss_* uop_cache/w:rename_*"]
     lines += ["copy uop_cache gold", "copy uop_cache gate", "delete uop_cache"]
@@ -102,6 +107,14 @@ def main():
     if result.returncode != 0 or not cut.exists():
         fail(f"cutting the netlist: {result.stderr.strip()[-300:]}")
     widths = input_widths(cut)
+
+    # Every scan flop must fall under a name pattern, or shift would compare its unsampled data pin.
+    scan_flops = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)", netlist.read_text(), re.MULTILINE)
+    if not scan_flops:
+        fail(f"no scan flop in {netlist}")
+    unnamed = [name for name in scan_flops if not any(fnmatch.fnmatchcase(name, p) for p in SCAN_FLOP_NAMES)]
+    if unnamed:
+        fail(f"{len(unnamed)} scan flops match no name pattern, such as {', '.join(unnamed[:3])}")
 
     # ONE MITER A MODE AND RESET
     failed = False

@@ -303,8 +303,13 @@ reset_static = python3 scripts/reset_static.py $(RESET_STATIC_NETLIST) $(RESET_S
 reset-static:
 	$(call reset_static,modes,func shift)
 
+# A scan flop under no name pattern must fail too: its data pin would be compared in shift.
 reset-static-cases:
 	$(expect_fail) "capture rst_n: a cut pin changes" -- $(call reset_static,capture,capture)
+	mkdir -p $(RESET_STATIC_DIR)/renamed
+	sed -E '0,/^( *SDFH[A-Za-z0-9_]+ +)[^ ]+/s//\1extra_scan_flop/' $(RESET_STATIC_NETLIST) > $(RESET_STATIC_DIR)/renamed/netlist.v
+	$(expect_fail) "1 scan flops match no name pattern" -- python3 scripts/reset_static.py \
+	    $(RESET_STATIC_DIR)/renamed/netlist.v $(RESET_STATIC_DIR)/renamed --flow $(FLOW_HOME) --mode shift
 
 # The synchronizers' own reset and set pins carry no hold check in capture and shift. That holds only while
 # scan_mode deselects their outputs: with it at 1, neither stage's QN may reach a register, macro or output
