@@ -155,12 +155,14 @@ command                    what it does
                            checks, equivalence and early sign-off for the 1 GHz grade, the proof
                            that the grade's RTL equals A's, and revision C's patches applied with no
                            fuzz and its patched bench with mutants and coverage, and the same for
-                           revision D1's patches after C's
+                           revision D1's patches after C's; early sign-off of B on A's placed design
+                           and of C, D, D1 and E on their synthesized netlists
 ``make signoff``           revision A from a clean build to GDS, then revision B by the ECO, C by its
-                           ECO on B, D by its spare-cell ECO on C, D1 by its metal-only ECO on D, and
-                           the 1 GHz grade from synthesis to GDS, each with its whole sign-off and own
-                           checks; builds and own checks run side by side and the sign-offs one at a
-                           time (``scripts/signoff_steps.sh``); only SIGNOFF PASS of all six passes
+                           ECO on B, D by its spare-cell ECO on C, D1 by its metal-only ECO on D, E by
+                           its ECO on D1, and the 1 GHz grade from synthesis to GDS, each with its
+                           whole sign-off and own checks; builds and own checks run side by side, and
+                           a sign-off starts once the running ones are past their memory peak
+                           (``scripts/signoff_steps.sh``); only SIGNOFF PASS of all seven passes
                            (``SIGNOFF_FLAGS=--record`` or ``--release`` as needed)
 ``make bench``             every bench run in Verilator
 ``make place``             synthesis to detailed placement
@@ -189,8 +191,11 @@ command                    what it does
 ``make eco-d1``            revision D1's metal-only change on D's routed database into ``build/eco_d1``;
                            ``make eco-d1-trial`` maps it onto D's placed spares; ``d1.mk`` lists D1's
                            own checks, the RTL proof and the bench's bad cases
-``make views``             the hand-off views of the five revisions and the grade into
-                           ``build/views/a``, ``b``, ``c``, ``d``, ``d1`` and ``fast``
+``make eco-e``             revision E's ECO on D1's routed database into ``build/eco_e``, timed on
+                           D1's sign-off extraction (``ECO_E_SPEF_DIR``); ``e.mk`` lists E's own checks
+``make views``             the hand-off views of the six revisions and the grade into
+                           ``build/views/a``, ``b``, ``c``, ``d``, ``d1``, ``e`` and ``fast``, E's with
+                           its capture constraints
 ``make scan-shift``        shift simulation through all 17 scan chains
 ``make four-state``        four-state simulation with no unknown control output after reset
 ``make eco-allowance``     cells added, resized, changed in Vt and moved by the ECO against 3%, and
@@ -200,14 +205,19 @@ command                    what it does
 ``make hold-endpoints``    the 20 worst hold endpoints of each mode at FF
 ``make reset-static``      a proof that each reset pin is static but at its synchronizers in func and
                            shift, as the reset exceptions assume
+``make reset-deselect``    a proof that scan_mode deselects the reset synchronizers' outputs in capture
+                           and shift, as capture's hold false path to their pins assumes
+``make e-hold-margin``     the hold ends under 6 ps by class, each mode at FF and SS
 ========================== ===========================================================================
 
 CI takes A and the grade through detailed placement only. It leaves out their clock trees, routing and
-GDS, the ECOs to revisions B, C, D and D1, every whole sign-off, and the own checks that read a routed
+GDS, the ECOs to revisions B to E, every whole sign-off, and the own checks that read a routed
 layout or run long: scan shift, four-state simulation, routed checks, congestion, views, the exception
 count, hold endpoints, the spare flops' leaves and arrival shifts, the reset proof, the RTL proofs of C and
 D1 against their bases, D1's trial mapping and bench cases, and the bad cases of the equivalence jobs. For
 revisions C and D1 it applies the patches with no fuzz, D1's after C's, and runs each patched bench with
 its mutants and coverage. D's bench is C's, so it is not run again. ``make signoff`` runs all of them but
-the reset proof and the bad cases, apart from those of D's leaf and allowance checks. CI took 1,010 s at
+the bad cases, apart from those of D's leaf and allowance checks, and runs the reset proofs on E alone. C to
+E are checked early on their synthesized netlists, where no taps are judged and the scan_out false path
+is held open by a tool row in ``signoff/pending``. CI took 1,010 s at
 e4ab0c3 and 1,017 s at 814c5ec before it.

@@ -131,7 +131,10 @@ because the delay cells sit on hold paths that switch with their registers only.
 Own checks of E on that build: ``make e-scan-shift`` (17 chains, 12,556 flops, spare_core_flop_2 fourth in
 chain 5), ``e-routed-checks``, ``eco-e-allowance`` (313 added and 0 moved against 1,605), ``e-exceptions``
 (the capture table of the specification), ``e-equivalence`` (equivalent to D1's synthesized netlist),
-``views-e`` and ``e-hold-margin-cases`` passed.
+``views-e`` and ``e-hold-margin-cases`` passed, and so did ``make e-reset-proofs`` once the reset proof was mended
+(below). On E's sign-off parasitics the own count (``make e-hold-margin``) finds no end under 6 ps in any mode
+at FF or SS; it reads the worst end 0.2 ps better than sign-off (+6.50 ps in func and capture at FF, +6.70 in
+shift, +22.77 and +25.10 at SS).
 
 Reset proofs on E's netlist
 ---------------------------
