@@ -219,5 +219,5 @@ revisions C and D1 it applies the patches with no fuzz, D1's after C's, and runs
 its mutants and coverage. D's bench is C's, so it is not run again. ``make signoff`` runs all of them but
 the bad cases, apart from those of D's leaf and allowance checks, and runs the reset proofs on E alone. C to
 E are checked early on their synthesized netlists, where no taps are judged and the scan_out false path
-is held open by a tool row in ``signoff/pending``. CI took 1,010 s at
-e4ab0c3 and 1,017 s at 814c5ec before it.
+is held open by a tool row in ``signoff/pending``. CI took 1,110 s for
+its 20 steps at c2bf41b, with the early checks of B to E, against 1,010 s for 14 at e4ab0c3.

@@ -311,3 +311,33 @@ Every figure equals run spare1's (D, ``eco_d.rst``) and metal2's (D1, ``eco_d1.r
 Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, the
 proof of the reset exceptions (``make reset-static``), the bad cases of the equivalence jobs, and D's bench,
 which is C's.
+
+Memory of release4's sign-offs
+------------------------------
+
+Release 1.3 ran its six sign-offs one at a time. For the seven of release 1.4 their memory over time was
+measured on release4's records: each tool session from the times of its command and log files in the
+sign-off's folder, against ``memory.txt`` (the whole machine's used memory, every 10 s). Each sign-off runs
+up to 15 jobs at once, so the figures are the machine's while a check was open, builds and own checks
+beside it included, not the check's own.
+
+===== =================================== ================ ================ ====================
+level timing sessions: start, length, max DRC, max         IR drop, max     timing audits, max
+===== =================================== ================ ================ ====================
+A     +32 s, 752 s, 23.9 GiB              21.4 GiB         19.7 GiB         19.7 GiB
+grade +32 s, 672 s, 26.5 GiB              24.0 GiB         23.2 GiB         24.0 GiB
+B     +35 s, 509 s, 26.8 GiB              23.0 GiB         21.9 GiB         23.2 GiB
+C     +24 s, 811 s, 27.4 GiB              23.1 GiB         23.1 GiB         23.1 GiB
+D     +30 s, 756 s, 26.7 GiB              22.7 GiB         21.6 GiB         22.0 GiB
+D1    +29 s, 798 s, 25.8 GiB              23.7 GiB         22.5 GiB         22.5 GiB
+===== =================================== ================ ================ ====================
+
+Every peak fell 345 to 470 s into the timing sessions, about 2.6 GiB a session. DRC, IR drop and routing
+still reach 22 to 24 GiB after them, and once DRC and IR drop have written their results, with only the
+timing audits left, no sign-off went above 13.1 GiB. ``scripts/signoff_steps.sh`` therefore starts a
+sign-off when every running one has written its DRC and IR results and begun its audits, and its own peak
+(27 GiB) and 3 GiB for builds and checks fit under 44 GiB with what the machine uses at that moment.
+Two sign-offs overlap at most. A replay of release4's memory and marker files through the gate, with stub
+steps, took 14,740 s with a peak of 38.5 GiB, and stretching each sign-off by a random 0.6 to 1.5 kept the
+peak under 38.6 GiB; no whole ``make signoff`` has run it yet. E's sign-off alone (run ``hold2``) took
+2,257 s and peaked at 26.6 GiB.
