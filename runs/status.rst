@@ -2,7 +2,7 @@ Status of uop_cache
 ===================
 
 Revisions A, B, C, D and D1 of uop_cache and the 1 GHz grade are signed off and released.
-Revision E, an all-layer ECO on D1 with hold margin for flat chip timing, a capture test mode and D's spares restored, is not yet built or signed off.
+Revision E, an all-layer ECO on D1 with hold margin for flat chip timing, a capture test mode and D's spares restored, passed its whole sign-off in run ``hold2`` (``eco_e.rst``) and is not yet in a release.
 
 Releases
 --------
@@ -91,8 +91,9 @@ Capture mode
 ~~~~~~~~~~~~
 
 No capture mode is constrained in revisions A to D1 or the grade.
-In a capture cycle (scan_mode 1, scan_en 0) rst_n reaches flop data pins directly, and that timing is unchecked.
-Revision E's limits add the capture mode.
+In a capture cycle (scan_mode 1, scan_en 0) rst_n reaches flop data pins directly, and that timing is unchecked there.
+Revision E constrains capture at the test rate and is signed off in it (Specification of uop_cache, section Revision E).
+At-speed capture is constrained in no revision, since it needs the chip's clock controller.
 
 Thin hold and transition in B and C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
