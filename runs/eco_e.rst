@@ -136,6 +136,11 @@ chain 5), ``e-routed-checks``, ``eco-e-allowance`` (313 added and 0 moved agains
 at FF or SS; it reads the worst end 0.2 ps better than sign-off (+6.50 ps in func and capture at FF, +6.70 in
 shift, +22.77 and +25.10 at SS).
 
+The same build was then signed off once more with the release bars (``--release``, from the working tree beside
+the locked limits, commit b910f71), so that the lock, the record against ``runs/signoff.csv`` and the
+pending file's tool rows for the early checks were judged in a whole run: SIGNOFF PASS, 30 passed, record 22 of
+22, in about 2,300 s. This is not release 1.4, which is one ``make signoff`` of all seven levels.
+
 Reset proofs on E's netlist
 ---------------------------
 
