@@ -101,6 +101,8 @@ pclk        10 ns    10 ns    the APB block, 86 flops
 The two clocks are asynchronous to each other, and every path between them passes a synchronizer or a handshake inside the block.
 The block is timed with 35 ps of setup uncertainty and 5 ps of hold uncertainty (10 ps in Revision B), a transition limit of 150 ps (110 ps in Revision B) and 5% derates early and late (10% on the SRAMs).
 Both clocks must run while the resets are asserted, because the flops take their resets synchronously.
+Outside reset either clock may stop while the other runs.
+A core register access then completes within 12 pclk cycles after clk runs again.
 
 The chip balances its clock to the block with the insertion delay from each clock pin to the block's register clock pins.
 The figures below are the rising-edge arrivals at SS, TT and FF, each corner in a session of its own, with propagated clocks on the routed database and its extracted parasitics.

@@ -123,7 +123,9 @@ A plain micro-op is always followed by the micro-op at the next address, so the 
 On rename_kill_valid, rename drops micro-op rename_kill_slot and every later micro-op of the line with checkpoint rename_kill_checkpoint, and every line that it received after that line.
 The cache drives a kill for an override only, and always with slot 8, because an override never changes the line that raises it.
 Lines after a redirect need no kill, because the branch unit that sends the redirect also flushes rename.
+A kill in a redirect's pin cycle or the next can name a line that rename discards for that redirect, and then drops nothing more.
 A kill names a line that rename has already received or receives in the same cycle.
+A kill drops no line that rename took more than two cycles before it.
 When the overriding line is still in the output queue, the kill waits until rename takes it, and a newer override replaces a kill that is still waiting.
 A waiting kill goes out in the cycle after rename takes its line, and the port offers no line in that cycle, so that no line younger than the named one can be taken ahead of the kill.
 An override that a redirect clears, or that a newer override replaces, is not counted in OVERRIDES.
@@ -198,7 +200,7 @@ apb_pslverr   out   1      access failed, valid with apb_pready
 PPROT is not implemented.
 Registers in the APB clock domain answer in the first access cycle.
 Registers in the core clock domain answer after a request and acknowledge handshake across the two clocks, within 12 pclk cycles while clk runs.
-A read of an unmapped address or a write to a read-only register completes with apb_pslverr set and no effect.
+An access to an unmapped address or a write to a read-only register completes with apb_pslverr set and no effect.
 While the core is in reset, an access to a core register completes with apb_pslverr set and no effect.
 
 The request of a core register access rises on the pclk edge that ends its setup phase.
@@ -232,17 +234,19 @@ offset  name                domain access  meaning
 0x004   SCRATCH             pclk   RW     32 bits, reset 0, byte strobes honoured
 0x010   CONTROL             clk    RW     bit 0 pointer_enable (reset 1), bit 1 override_enable (reset 1)
 0x014   COMMAND             clk    WO     bit 0: start an invalidate walk; bit 1: clear STATUS.checkpoint_error; reads 0
-0x018   STATUS              clk    RO     bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending, bits 13:8 checkpoint occupancy
+0x018   STATUS              clk    RO     bit 0 walk_busy, bit 1 checkpoint_error (sticky), bit 2 miss_pending (from a miss pulse until the missed line is written, or until a redirect, an override or a walk), bits 13:8 checkpoint occupancy
 0x020   LINES               clk    RO     lines taken by rename, 32 bits, wraps
 0x024   OVERRIDES           clk    RO     overrides whose kill was sent, 32 bits, wraps
 0x028   MISSES              clk    RO     miss requests sent, 32 bits, wraps
-0x02C   REDIRECTS           clk    RO     redirects taken, 32 bits, wraps
+0x02C   REDIRECTS           clk    RO     redirects not ignored, including a held one that a newer redirect replaces, 32 bits, wraps
 ======= =================== ====== ====== =====================================================
 
 COMMAND is write-only, so a read of COMMAND returns 0 without an error.
+A walk requested while a walk is pending or running keeps walk_busy at 1 until a whole walk has run after the request.
 A checkpoint error in the same cycle as a COMMAND clear leaves STATUS.checkpoint_error set.
 Every address other than ID and SCRATCH is passed to the core, so an unmapped address answers with its error after the handshake.
 Byte strobes apply to SCRATCH and CONTROL; a write to COMMAND acts on the bits whose strobes are set.
+Bits that the table does not name read 0, and writes to them are ignored.
 With pointer_enable at 0, the loop never follows a pointer and waits for the verify predictor's successor after every line.
 With override_enable at 0, the verify predictor still trains but never overrides a line that ends with a branch.
 A line that ends with a plain micro-op is still corrected when the line fetched after it is not at the next address, because the branch unit cannot see that fault.
@@ -277,26 +281,27 @@ line fetched by a followed pointer                           on rename 1 cycle a
 Requests that meet
 ------------------
 
-================================================== =================================================================
-requests                                           outcome
-================================================== =================================================================
-fill write and a read of the same set and way      the loop indexes no line of the victim way in the write cycle or the cycle before, and a line wanted there is looked up again by address after the write
-fill write and a restart lookup of the same set    a lookup compares its tags in the cycle that its set goes to the data banks, and none starts in the write cycle or the cycle before, so its tags and data are both read before the write or both after it
-override raised by a line that waits for rename    the line is delivered whole, and its kill with slot 8 waits until rename takes it
-pointer into a way that a fill has since replaced  the new line is fetched; after a line that ends with a plain micro-op the verify predictor overrides it, after any other line the branch unit redirects
-pointer write and fill write to one tag entry      the fill wins the write port; a pointer write to a set and way that a fill wrote since the pointer write was queued is dropped
-pointer writes with the pointer queue full          the new pointer write is dropped
-predictor update and prediction read of one table  the update takes the table's port; that table gives no prediction for the line whose read was lost, and a line without a target prediction is never overridden
-redirect, override and restart in one cycle         redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
-redirect during a miss                             the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
-invalidate walk during traffic                     the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line but keeps the beats queued at its pins, so the first line after the walk starts at the head beat's first micro-op not yet taken, and fetch stays idle after the walk until a redirect
-redirect while a walk is pending or running        the redirect is held and restarts fetch when the walk ends, pending or running alike; with room in the fill queue, fill_ready rises at the end of the walk, and the redirect's line or miss request comes after that
-walk and a line closed shortly before it           a line whose write window starts by the walk request, the cycle before fill_ready falls, is written and then cleared by the walk, and a later one is written after the walk and kept; the window starts at most six cycles after the line enters the write register, so a line that entered it seven or more cycles before fill_ready fell is cleared, and for a later one the order is free
-retire or redirect naming an unallocated entry     ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)
-retire and a redirect of kind 2 or 3 in one cycle  the retire acts first, so the rebuilt history includes the retired line
-retire and redirect in one cycle                   both act; a retire of the entry that the redirect names still frees it
-APB access to a core register and core reset       completes with apb_pslverr
-================================================== =================================================================
+===================================================================== =================================================================
+requests                                                              outcome
+===================================================================== =================================================================
+fill write and a read of the same set and way                         the loop indexes no line of the victim way in the write cycle or the cycle before, and a line wanted there is looked up again by address after the write
+fill write and a restart lookup of the same set                       a lookup compares its tags in the cycle that its set goes to the data banks, and none starts in the write cycle or the cycle before, so its tags and data are both read before the write or both after it
+override raised by a line that waits for rename                       the line is delivered whole, and its kill with slot 8 waits until rename takes it
+pointer into a way that a fill has since replaced                     the new line is fetched; after a line that ends with a plain micro-op the verify predictor overrides it, after any other line the branch unit redirects
+pointer write and fill write to one tag entry                         the fill wins the write port; a pointer write to a set and way that a fill wrote since the pointer write was queued is dropped
+pointer writes with the pointer queue full                            the new pointer write is dropped
+predictor update and prediction read of one table                     the update takes the table's port; that table gives no prediction for the line whose read was lost, and a line without a target prediction is never overridden
+redirect, override and restart in one cycle                           redirect wins; a redirect or an override clears every younger line and every override that those lines would raise
+redirect during a miss                                                the miss request and any pending restart are dropped, the fill unit drops its partial line, and fetch restarts at the redirect address
+invalidate walk during traffic                                        the walk has the highest priority on the tag write port and stops fetch; lines indexed before it still leave, the fill unit drops its partial line but keeps the beats queued at its pins, so the first line after the walk starts at the head beat's first micro-op not yet taken, and fetch stays idle after the walk until a redirect
+redirect while a walk is pending or running                           the redirect is held and restarts fetch when the walk ends, pending or running alike; with room in the fill queue, fill_ready rises at the end of the walk, and the redirect's line or miss request comes after that
+walk and a line closed shortly before it                              a line whose write window starts by the walk request, the cycle before fill_ready falls, is written and then cleared by the walk, and a later one is written after the walk and kept; the window starts at most six cycles after the line enters the write register, so a line that entered it seven or more cycles before fill_ready fell is cleared, and for a later one the order is free
+retire or redirect naming an unallocated entry                        ignored; STATUS.checkpoint_error is set (a redirect with no entry allocated starts fetch instead)
+redirect naming a line that a kill in its pin cycle or the next drops ignored; STATUS.checkpoint_error is set, and REDIRECTS does not count it (a redirect with no entry allocated starts fetch instead)
+retire and a redirect of kind 2 or 3 in one cycle                     the retire acts first, so the rebuilt history includes the retired line
+retire and redirect in one cycle                                      both act; a retire of the entry that the redirect names still frees it
+APB access to a core register and core reset                          completes with apb_pslverr
+===================================================================== =================================================================
 
 Resets
 ------
@@ -305,7 +310,7 @@ rst_n resets the core clock domain alone.
 From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0, redirect and retire inputs are ignored, and every checkpoint entry is freed.
 After rst_n rises, the reset synchronizer releases the core two clk cycles later, the cache walks all 64 sets in 64 cycles and clears every tag entry, and only then can fill_ready rise.
 In parallel the verify predictor writes zero to all 256 rows of its seven tables, which takes 256 cycles.
-Fetch may start before that clear ends; until then the predictor gives no prediction, raises no override and writes no update.
+Fetch may start before that clear ends; until then the predictor gives no prediction for a line that ends with a branch, raises no override for it, and writes no update.
 A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error, and a redirect starts fetch once the walk has ended.
 The APB registers in the pclk domain keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
 

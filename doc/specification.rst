@@ -149,7 +149,8 @@ event                                         pointer write to the predecessor l
 ============================================= ==================================================================
 a restart finds line X after P                pointer to X, path_tag the path hash of P's fetch, confidence 1
 a restart after waiting on P finds the line   confidence raised by one (saturates at 3, so a line at 3 needs no
-and path that P's pointer already names       write)
+and path that P's pointer, as P's fetch read  write)
+it, already names
 P's pointer is followed and the verify of P   confidence raised by one, up to 3
 agrees with the line fetched after it
 an override of P, once its restart finds X    pointer to X, confidence 1
@@ -162,7 +163,7 @@ A restart after a miss trains the line that preceded the miss.
 A redirect of kind 1, 2 or 3, and a restart after a walk, train nothing.
 A queued write to a set and way that a fill has written since the write was queued is dropped, and so is a new write that finds the queue full.
 
-A line of correctly predicted code therefore gets confidence 1 from the first restart and 2 from the second, and is followed at one line a cycle from its third visit.
+A line of correctly predicted code therefore gets confidence 1 from the first restart and 2 from the second, and is followed at one line a cycle from the third visit that reaches it on the same path, or later when a raise finds the pointer queue full.
 A training write to an entry in the same cycle as a confidence raise wins, and the raise is dropped.
 A walk empties the pointer queue.
 
@@ -183,10 +184,11 @@ Every point where decode's stream leaves the next address therefore ends a line,
 
 A beat with fill_start set drops the partial line and starts a new one.
 A beat may close one line and start the next.
-A closed line waits in a write register, and fill_ready is 0 while that register is full.
+A closed line waits in a write register, and the beats after it wait in the two-beat queue at the pins.
 
 A closed line is written in one cycle W to both data banks of its victim way and to the tag entry, whose pointer is cleared.
 The victim way is chosen by a three-bit pseudo-LRU per set, which every fetched line and every fill write update, so a line just written is the most recently used of its set.
+A line that closes in the write cycle of the line before it takes its victim before that write, so two lines of one set that close back to back can take the same way.
 Delivery has priority on a data bank, but a closed line that has waited four cycles takes the port.
 The loop indexes no line of the victim way in cycles W-1 and W, because the bank port is busy in W and a tag read in W would return the old entry beside the new data.
 A pointer into the victim way in W-1 or W is treated as not followable, so the loop waits for the verify successor and looks the line up again by address after W.
@@ -218,6 +220,7 @@ A redirect of kind 0 or 1 restores history from the named entry, frees every you
 A redirect of kind 2 or 3, and any redirect while no entry is allocated, frees every entry and restores the retired history.
 An override does the same from the overriding line's entry.
 Retire frees the oldest entry and sends one update to the predictor tables.
+After every entry is freed, the next number is free, and the numbers that follow run on from it.
 
 Verify predictor
 ----------------
@@ -299,8 +302,9 @@ An access to a core register is passed to the core by a four-phase request and a
 The request and the acknowledge each cross through a two-stage synchronizer.
 The core's counters and CONTROL, COMMAND and STATUS live in the core domain.
 
-Each reset is synchronized into its own domain by a two-stage reset synchronizer that asserts asynchronously and releases synchronously, and each is also synchronized into the other domain.
-The handshake is held in reset while either domain is, so both halves clear together.
+Each reset is synchronized into its own domain by a two-stage reset synchronizer that asserts asynchronously and releases synchronously.
+presetn is also synchronized into the core domain, where it clears the core half of the handshake.
+The handshake runs through a core reset, and the core half answers every request in it with an error and no effect.
 Flip-flops take the synchronized reset as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset.
 Ready and valid outputs are gated by the synchronizer's output, which asserts asynchronously, so no port accepts or offers a transfer from the moment its reset is asserted.
 
