@@ -1450,6 +1450,8 @@ module uop_cache_tb;
       $display("%0d: line %h count %0d taken %b mask %b exit %0d checkpoint %0d", cycle, line.address, line.count,
                line.taken, line.mask, line.exit_code, line.checkpoint);
     lines_taken++;
+    if (watch_active)
+      watch_receive(line);
     if (observe_only)
       return;
     check_line(line);
@@ -1538,6 +1540,8 @@ module uop_cache_tb;
     int found;
     if (trace)
       $display("%0d: kill checkpoint %0d slot %0d", cycle, checkpoint, slot);
+    if (watch_active)
+      watch_kill(checkpoint, slot);
     if (slot != 8)
       fail($sformatf("kill of checkpoint %0d with slot %0d; the cache kills only with slot 8", checkpoint, slot));
     found = -1;
@@ -2929,6 +2933,17 @@ module uop_cache_tb;
         stream_limit = 64;
         max_cycles = 60000;
       end
+      "walk_override": begin
+        stream_limit = 24;                 // one pass of the loop for each miss
+        loop_lines = 3;
+        max_cycles = 40000;
+      end
+      "walk_kill": begin
+        stream_limit = 32;
+        loop_lines = 4;
+        restart_skip = 1;
+        max_cycles = 50000;
+      end
       "walk_redirect": begin
         directed_commit = 1;               // the lookup sweep, before the walks
         answer_pool_only = 1;
@@ -3954,6 +3969,334 @@ module uop_cache_tb;
     run_walk_window();
   endtask
 
+  // WALKS AGAINST AN OVERRIDE
+  // The loop is Q, P and X in walk_override, and Q, A, B and X in
+  // walk_kill, lines of eight micro-ops from word 32 with X ending in a jump
+  // to Q.  Once it runs at one line a cycle, retires are held and a redirect
+  // of kind 0 names X with an address that decode leaves unanswered.  Decode
+  // then streams four lines of X's set, which replace X, so the pointer of
+  // the watched line before X (P or B) finds one of them.  A second redirect
+  // names X again and restarts at Q or A, and the COMMAND write of a walk is
+  // performed a swept number of cycles after it.  However the walk falls,
+  // a watched line that rename takes with a line at another address behind
+  // it must be killed with slot 8 within the kill latency, no other line may
+  // be killed, and the retires that follow must find every entry in place.
+  int          loop_lines = 3;
+  int          restart_skip = 0;             // loop lines from Q to the restart line
+  bit          watch_active = 0;
+  logic [47:0] watch_address;
+  int          watch_pin = -1;
+  bit          watch_taken = 0;
+  bit          watch_followed = 0;           // a line was taken after it before any kill
+  bit          watch_late = 0;
+  int          watch_kills = 0;
+  line_t       watch_line;
+  line_t       watch_next;
+  int          walk_delays [16];             // trials by cycles from the redirect to the performed write
+  int          walk_stale [16];              // of them, a line at another address taken after the watched one
+  int          watch_arrivals [16];          // watched line on rename, by cycles after the redirect
+  int          walk_falls [16];              // fill_ready fall, by cycles after the redirect
+  int          walk_unclear = 0;
+  real         clk_rise_time = 0;
+  real         pclk_fall_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(negedge pclk)
+    pclk_fall_time = $realtime;
+
+  // the cycle whose closing clk edge is the first one after a given time
+  function automatic int cycle_closing_after(real when);
+    real closing;
+    int result;
+    closing = clk_rise_time + period_ns;
+    result = cycle;
+    while (closing <= when) begin
+      closing += period_ns;
+      result++;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [47:0] next_address(line_t line);
+    return line.address + 48'(4 * int'(line.count));
+  endfunction
+
+  task automatic watch_receive(line_t line);
+    if (cycle <= watch_pin + 1)
+      return;
+    if (!watch_taken && line.address == watch_address) begin
+      watch_taken = 1;
+      watch_line = line;
+    end else if (watch_taken && !watch_followed && watch_kills == 0) begin
+      watch_followed = 1;
+      watch_next = line;
+    end
+  endtask
+
+  task automatic watch_kill(int checkpoint, int slot);
+    watch_kills++;
+    if (!watch_taken)
+      fail($sformatf("kill of checkpoint %0d slot %0d in cycle %0d, %0d cycles after the redirect, before the line at %h reached rename",
+                     checkpoint, slot, cycle, cycle - watch_pin, watch_address));
+    else if (checkpoint != int'(watch_line.checkpoint) || slot != 8 || watch_kills > 1)
+      fail($sformatf("kill of checkpoint %0d slot %0d in cycle %0d, %0d cycles after the redirect; only the line at %h, checkpoint %0d, may be killed, once and with slot 8",
+                     checkpoint, slot, cycle, cycle - watch_pin, watch_address, watch_line.checkpoint));
+  endtask
+
+  task automatic watch_step();
+    settle_cycle();
+    if (watch_active && watch_taken && watch_followed && watch_kills == 0 && !watch_late &&
+        watch_next.address != next_address(watch_line) && cycle > int'(watch_line.cycle) + KILL_LIMIT) begin
+      watch_late = 1;
+      fail($sformatf("no kill of the line at %h, checkpoint %0d, by cycle %0d: it reached rename %0d cycles after the redirect, and the line at %h came after it instead of %h",
+                     watch_line.address, watch_line.checkpoint, int'(watch_line.cycle) + KILL_LIMIT,
+                     int'(watch_line.cycle) - watch_pin, watch_next.address, next_address(watch_line)));
+    end
+  endtask
+
+  task automatic wait_loop_rate();
+    int run;
+    int taken_before;
+    int waited;
+    run = 0;
+    waited = 0;
+    taken_before = lines_taken;
+    while (run < 4 * loop_lines && waited < 3000 && !finished) begin
+      settle_cycle();
+      waited++;
+      run = lines_taken == taken_before + 1 && !diverged && !expect_first ? run + 1 : 0;
+      taken_before = lines_taken;
+    end
+    if (run < 4 * loop_lines)
+      fail("the loop did not come back to one line a cycle within 3000 cycles");
+  endtask
+
+  task automatic walk_trial(int delay);
+    logic [47:0] last;
+    retire_t     named;
+    int          found;
+    int          pin;
+    int          perform;
+    int          fall;
+    int          waited;
+    bit          idle_failed;
+
+    last = path_address(0) + 48'(32 * (loop_lines - 1));
+    wait_loop_rate();
+    retire_hold = 1;
+
+    // The first redirect goes in while the loop indexes the line before the
+    // restart line, so that the restart line's pointer is checked under the
+    // path hash it was trained with.  With X just taken by the branch unit
+    // at one line a cycle, the loop indexes X in this cycle.
+    found = -1;
+    waited = 0;
+    while (found < 0 && waited < 200 && !finished) begin
+      settle_cycle();
+      waited++;
+      if (diverged || expect_first || allocated.size() == 0 || allocated[$].address != last || pending.size() != 8)
+        continue;
+      found = allocated.size() - 1;
+      foreach (pending[k])
+        if (int'(pending[k].cycle) != cycle - 8 + k)
+          found = -1;
+    end
+    repeat (restart_skip)
+      settle_cycle();
+    for (int i = allocated.size() - 1; i >= 0 && found >= 0; i--)
+      if (allocated[i].address == last) begin
+        found = i;
+        break;
+      end
+    if (found < 0 || allocated[found].address != last) begin
+      walk_unclear++;
+      retire_hold = 0;
+      return;
+    end
+
+    // the younger committed lines go back to the branch unit
+    named = allocated[found];
+    if (found + 1 < allocated.size()) begin
+      uops_committed -= position - int'(allocated[found + 1].start);
+      position = int'(allocated[found + 1].start);
+      while (allocated.size() > found + 1)
+        void'(allocated.pop_back());
+    end
+
+    // A miss that decode leaves open, then four lines of X's set from
+    // decode.  Each line is streamed once the one before it is written, as
+    // in write_four, so that the four writes take the four ways.
+    schedule_redirect(HANDLER_ADDRESS, named, 1, 0, 0);
+    @(negedge clk);
+    #(0.05);
+    pin = last_redirect_cycle;
+    while (!(miss_cycle.exists(HANDLER_ADDRESS) && miss_cycle[HANDLER_ADDRESS] >= pin) && cycle < pin + 40 && !finished)
+      settle_cycle();
+    answer_due = -1;
+    unanswerable_since = -1;
+    for (int k = 1; k <= 4; k++) begin
+      start_stream(last + 48'(256 * k), 8);
+      quiet_until = cycle;
+      while ((stream_active || beat_offered) && !finished)
+        settle_cycle();
+      while ((cycle <= write_bound || fill_ready !== 1'b1) && !finished)
+        settle_cycle();
+      if (!built_cycle.exists(last + 48'(256 * k)) || built_cycle[last + 48'(256 * k)] < pin)
+        fail($sformatf("decode's stream did not build the line at %h", last + 48'(256 * k)));
+    end
+
+    // The write is pushed just after a pclk fall, so the driver starts it at
+    // the next fall and its setup phase ends 15 ns after this one.  The
+    // request crosses two clk flops from that edge, and the core performs
+    // the write in the cycle after.
+    decode_hold = 1;
+    while ((apb_queue.size() > 0 || apb_state != 0 || $realtime - pclk_fall_time > period_ns) && !finished)
+      settle_cycle();
+    apb_push(APB_WRITE, 12'h014, 32'h1, 4'h1, CHECK_NONE, 0, 0, 0);
+    perform = cycle_closing_after(pclk_fall_time + 15.0) + 2;
+    while (cycle < perform - delay && !finished)
+      settle_cycle();
+
+    // the second redirect names X again
+    position += 8 * restart_skip;
+    watch_address = last - 48'd32;
+    watch_pin = cycle;
+    watch_taken = 0;
+    watch_followed = 0;
+    watch_late = 0;
+    watch_kills = 0;
+    watch_active = 1;
+    schedule_redirect(path_address(position), named, 1, 0, 0);
+    @(negedge clk);
+    #(0.05);
+    delay = perform - last_redirect_cycle;
+
+    waited = 0;
+    while (fill_ready !== 1'b0 && waited < 40 && !finished) begin
+      watch_step();
+      waited++;
+    end
+    if (fill_ready !== 1'b0) begin
+      fail($sformatf("no walk within 40 cycles of the COMMAND write performed in cycle %0d", perform));
+      watch_active = 0;
+      decode_hold = 0;
+      retire_hold = 0;
+      return;
+    end
+    fall = cycle;
+    walk_from = fall;
+    walk_command = 1;
+    walk_seen = 1;
+    walk_request_cycle = fall;
+    walk_cache_model(fall);
+    while (walk_seen && !finished)
+      watch_step();
+
+    // a miss from before the walk went with it, so decode drops its answer
+    if (answer_due >= 0 && miss_cycle.exists(answer_address) && miss_cycle[answer_address] < fall)
+      answer_due = -1;
+    decode_hold = 0;
+
+    // fetch stays idle after the walk until a redirect
+    idle_failed = 0;
+    waited = 0;
+    while ((pending.size() > 0 || waited < 12) && !finished) begin
+      watch_step();
+      waited++;
+      if (last_redirect_cycle == watch_pin && rename_valid === 1'b1 && !idle_failed) begin
+        fail($sformatf("line at %h offered after the walk ended, before any redirect", rename_address));
+        idle_failed = 1;
+      end
+    end
+    watch_active = 0;
+    if (delay >= 0 && delay < 16) begin
+      walk_delays[delay]++;
+      if (watch_followed && watch_next.address != next_address(watch_line))
+        walk_stale[delay]++;
+    end
+    if (watch_taken)
+      watch_arrivals[int'(watch_line.cycle) - watch_pin < 15 ? int'(watch_line.cycle) - watch_pin : 15]++;
+    walk_falls[fall - watch_pin < 15 ? fall - watch_pin : 15]++;
+
+    // fetch goes on after the youngest committed line, and the held lines retire
+    retire_hold = 0;
+    if (!diverged && !expect_first && !halted && last_redirect_cycle == watch_pin && allocated.size() > 0) begin
+      schedule_redirect(path_address(position), allocated[$], 1, 0, 0);
+      @(negedge clk);
+      #(0.05);
+    end
+    wait_first_line();
+    waited = 0;
+    while (allocated.size() > retire_keep && waited < 200 && !finished) begin
+      settle_cycle();
+      waited++;
+    end
+    wait_cycles(4);
+    apb_push(APB_READ, 12'h018, 0, 0, CHECK_NONE, 0, 0, 0);
+    apb_wait_all(2000);
+    if (apb_last_data[1]) begin
+      fail($sformatf("STATUS.checkpoint_error is set after the retires that followed the walk of the write performed %0d cycles after the redirect",
+                     delay));
+      clear_status_error();
+    end
+  endtask
+
+  task automatic run_walk_trials(int first_delay, int last_delay);
+    int step;
+    int low;
+    int high;
+    string delay_bins;
+    string arrival_bins;
+    string fall_bins;
+
+    step = first_delay <= last_delay ? 1 : -1;
+    low = step > 0 ? first_delay : last_delay;
+    high = step > 0 ? last_delay : first_delay;
+    boot();
+    start_traffic();
+
+    // the predictor gives no prediction while it clears its tables
+    while (cycle < core_release_cycle + 260 && !finished)
+      settle_cycle();
+    for (int round = 0; round < 3 && !finished; round++)
+      for (int delay = first_delay; delay != last_delay + step && !finished; delay += step)
+        walk_trial(delay);
+    for (int delay = low; delay <= high && !finished; delay++)
+      for (int again = 0; again < 3 && walk_stale[delay] == 0 && !finished; again++)
+        walk_trial(delay);
+
+    while ((diverged || expect_first) && !finished)
+      @(posedge clk);
+    if (!halted && allocated.size() > 0) begin
+      schedule_redirect(HALT_ADDRESS, allocated[$], 1, 1, 0);
+      redirects_divergence++;
+    end
+    wait_halt(max_cycles);
+    final_checks();
+
+    delay_bins = "";
+    arrival_bins = "";
+    fall_bins = "";
+    for (int d = 0; d < 16; d++) begin
+      if (walk_delays[d] > 0)
+        delay_bins = {delay_bins, $sformatf(" %0d:%0d/%0d", d, walk_delays[d], walk_stale[d])};
+      if (watch_arrivals[d] > 0)
+        arrival_bins = {arrival_bins, $sformatf(" %0d:%0d", d, watch_arrivals[d])};
+      if (walk_falls[d] > 0)
+        fall_bins = {fall_bins, $sformatf(" %0d:%0d", d, walk_falls[d])};
+    end
+    $display("walk trials by cycles from the redirect to the performed write (trials/with a line at another address taken after the watched line):%s; %0d trials not set up",
+             delay_bins, walk_unclear);
+    $display("watched line on rename by cycles after the redirect:%s", arrival_bins);
+    $display("fill_ready fell by cycles after the redirect:%s", fall_bins);
+    for (int d = low; d <= high; d++)
+      if (walk_stale[d] == 0)
+        fail($sformatf("no trial with the write performed %0d cycles after the redirect took a line at another address after the watched line",
+                       d));
+  endtask
+
   // WALK IN A WRITE WINDOW
   // Decode answers a miss with a long stream, and COMMAND requests a walk in
   // the middle of it, so that the request meets a closed line in its write
@@ -4137,6 +4480,8 @@ module uop_cache_tb;
       "registers": run_registers();
       "resets": run_resets();
       "lines": run_pointer_phases();
+      "walk_override": run_walk_trials(1, 8);
+      "walk_kill": run_walk_trials(11, 1);
       "predictor": run_predictor();
       "trap_redirect": run_trap_redirect();
       "walk_redirect": run_walk_redirect();
