@@ -65,7 +65,9 @@
       "+test=predictor +seed=10",
       "+test=override_wait +seed=11",
       "+test=trap_redirect +seed=14",
-      "+test=walk_redirect +seed=16"
+      "+test=walk_redirect +seed=16",
+      "+test=walk_override +seed=17",
+      "+test=walk_kill +seed=18"
     ]
   },
   "spec": "doc/specification.rst",
