@@ -117,7 +117,7 @@ Lines of an override that already reached rename are dropped there by rename_kil
 
 After reset and after every invalidate walk, fetch is idle until the first redirect.
 A redirect is held in the pending restart register until its lookup starts, so one that arrives while a walk is pending or running, during a fill write window or during a stall is never lost.
-A walk drops a pending override or fill restart when it starts, because the lines they came from are gone, but keeps a pending redirect.
+A walk drops a pending override or fill restart when it starts, because fetch stays idle after a walk until a redirect, but keeps a pending redirect.
 A redirect that arrives once the walk has been requested waits for the walk to end, so it always starts the path that fetch follows after the walk.
 
 After every core reset the verify predictor clears its tables: for 256 cycles, in parallel with the 64-cycle tag walk, it writes zero to every row of the seven predictor memories.
@@ -277,6 +277,9 @@ An exit-0 line always has a target prediction, and it overrides with CONTROL.ove
 The branch unit cannot see a wrong line after a plain micro-op, so this compare is what keeps a stale pointer (one into a way that a fill has since replaced) from sending the core down a wrong path.
 When the loop waits after L for a successor, the predicted successor (or the sequential address) is the restart address, and nothing is killed.
 When a stall delays the line after L beyond I+4, L's verify result is held and compared when that line is fetched, so under stalls an override can come later than I+5.
+Lines indexed before a walk still leave, so L is compared during a walk too, and its override clears, frees and kills as above.
+The walk drops only the restart.
+The kill always names the checkpoint of the decision that raised it, also when a walk starts in the cycle of that decision.
 
 Update
 ~~~~~~

@@ -388,9 +388,14 @@ module next_line #(
   logic [1:0]  miss_trainee_way;
   logic [1:0]  miss_trainee_path;
 
-  assign verify_restart = restart_valid & ~flush & ~walk_active;
+  logic        verify_decision;
 
-  // A walk drops a pending override or fill restart, whose lines it clears, but keeps a pending redirect.
+  // Lines indexed before a walk still leave, so an override still clears and kills during the walk. The walk
+  // drops only the restart itself, because fetch stays idle after a walk until a redirect.
+  assign verify_decision = restart_valid & ~flush;
+  assign verify_restart = verify_decision & ~walk_active;
+
+  // A walk drops a pending override or fill restart but keeps a pending redirect.
   logic pending_redirect;
 
   always_ff @(posedge clk) begin
@@ -415,7 +420,7 @@ module next_line #(
         pending_valid <= 1'b0;
         pending_redirect <= 1'b0;
       end
-      override_pulse <= verify_restart & restart_kill;
+      override_pulse <= verify_decision & restart_kill;
     end
   end
 
@@ -439,7 +444,6 @@ module next_line #(
       pending_trainee_path <= restart_trainee_path;
       pending_trainee_pointer <= restart_trainee_pointer;
       pending_agree <= restart_agree;
-      override_checkpoint <= restart_checkpoint;
     end
     else if (fill_restart) begin
       pending_address <= miss_address;
@@ -448,6 +452,14 @@ module next_line #(
       pending_trainee_way <= miss_trainee_way;
       pending_trainee_path <= miss_trainee_path;
       pending_agree <= 1'b0;
+    end
+  end
+
+  // The kill's checkpoint is loaded with every decision, so that it always belongs to the pulse that uses it,
+  // also when a walk starts in the cycle of the decision.
+  always_ff @(posedge clk) begin
+    if (verify_decision) begin
+      override_checkpoint <= restart_checkpoint;
     end
   end
 

@@ -141,7 +141,7 @@ module verify_predictor (
   logic live;
 
   assign flush = redirect_flush | override_flush;
-  assign live = ~flush & ~walk_active;
+  assign live = ~flush;
 
   // GLOBAL HISTORY
   logic [1:0]  named_bits;
@@ -594,7 +594,8 @@ module verify_predictor (
   assign mismatch = candidate_successor != next_address;
   // The branch unit cannot see a wrong line after a plain micro-op, so that override never waits for override_enable.
   assign override = compare & candidate_target & mismatch & (override_enable | candidate_plain_end);
-  assign agree = compare & candidate_target & ~mismatch & candidate_pointer[12] & (candidate_pointer[3:2] != 2'd3) & (candidate_pointer[11:6] == next_address[7:2]) & (candidate_pointer[5:4] == next_way);
+  // A walk clears the pointer that a raise would write, so no raise is made during one.
+  assign agree = compare & ~walk_active & candidate_target & ~mismatch & candidate_pointer[12] & (candidate_pointer[3:2] != 2'd3) & (candidate_pointer[11:6] == next_address[7:2]) & (candidate_pointer[5:4] == next_way);
   assign wait_restart = candidate_valid & ~next_known & loop_waiting & live;
   assign hold = candidate_valid & ~next_known & ~loop_waiting & live;
 
