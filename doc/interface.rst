@@ -201,7 +201,7 @@ PPROT is not implemented.
 Registers in the APB clock domain answer in the first access cycle.
 Registers in the core clock domain answer after a request and acknowledge handshake across the two clocks, within 12 pclk cycles while clk runs.
 An access to an unmapped address or a write to a read-only register completes with apb_pslverr set and no effect.
-While the core is in reset, an access to a core register completes with apb_pslverr set and no effect.
+While the core is in reset, an access to a core register completes with apb_pslverr set and no effect, from two clk cycles after rst_n falls (see Resets).
 
 The request of a core register access rises on the pclk edge that ends its setup phase.
 It crosses two clk flip-flops, and the core answers on the next clk edge, so with clk at its 1176 ps period the acknowledge rises at most 3.5 ns after the request, before the next pclk edge.
@@ -300,7 +300,7 @@ retire or redirect naming an unallocated entry                        ignored; S
 redirect naming a line that a kill in its pin cycle or the next drops ignored; STATUS.checkpoint_error is set, and REDIRECTS does not count it (a redirect with no entry allocated starts fetch instead)
 retire and a redirect of kind 2 or 3 in one cycle                     the retire acts first, so the rebuilt history includes the retired line
 retire and redirect in one cycle                                      both act; a retire of the entry that the redirect names still frees it
-APB access to a core register and core reset                          completes with apb_pslverr
+APB access to a core register and core reset                          completes with apb_pslverr and no effect, unless the core answered it within two clk cycles after rst_n fell, when it is performed whole
 ===================================================================== =================================================================
 
 Resets
@@ -312,18 +312,19 @@ After rst_n rises, the reset synchronizer releases the core two clk cycles later
 In parallel the verify predictor writes zero to all 256 rows of its seven tables, which takes 256 cycles.
 Fetch may start before that clear ends; until then the predictor gives no prediction for a line that ends with a branch, raises no override for it, and writes no update.
 A redirect or retire in the first cycle after the core leaves reset is taken as usual: a retire finds no entry allocated and sets STATUS.checkpoint_error, and a redirect starts fetch once the walk has ended.
-The APB registers in the pclk domain keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
+The APB registers in the pclk domain keep their values.
 
 presetn resets the APB clock domain alone.
 From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0, and any access in progress is dropped.
 The first access after presetn rises is answered with the wait states given for the APB port.
 The core side of the request and acknowledge handshake is cleared too, so an access dropped by the reset is neither performed later nor acknowledged.
 The core keeps running with CONTROL as it was, and its counters keep counting.
-A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect; it is never performed after presetn falls.
+A core register write whose acknowledge has not reached apb_pready when presetn falls may already have taken effect, or may take effect whole in the next two clk cycles; it is never performed later.
 
 Whether an access to a core register meets the core reset is decided in the core domain.
-The core side of the handshake runs through a core reset and answers every request that arrives while the core is in reset with an error and no effect, so an error always means that nothing was written.
-An access that reaches the core after its reset ends is performed.
+The core side of the handshake runs through a core reset and sees it through two clk flops, so that a write is performed whole or not at all.
+It answers every request from the second clk edge after rst_n falls until the second edge after the core leaves reset with an error and no effect, so an error always means that nothing was written.
+A request answered before or after that is performed.
 A core reset clears the counters and STATUS.checkpoint_error and sets CONTROL to 0x3.
 
 No port accepts or offers a transfer while the logic behind it is in reset.

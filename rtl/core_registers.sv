@@ -55,6 +55,26 @@ module core_registers (
     .data_out (request_sync)
   );
 
+  // Both resets assert asynchronously, and the handshake decides the write enables and the response of
+  // registers that they keep. It therefore sees each reset through two more flops, so that a write is
+  // performed whole or not at all when a reset asserts at the clock edge of its answer.
+  logic apb_reset_seen;
+  logic core_reset_seen;
+
+  sync_2ff u_apb_reset_hold (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (apb_reset),
+    .data_out (apb_reset_seen)
+  );
+
+  sync_2ff u_core_reset_hold (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (reset),
+    .data_out (core_reset_seen)
+  );
+
   // HANDSHAKE
   // The handshake keeps running through a core reset and answers every request in it with an error and no effect,
   // so the APB side needs no copy of the core reset.
@@ -64,11 +84,11 @@ module core_registers (
   logic answer;
   logic perform;
 
-  assign answer = request_sync & ~core_acknowledge & ~apb_reset;
-  assign perform = answer & ~awaiting_idle & ~reset;
+  assign answer = request_sync & ~core_acknowledge & ~apb_reset_seen;
+  assign perform = answer & ~awaiting_idle & ~core_reset_seen;
 
   always_ff @(posedge clk) begin
-    if (apb_reset) begin
+    if (apb_reset_seen) begin
       core_acknowledge <= 1'b0;
       awaiting_idle <= 1'b1;
     end

@@ -92,9 +92,11 @@ reason = "held from the acknowledge until the next request, and read by the APB 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-reason = """each reset sets its synchronizer's output at once, and the registers behind it take that output as a
-synchronous reset. A register that goes metastable on the asserting edge is reset on the next clock edge,
-because the reset is held for many cycles, and the release is synchronous."""
+reason = """each reset sets its synchronizer's output at once, and the registers that it clears or sets take that
+output as a synchronous reset. Such a register that goes metastable on the asserting edge takes its reset
+value on the next clock edge, because the reset is held for many cycles, and the release is synchronous.
+Registers that a reset keeps see it only through the two-flop copies in the core registers, which a proof on
+the netlist shows (make reset-kept)."""
 
 # The bench's own models of the tag arrays and data banks return random data from a disabled way.
 [[macro]]

@@ -136,10 +136,13 @@ foreach bit {2 3 4 5} {
 
 # CORE REGISTER ACCESS
 # A request is performed in the cycle that answers it, outside both resets, as the core registers decode it.
+# Both resets come from their two-flop copies there, so that no asserting edge reaches way_disable's enable.
 set request [pin_net u_core_registers.u_request_sync.u_stage1 QN]
 set answer_ready [gate AND3x1 answer_ready A $request B [register_qn u_core_registers.core_acknowledge] \
     C [register_qn u_core_registers.awaiting_idle]]
-set perform [gate AND3x1 perform A $answer_ready B $apb_running C $core_running]
+set apb_quiet [gate INVx1 apb_quiet A [pin_net u_core_registers.u_apb_reset_hold.u_stage1 QN]]
+set core_quiet [gate INVx1 core_quiet A [pin_net u_core_registers.u_core_reset_hold.u_stage1 QN]]
+set perform [gate AND3x1 perform A $answer_ready B $apb_quiet C $core_quiet]
 
 foreach bit {2 3 4 5 6 7 8 9 10 11} {
     set address_qn($bit) [register_qn u_apb_regs.core_address\[$bit\]]
