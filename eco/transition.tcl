@@ -88,56 +88,17 @@ proc try_resize {instance net} {
     return ""
 }
 
-# Whether a point lies on a macro, where no buffer can stand.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-proc on_macro {x y} {
-    foreach box $::macro_boxes {
-        lassign $box x_min y_min x_max y_max
-        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The loads farthest from the driver, half of them or the one load, move behind a new buffer halfway
-# between the driver and those loads. Where a macro covers that point, the buffer goes beside the driver
-# and drives the long wire itself.
+# Every load moves behind a new buffer beside the driver, so that the driver sees one short wire and one
+# input. A split at the loads' midpoint left weak drivers (FAx1, AO221x2) with half the wire, and over the
+# limit once routed.
 proc split_load {net driver_point} {
-    lassign $driver_point driver_x driver_y
-    set loads {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend loads [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    }
+    lassign $driver_point x y
+    set loads [get_pins -of_objects $net -filter "direction == input"]
     foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
-        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-        lassign [$bterm getFirstPinLocation] found x y
-        lappend loads [list $port $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-    }
-    set loads [lsort -real -decreasing -index 3 $loads]
-    set far [lrange $loads 0 [expr {max(0, [llength $loads] / 2 - 1)}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-        set sum_x [expr {$sum_x + [lindex $load 1]}]
-        set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
-    if {[on_macro $x $y]} {
-        set x $driver_x
-        set y $driver_y
+        lappend loads $port
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $far { lindex $load 0 }] \
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_slew -net_name eco_slew]
     return [get_full_name $buffer]
@@ -156,7 +117,7 @@ proc driver_point {driver} {
 # TRANSITION REPAIR
 # Each net with a pin over the limit is repaired. A driver that can grow is resized to the weakest master
 # that brings its net and the nets into it under the target. A driver at its largest size, a port or a macro
-# keeps its size, and its far loads are split off behind a buffer. Clock nets belong to the frozen tree and
+# keeps its size, and its loads move behind a buffer beside it. Clock nets belong to the frozen tree and
 # are only reported.
 # A split net keeps its old extraction in the timer until it is routed again, so each net is repaired once
 # here, and the finish stage times the splits on their new wires.

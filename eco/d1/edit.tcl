@@ -83,12 +83,6 @@ set mapping [list \
     read_data     OR2x2   [list A pin:$read_flop/D B gate:status_term] \
 ]
 
-# Loads that move from a weak register output to the spare buffer that it now feeds.
-set moved_loads [list \
-    address_2_qn {u_apb_regs.scratch\[7\]$_DFFE_PP_/SI} \
-    data_2_qn    eco_c_way_disable_next_0/A2 \
-]
-
 # SPARE CHOICE
 # Each gate takes the unused spare of its type nearest to the registers that the change reads.
 set points {}
@@ -162,15 +156,28 @@ foreach {name cell inputs} $mapping {
         [join [lmap {pin source} $inputs { string cat $pin=[[source_net $source] getName] }] " "]]
 }
 
-foreach {name load} $moved_loads {
-    set slash [string last / $load]
-    set iterm [[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]]
+# Each weak register output hands its load farthest from the register to the spare buffer that it now feeds.
+foreach name {address_2_qn data_2_qn} {
     set buffer [[[$block findNet refused_$name] getFirstOutput] getInst]
-    if {[$iterm getNet] ne [[$buffer findITerm A] getNet]} {
-        error "$load is not on the input net of $name"
+    set input_net [[$buffer findITerm A] getNet]
+    set register_point [pin_point [$input_net getFirstOutput]]
+    set far ""
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} {
+            continue
+        }
+        set distance [point_distance $register_point [pin_point $iterm]]
+        if {$far eq "" || $distance > $far_distance} {
+            set far $iterm
+            set far_distance $distance
+        }
     }
-    $iterm disconnect
-    $iterm connect [$block findNet refused_$name]
+    if {$far eq ""} {
+        error "the register before $name has no other load"
+    }
+    set load [[$far getInst] getName]/[[$far getMTerm] getName]
+    $far disconnect
+    $far connect [$block findNet refused_$name]
     puts "load $load moves to refused_$name"
 }
 

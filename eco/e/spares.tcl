@@ -23,8 +23,12 @@ foreach inst [$block getInsts] {
     if {![regexp {^spare_core_([a-z0-9_]+)_(\d+)$} $name -> kind index]} {
         continue
     }
-    dict set counts $kind [expr {max($index + 1, [dict exists $counts $kind] ? [dict get $counts $kind] : 0)}]
+    # D's repair named the tie cells that it added after the spare flops that they feed.
     set master [$inst getMaster]
+    if {[string match TIELO* [$master getName]] && $kind ne "tie"} {
+        continue
+    }
+    dict set counts $kind [expr {max($index + 1, [dict exists $counts $kind] ? [dict get $counts $kind] : 0)}]
     if {$kind eq "tie"} {
         continue
     }
