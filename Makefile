@@ -124,8 +124,9 @@ margins: $(BUILD_DIR)/14_final.odb flow/margins.tcl
 # The routed DEF is streamed with the kit's cell layouts by KLayout's Python module.
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(BUILD_DIR)/uop_cache.gds: $(BUILD_DIR)/14_final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(LOG_DIR)/gds.log 2>&1
+# The GDS follows the database: the DEF beside it has no recipe, so make would not see it change.
+$(BUILD_DIR)/uop_cache.gds: $(BUILD_DIR)/14_final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/14_final.def $@ > $(LOG_DIR)/gds.log 2>&1
 
 # PICTURES
 # Both pictures in runs/ are made by these rules and committed.

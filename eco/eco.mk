@@ -41,8 +41,9 @@ $(ECO_DIR)/5_final.odb: $(ECO_DIR)/4_route.odb eco/finish.tcl $(ECO_SCRIPTS)
 
 $(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v: $(ECO_DIR)/5_final.odb
 
-$(ECO_DIR)/uop_cache.gds: $(ECO_DIR)/5_final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(ECO_LOG_DIR)/gds.log 2>&1
+# The GDS follows the database: the DEF beside it has no recipe, so make would not see it change.
+$(ECO_DIR)/uop_cache.gds: $(ECO_DIR)/5_final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(ECO_DIR)/5_final.def $@ > $(ECO_LOG_DIR)/gds.log 2>&1
 
 # ALLOWANCE
 # Cells added and moved against 3% of revision A's standard cells, and every macro in its place.

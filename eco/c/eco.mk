@@ -61,8 +61,8 @@ $(ECO_C_DIR)/final.odb: $(ECO_C_DIR)/6_route.odb eco/c/finish.tcl $(ECO_C_SCRIPT
 
 $(ECO_C_DIR)/final.def $(ECO_C_DIR)/final.v $(ECO_C_DIR)/final.spef: $(ECO_C_DIR)/final.odb
 
-$(ECO_C_DIR)/uop_cache.gds: $(ECO_C_DIR)/final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(ECO_C_LOG_DIR)/gds.log 2>&1
+$(ECO_C_DIR)/uop_cache.gds: $(ECO_C_DIR)/final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(ECO_C_DIR)/final.def $@ > $(ECO_C_LOG_DIR)/gds.log 2>&1
 
 # ALLOWANCE
 # Cells added and moved against 3% of revision B's standard cells, and every macro in its place.

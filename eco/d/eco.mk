@@ -57,8 +57,8 @@ $(ECO_D_DIR)/final.odb: $(ECO_D_DIR)/6_route.odb eco/c/finish.tcl $(ECO_D_SCRIPT
 
 $(ECO_D_DIR)/final.def $(ECO_D_DIR)/final.v $(ECO_D_DIR)/final.spef: $(ECO_D_DIR)/final.odb
 
-$(ECO_D_DIR)/uop_cache.gds: $(ECO_D_DIR)/final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(ECO_D_LOG_DIR)/gds.log 2>&1
+$(ECO_D_DIR)/uop_cache.gds: $(ECO_D_DIR)/final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(ECO_D_DIR)/final.def $@ > $(ECO_D_LOG_DIR)/gds.log 2>&1
 
 # ALLOWANCE
 # Spare and repair cells against 2% of revision C's standard cells; no cell of C moves and every macro is in

@@ -39,8 +39,8 @@ $(ECO_D1_DIR)/final.odb: $(ECO_D1_DIR)/2_route.odb eco/d1/finish.tcl $(ECO_D1_SC
 
 $(ECO_D1_DIR)/final.def $(ECO_D1_DIR)/final.v $(ECO_D1_DIR)/final.spef: $(ECO_D1_DIR)/final.odb
 
-$(ECO_D1_DIR)/uop_cache.gds: $(ECO_D1_DIR)/final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(ECO_D1_LOG_DIR)/gds.log 2>&1
+$(ECO_D1_DIR)/uop_cache.gds: $(ECO_D1_DIR)/final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(ECO_D1_DIR)/final.def $@ > $(ECO_D1_LOG_DIR)/gds.log 2>&1
 
 # TRIAL MAPPING
 # D1's edit on D's placed spares, before D is routed, to show that the groups near the core registers can

@@ -59,8 +59,8 @@ $(ECO_E_DIR)/final.odb: $(ECO_E_DIR)/6_route.odb eco/c/finish.tcl $(ECO_E_SCRIPT
 
 $(ECO_E_DIR)/final.def $(ECO_E_DIR)/final.v $(ECO_E_DIR)/final.spef: $(ECO_E_DIR)/final.odb
 
-$(ECO_E_DIR)/uop_cache.gds: $(ECO_E_DIR)/final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(ECO_E_LOG_DIR)/gds.log 2>&1
+$(ECO_E_DIR)/uop_cache.gds: $(ECO_E_DIR)/final.odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $(ECO_E_DIR)/final.def $@ > $(ECO_E_LOG_DIR)/gds.log 2>&1
 
 # ALLOWANCE
 # Cells added and moved together against 3% of D1's standard cells, and every macro in its place.
