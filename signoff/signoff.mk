@@ -311,6 +311,27 @@ reset-static-cases:
 	$(expect_fail) "1 scan flops match no name pattern" -- python3 scripts/reset_static.py \
 	    $(RESET_STATIC_DIR)/renamed/netlist.v $(RESET_STATIC_DIR)/renamed --flow $(FLOW_HOME) --mode shift
 
+# REGISTERS THAT EACH RESET KEEPS
+# A synchronizer's output asserts with its pin, untimed to the clock. In func mode it may therefore reach only
+# the data pins of flops that it clears or sets, and no other register, clock gate or macro pin.
+RESET_KEPT_DIR ?= build/reset_kept
+RESET_KEPT_NETLIST ?= build/flow/synth.v
+reset_kept = python3 scripts/reset_kept.py $(RESET_KEPT_NETLIST) $(RESET_KEPT_DIR)/$(1) --flow $(FLOW_HOME) $(2)
+.PHONY: reset-kept reset-kept-cases
+reset-kept:
+	$(call reset_kept,netlist)
+
+# With the two-flop copies of both resets bypassed, the handshake sees the APB reset as it asserts, so CONTROL
+# must fail. A synchronizer that the query misses must fail too.
+reset-kept-cases:
+	$(expect_fail) "override_enable (1), u_core_registers.pointer_enable (1)" -- $(call reset_kept,bypassed,\
+	    --bypass u_core_registers.u_apb_reset_hold --bypass u_core_registers.u_core_reset_hold)
+	mkdir -p $(RESET_KEPT_DIR)/renamed
+	sed 's/u_apb_regs\.u_reset_sync\.u_stage1 /u_apb_regs.u_reset_stage1 /' $(RESET_KEPT_NETLIST) \
+	    > $(RESET_KEPT_DIR)/renamed/netlist.v
+	$(expect_fail) "2 reset synchronizers found, 3 expected" -- python3 scripts/reset_kept.py \
+	    $(RESET_KEPT_DIR)/renamed/netlist.v $(RESET_KEPT_DIR)/renamed --flow $(FLOW_HOME)
+
 # The synchronizers' own reset and set pins carry no hold check in capture and shift. That holds only while
 # scan_mode deselects their outputs: with it at 1, neither stage's QN may reach a register, macro or output
 # pin, stage 1 D aside, nor leave one unknown while it is unknown. In func the stages drive the resets, so
