@@ -58,16 +58,14 @@
       "+test=training",
       "+test=backpressure +seed=1",
       "+test=fill_replace +seed=3",
-      "+test=overrides +seed=4",
+      "+test=overrides +seed=4 +walk_phases",
       "+test=resets +seed=6",
       "+test=lines +seed=8",
       "+test=registers +seed=9",
       "+test=predictor +seed=10",
       "+test=override_wait +seed=11",
       "+test=trap_redirect +seed=14",
-      "+test=walk_redirect +seed=16",
-      "+test=walk_override +seed=17",
-      "+test=walk_kill +seed=18"
+      "+test=walk_redirect +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

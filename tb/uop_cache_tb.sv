@@ -173,6 +173,7 @@ module uop_cache_tb;
 
   // BENCH STATE
   int          cycle = 0;
+  int          cycles_before = 0;           // cycles of the tests that ran before this one
   int          errors = 0;
   string       first_error = "";
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
@@ -2692,7 +2693,7 @@ module uop_cache_tb;
     if (finished)
       return;
     finished = 1;
-    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE cycles %0d", cycles_before + cycle);
     if (kept_failures > 0)
       $display("silent wrong paths after a plain micro-op: %0d, %0d of them at the retired successor of a line with the same target tag",
                kept_failures, kept_aliases);
@@ -4297,6 +4298,43 @@ module uop_cache_tb;
                        d));
   endtask
 
+  task automatic run_walk_test();
+    if (test_name == "walk_override")
+      run_walk_trials(1, 8);
+    else
+      run_walk_trials(11, 1);
+  endtask
+
+  // WALK PHASES
+  // +walk_phases appends walk_override (seed 17) and then walk_kill (seed 18)
+  // to the run, and +walk_phases=walk_kill appends one of them alone.
+  string       walk_phases [$];
+
+  initial begin
+    string picked;
+    if ($value$plusargs("walk_phases=%s", picked))
+      walk_phases.push_back(picked);
+    else if ($test$plusargs("walk_phases"))
+      walk_phases = '{"walk_override", "walk_kill"};
+  end
+
+  task automatic run_walk_phases();
+    foreach (walk_phases[i]) begin
+      if (errors > 0) begin
+        $display("test %s failed, so %s does not follow", test_name, walk_phases[i]);
+        break;
+      end
+      if (walk_phases[i] != "walk_override" && walk_phases[i] != "walk_kill") begin
+        fail($sformatf("unknown walk phase %s", walk_phases[i]));
+        break;
+      end
+      restart_run(walk_phases[i], walk_phases[i] == "walk_override" ? 17 : 18);
+      run_walk_test();
+      test_checks();
+      report();
+    end
+  endtask
+
   // WALK IN A WRITE WINDOW
   // Decode answers a miss with a long stream, and COMMAND requests a walk in
   // the middle of it, so that the request meets a closed line in its write
@@ -4465,6 +4503,492 @@ module uop_cache_tb;
     final_checks();
   endtask
 
+  // RESTART
+  // A run may append tests to its own, and passes only when all of them
+  // pass.  Each test follows once everything before it has passed.  Both
+  // resets are asserted, and at the next time at which clk and pclk stand as
+  // they do at time 0, every bench variable is set back to its starting
+  // value and the cycle count to 0, so the appended test repeats its own run
+  // cycle for cycle.
+  task automatic restart_run(string name, longint unsigned next_seed);
+    longint half_ps;
+    longint pclk_ps;
+    longint clk_ps;
+    longint start_ps;
+    real    now_ns;
+
+    $display("test %s passed; test %s follows with seed %0d after rst_n and presetn", test_name, name, next_seed);
+    traffic = 0;
+    core_in_reset = 1;
+    rst_n = 0;
+    presetn = 0;
+
+    // The next time at which clk and pclk stand as they do at time 0, with a
+    // rising clk edge a half period and 1 ps after it and a rising pclk edge
+    // 8.7 ns after it.  When no such time exists, which only a change of the
+    // clock period can cause, the test starts with the pclk edge alone in
+    // place.
+    // $realtime goes through a variable, because the simulator rounds it to whole ns inside an expression.
+    half_ps = longint'(period_ns * 500.0);
+    @(posedge pclk);
+    now_ns = $realtime;
+    pclk_ps = longint'(now_ns * 1000.0);
+    @(posedge clk);
+    now_ns = $realtime;
+    clk_ps = longint'(now_ns * 1000.0);
+    start_ps = pclk_ps + 91300;
+    for (longint k = 0; k < 2 * half_ps; k++)
+      if ((pclk_ps + 91300 + 10000 * k + half_ps + 1 - clk_ps) % (2 * half_ps) == 0) begin
+        start_ps = pclk_ps + 91300 + 10000 * k;
+        break;
+      end
+    now_ns = $realtime;
+    #(real'(start_ps - longint'(now_ns * 1000.0)) / 1000.0);
+    cycles_before += cycle;
+
+    test_name = name;
+    seed = next_seed;
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (seed * 64'h0000_0100_0000_01B3);
+    apb_random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hC2B2_AE3D_27D4_EB4F);
+    for (int i = 0; i < 8; i++) begin
+      void'(next_random());
+      void'(next_apb_random());
+    end
+    restart_bench();
+    configure();
+    load_vectors();
+    model_reset();
+  endtask
+
+  task automatic restart_bench();
+    // ports
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    fill_valid = 0;
+    fill_start = 0;
+    fill_address = '0;
+    fill_count = '0;
+    fill_uop = '0;
+    fill_immediate = '0;
+    fill_kind = '0;
+    fill_taken = '0;
+    rename_ready = 0;
+    redirect_valid = 0;
+    redirect_address = '0;
+    redirect_checkpoint = '0;
+    redirect_taken = '0;
+    redirect_kind = '0;
+    retire_valid = 0;
+    retire_checkpoint = '0;
+    retire_taken = '0;
+    retire_target = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+
+    // test settings
+    max_cycles = 20000;
+    ready_drop_percent = 0;
+    long_drop_permille = 0;
+    retire_percent = 100;
+    redirect_latency_min = 3;
+    redirect_latency_max = 3;
+    decode_latency_min = 2;
+    decode_latency_max = 2;
+    stream_limit = 64;
+    beat_min = 4;
+    beat_max = 4;
+    beat_codes = 0;
+    restart_permille = 0;
+    foreign_permille = 0;
+    exception_permille = 0;
+    illegal_permille = 0;
+    check_redirect_latency = 0;
+    prefill = 0;
+    measure_from_uop = -1;
+    measure_cycles = 3000;
+    training_lines = 0;
+    minimum_kills = 0;
+    minimum_offsets = 0;
+    minimum_full_rate_drops = 0;
+    prone_hold_min = 0;
+    prone_hold_max = 0;
+    drop_at_kill = 0;
+    minimum_kill_drops = 0;
+    minimum_flush_windows = 0;
+    continue_permille = 0;
+    minimum_continued = 0;
+
+    // program and true path
+    path_length = 0;
+    expected_lines = 0;
+
+    // bench state
+    cycle = 0;
+    kept_failures = 0;
+    kept_aliases = 0;
+
+    // fill unit model
+    fill_generation = 0;
+    old_lines_allowed = 0;
+    built_generation.delete();
+    built_key_load.delete();
+    built_load.delete();
+    write_bound = -100;
+    beat_consumed_bound = -100;
+    walk_near_lines = 0;
+    old_lines_until = -1;
+    built_cycle.delete();
+    delivered_cycle.delete();
+    set_fill_cycle = '{default: 0};
+    partial_address = '0;
+    partial_count = 0;
+    partial_branches = 0;
+    partial_taken = '0;
+    partial_kind_last = '0;
+    lines_built = 0;
+    lines_built_eight = 0;
+    lines_built_third = 0;
+    lines_built_indirect = 0;
+    lines_built_jump = 0;
+    lines_built_taken = 0;
+    beats_closing_two = 0;
+    model_line_position = 0;
+    model_lines_match = 1;
+    beat_log.delete();
+    alternatives.delete();
+    collect_lines = 0;
+    collected_lines.delete();
+    alternative_lines.delete();
+    alternative_keys = 0;
+
+    // line checks
+    line_checks = 0;
+    line_exits = '{default: 0};
+    lines_taken_end = 0;
+    lines_pointers_off = 0;
+    stale_watch = '{default: -1};
+    stale_windows = 0;
+    stale_overrides = 0;
+    stale_missed = 0;
+    plain_overrides_off = 0;
+    received_exit = '{default: 2'd3};
+    kept_valid = 0;
+    kept_plain_end = 0;
+    kept_address = '0;
+    kept_end = '0;
+    kept_sequential = 0;
+    retired_successor.delete();
+
+    // verify predictor model
+    predictor_check = 0;
+    retire_when_full = 0;
+    model_table = '{default: '{default: 0}};
+    model_bank = '{default: '{default: 0}};
+    model_writes.delete();
+    last_ready_low = 0;
+    last_port_idle = 0;
+    inexact_reads = 0;
+    displaced_reads = '{default: 0};
+    guard_skips = 0;
+    guard_new = 0;
+    guard_address.delete();
+    guard_successor.delete();
+    guard_read = 0;
+    lost_skips = 0;
+    bimodal_trained = '{default: '{default: 0}};
+    bimodal_checked = '{default: '{default: 0}};
+    model_history = '0;
+    model_retired_history = '0;
+    restore_retired = 0;
+    retired_restores = 0;
+    entry_history = '{default: 0};
+    entry_address = '{default: 0};
+    entry_taken = '{default: 0};
+    entry_mask = '{default: 0};
+    entry_exit = '{default: 0};
+    entry_predicted = '{default: 0};
+    entry_provider = '{default: 0};
+    entry_provider_row = '{default: 0};
+    entry_target_row = '{default: 0};
+    entry_target = '{default: 0};
+    entry_successor = '{default: 0};
+    entry_killed = '{default: 0};
+    entry_lost = '{default: 0};
+    entry_restarted = '{default: 0};
+    entry_waited = '{default: 0};
+    entry_count = '{default: 0};
+    pointer_off_from = -1;
+    model_waits = 0;
+    model_checks = 0;
+    model_overrides = 0;
+    model_agreements = 0;
+    model_plain_agreements = 0;
+    model_providers = '{default: 0};
+    model_allocations = 0;
+    prologue_lines = 0;
+    prologue_pass = 0;
+    prologue_entries = 0;
+    prologue_checks = 0;
+    prologue_redirect_cycle = -1;
+    last_committed_address = '0;
+
+    // rename and branch unit
+    pending.delete();
+    allocated.delete();
+    position = 0;
+    last_checkpoint = -1;
+    diverged = 0;
+    redirect_due = 0;
+    next_redirect_address = '0;
+    next_redirect_checkpoint = '0;
+    next_redirect_taken = '0;
+    next_redirect_kind = '0;
+    next_redirect_boot = 0;
+    directed_commit = 0;
+    next_redirect_resume = 1;
+    free_all_due = 0;
+    retire_now = 0;
+    trap_retire_permille = 300;
+    restarts_unnamed = 0;
+    restarts_unnamed_retire = 0;
+    first_offered = 0;
+    first_line_limit = 1500;
+    lost_redirects = 0;
+    flush_until = -1;
+    expect_first = 0;
+    first_any_checkpoint = 0;
+    first_address = '0;
+    first_checkpoint = '0;
+    last_redirect_cycle = -100;
+    latency_armed = 0;
+    halted = 0;
+    observe_only = 0;
+    halt_cycle = 0;
+    idle_since = 0;
+    last_receive_cycle = -10;
+    ready_history = 0;
+    taken_recent = 0;
+    full_rate_drops = 0;
+    long_drops = 0;
+    kills_after_take = 0;
+    kill_drops = 0;
+    kill_drops_held = 0;
+    prone_holds = 0;
+    prone_hold_until = -100;
+    prone_line_before = 0;
+    lines_taken = 0;
+    lines_stale = 0;
+    lines_killed = 0;
+    lines_committed = 0;
+    lines_wrong = 0;
+    uops_committed = 0;
+    kills = 0;
+    misses = 0;
+    redirects = 0;
+    redirects_divergence = 0;
+    redirects_exception = 0;
+    illegal_events = 0;
+    error_expected = 0;
+    retires = 0;
+    back_to_back = 0;
+    kill_latency_max = 0;
+    redirect_latency_max_seen = 0;
+    last_kill_cycle = -1000;
+    offset_after_kill = '{default: 0};
+    offset_after_line = '{default: 0};
+    kill_prone.delete();
+    aimed_redirect_cycle = -1;
+    aimed_kill_cycle = -1;
+    aimed_line_cycle = -1;
+    measure_start = -1;
+    measure_uops = 0;
+    streak = 0;
+    training_done_cycle = -1;
+    boot_cycle = 0;
+    last_committed_receive = -10;
+    no_back_to_back = 0;
+    no_back_to_back_from = 0;
+    no_kills = 0;
+    no_kills_from = 0;
+    retire_hold = 0;
+    retire_keep = 1;
+
+    // decode
+    stream_active = 0;
+    stream_on_path = 0;
+    stream_position = 0;
+    stream_word = 0;
+    stream_left = 0;
+    stream_start = 0;
+    answer_due = -1;
+    answer_address = '0;
+    beat_offered = 0;
+    quiet_until = -1;
+    expect_miss = 0;
+    expect_miss_address = '0;
+    expect_miss_by = 0;
+    misses_expected = 0;
+    fill_beats = 0;
+    stream_first_lines = 0;
+    unanswerable_since = -1;
+    redirects_fault = 0;
+    last_beat_cycle = -100;
+    streams_continued = 0;
+    miss_cycle.delete();
+    decode_hold = 0;
+    answer_pool_only = 0;
+    pool_address = '{default: 0};
+    beat_address = '0;
+    beat_code = '0;
+    beat_count = '0;
+    beat_uops = '0;
+    beat_immediates = '0;
+    beat_kinds = '0;
+    beat_taken = '0;
+    beat_start = '0;
+
+    // directed runs
+    hold_address_valid = 0;
+    hold_address = '0;
+    hold_until = -1;
+    hold_windows = 0;
+    hold_windows_taken = 0;
+    last_take_cycle = -10;
+    hold_line_before = 0;
+    keep_state = 0;
+    keep_kind = 1;
+    keep_address = '0;
+    keep_successor = '0;
+    keep_line_cycle = '0;
+    keep_checkpoint = '0;
+    keep_checked = '{default: 0};
+    keep_unclear = 0;
+    keep_enabled = 0;
+    followed_by.delete();
+    visit_path.delete();
+    zero_state = 0;
+    zero_address = '0;
+    zero_successor = '0;
+    zero_path = '0;
+    zero_line_cycle = '0;
+    zero_checkpoint = '0;
+    zero_entry = '0;
+    zero_checked = '{default: '{default: 0}};
+    zero_unclear = 0;
+    trap_permille = 0;
+    trap_state = 0;
+    trap_variant = 0;
+    trap_retires_left = 0;
+    trap_wait_until = 0;
+    trap_count = 0;
+    trap_variants = '{default: 0};
+    trap_returns = 0;
+    trap_returns_named_kind = 0;
+    restart_model_checks = 0;
+    boot_kind = 1;
+    last_retired_checkpoint = '0;
+    flush_permille = 0;
+    flush_state = 0;
+    flush_hold_until = -1;
+    flush_ready_until = -1;
+    flush_redirect_cycle = -1;
+    flush_offered_at_hold = '0;
+    flush_offered_at_pin = '0;
+    flush_windows = 0;
+    stall_redirects = 0;
+    window_lookups = 0;
+    lookup_boundary = 0;
+    walk_pin_pending = 0;
+    walk_pin_active = 0;
+    walk_request_cycle = -1000;
+    first_line_floor = -1;
+    walk_waits_checked = 0;
+    victims_checked = 0;
+    writes_checked = 0;
+    walk_from = -1000;
+    walk_command = 0;
+    walk_seen = 0;
+
+    // cycle step
+    traffic = 0;
+    core_in_reset = 1;
+    core_release_cycle = 0;
+    long_drop_until = -1;
+    inject_retire_cycle = -1;
+    inject_redirect_cycle = -1;
+    inject_retire_checkpoint = '0;
+    inject_redirect_checkpoint = '0;
+    inject_redirect_address = '0;
+    inject_redirect_starts = 0;
+    inject_retire_mode = 0;
+    inject_redirect_mode = 0;
+
+    // apb
+    apb_queue.delete();
+    apb_completed = 0;
+    apb_dropped = 0;
+    apb_last_data = '0;
+    apb_state = 0;
+    apb_waits = 0;
+    apb_current = '0;
+    apb_release_edges = 0;
+    apb_setup_edge = 0;
+    apb_release_accesses = '{default: 0};
+    apb_edges = 0;
+    apb_core_done_edge = -100;
+    apb_first_after_apb = 0;
+    apb_first_after_core = 0;
+    apb_current_first = 0;
+    apb_first_checks = '{default: '{default: 0}};
+    apb_first_unchecked = 0;
+
+    // run control
+    prefilling = 0;
+
+    // tests
+    control_after_reset = '0;
+
+    // directed run tasks
+    probe_b = 0;
+    jump_exits_from = 0;
+    taken_ends_from = 0;
+    stale_overrides_from = 0;
+
+    // walks against an override
+    loop_lines = 3;
+    restart_skip = 0;
+    watch_active = 0;
+    watch_address = '0;
+    watch_pin = -1;
+    watch_taken = 0;
+    watch_followed = 0;
+    watch_late = 0;
+    watch_kills = 0;
+    watch_line = '0;
+    watch_next = '0;
+    walk_delays = '{default: 0};
+    walk_stale = '{default: 0};
+    watch_arrivals = '{default: 0};
+    walk_falls = '{default: 0};
+    walk_unclear = 0;
+
+    // walk in a write window
+    window_trials = 0;
+    window_streaming = 0;
+    window_found = 0;
+    window_missed = 0;
+    window_alternative_found = 0;
+
+    // watchdog
+    progress_mark = 0;
+    progress_cycle = 0;
+  endtask
+
   initial begin
     for (int i = 0; i < 64; i++) begin
       stale_watch[i] = -1;
@@ -4480,13 +5004,19 @@ module uop_cache_tb;
       "registers": run_registers();
       "resets": run_resets();
       "lines": run_pointer_phases();
-      "walk_override": run_walk_trials(1, 8);
-      "walk_kill": run_walk_trials(11, 1);
+      "walk_override", "walk_kill": run_walk_test();
       "predictor": run_predictor();
       "trap_redirect": run_trap_redirect();
       "walk_redirect": run_walk_redirect();
       default: run_path_test();
     endcase
+    test_checks();
+    report();
+    run_walk_phases();
+    finish_run();
+  end
+
+  task automatic test_checks();
     if (measure_from_uop >= 0) begin
       if (measure_start < 0)
         fail("the steady phase never started");
@@ -4542,9 +5072,7 @@ module uop_cache_tb;
       $display("redirects by cycles after a line that overrode before:%s", after_line);
     end
     directed_checks();
-    report();
-    finish_run();
-  end
+  endtask
 
   task automatic directed_checks();
     case (test_name)

@@ -12,7 +12,7 @@
      $readmemh(name, path_entry);
  
      runs = 0;
-@@ -2580,6 +2580,7 @@
+@@ -2584,6 +2584,7 @@
      bit expect_error;
      logic [31:0] expect_data;
      expect_error = item.flags[0];
@@ -20,7 +20,7 @@
      if (item.check == CHECK_ANY_ERROR)
        return;
      if (error != expect_error) begin
-@@ -2845,6 +2846,8 @@
+@@ -2849,6 +2850,8 @@
      $display("lines that overrode before held on the port %0d; kills sent with the port idle and rename ready low %0d, %0d of them after a hold",
               prone_holds, kill_drops, kill_drops_held);
      $display("decode streams that went on across a redirect %0d", streams_continued);
@@ -29,7 +29,7 @@
      $display("lines after a plain end not at the next address %0d: %0d overridden, %0d kept; overrides with override_enable at 0 %0d",
               stale_windows, stale_overrides, stale_missed, plain_overrides_off);
      if (predictor_check)
-@@ -2956,6 +2959,7 @@
+@@ -2971,6 +2974,7 @@
          max_cycles = 140000;
        end
        "ways", "ways_loop", "ways_walk", "ways_registers": configure_ways();
@@ -37,7 +37,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -4300,12 +4304,12 @@
+@@ -4680,12 +4684,12 @@
  
    // A COMMAND walk with fetch stopped and the cache model cleared, as the
    // released registers run does it.  Fetch stays stopped after it.
@@ -52,7 +52,7 @@
      ways_wait_fall(cycle, fall);
      way_settle_from = fall + 64;
      apb_wait_all(2000);
-@@ -4866,6 +4870,8 @@
+@@ -5242,6 +5246,8 @@
        "ways_loop": run_ways_loop();
        "ways_walk": run_ways_walk();
        "ways_registers": run_ways_registers();
@@ -61,7 +61,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -5363,11 +5369,398 @@
+@@ -5767,11 +5773,398 @@
      way_held_redirects = 0;
      way_trials = 0;
  
@@ -460,7 +460,7 @@
    initial begin
      for (int i = 0; i < 64; i++) begin
        stale_watch[i] = -1;
-@@ -5386,7 +5779,7 @@
+@@ -5791,7 +6184,7 @@
        "predictor": run_predictor();
        "trap_redirect": run_trap_redirect();
        "walk_redirect": run_walk_redirect();
@@ -468,9 +468,9 @@
 +      "ways", "ways_loop", "ways_walk", "ways_registers", "refused_writes", "refused_resets": run_way_test();
        default: run_path_test();
      endcase
-     if (measure_from_uop >= 0) begin
-@@ -5447,6 +5840,11 @@
-     report();
+     test_checks();
+@@ -5799,6 +6192,11 @@
+     run_walk_phases();
      if (appended_test != "" && errors == 0)
        run_appended();
 +    if (refused_test != "" && errors == 0) begin
