@@ -481,6 +481,7 @@ Revision B takes a hold uncertainty of 10 ps and a transition limit of 110 ps, w
 It is a timing ECO on A's routed database, so the floorplan, pins, grid, clock tree and function above hold for it unchanged.
 
 - Transitions are repaired to 100 ps, 10 ps inside the limit, because each repaired net is routed again after the repair has timed it.
+- A driver that no size brings under 100 ps keeps its size, and every load of its net moves behind a BUFx4 beside it, so the driver sees one short wire.
 - Hold ends are padded to the 10 ps uncertainty plus the measured difference between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
 - On the flow's own extraction sign-off reads ends up to 8.0 ps (FF) and 17.6 ps (SS) worse than the flow does, and margins that large pad far more ends, so the ECO times on the parasitics of A's sign-off run.
 - Cells added and moved together stay within 3% of A's 52,170 standard cells, 1,565 cells; resizing in place does not count.
@@ -801,7 +802,7 @@ way_disable_refused  1      clk    0, by the APB reset alone            1 on a p
 ==================== ====== ====== ==================================== ============================================================
 
 The bit is reset as way_disable is, through the core domain's synchronizer of presetn, so rst_n never clears it.
-A write is performed when the core answers it outside its own reset, as every core register write is; a write answered with an error leaves the bit as it was.
+A write is performed when the core answers it outside the handshake's copies of both resets, as every core register write is; a write answered with an error leaves the bit as it was.
 The set term is C's CONTROL write with the term that already keeps way_disable, and the clear term decodes COMMAND with the held write data bit 2.
 APB gives one access at a time and the core performs at most one in a cycle, so a setting and a clearing write never meet, and the register gives the set priority only for completeness.
 The APB reset wins over both, since no access is performed while the core domain's copy of it is asserted.
@@ -825,7 +826,7 @@ Metal-only build of D1
 D1 is built from D's spare cells by changing wires and vias on M1 to M7 alone (``eco/d1``): every cell of D keeps its master, place and orientation, and the fill is D's.
 C's edit left named gates for the core register decode, and D1 reads them: the performed access, the CONTROL and STATUS accesses, the write under strobe 0, the APB reset as the core sees it and the test that keeps one way enabled.
 What they lack, the COMMAND decode and write data bit 2, comes from registers, whose value is their QN inverted.
-The address bit 2 and write data bit 2 registers are SDFHx1 cells whose outputs already stand at about 94 ps at SS, so each feeds a spare buffer that takes over one of its far loads and drives the new ones.
+The address bit 2 and write data bit 2 registers are SDFHx1 cells whose outputs already stand at about 94 ps at SS, so each feeds a spare buffer that takes over its load farthest from the register and drives the new ones.
 The core register group builds the change alone, with 14 of its 42 gates and buffers and one of its two flops:
 
 ============= ======== =====================================================================================

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import subprocess
@@ -14,6 +15,13 @@ from reset_static import library_script
 SYNCHRONIZER = r"^\s*DFF\w+\s+\\?(\S+reset_sync)\.u_stage1\s"
 SYNCHRONIZER_COUNT = 3
 FUNC_TIES = {"scan_mode": 0, "scan_en": 0, "scan_in": 0}
+
+# Registers that each reset keeps, by cut pin. rst_n clears the state of every unit but the core registers.
+# What it leaves outside them is data behind a cleared count or valid bit (the fill unit's beat slots, the
+# fetch and lookup way), written again before it is read, or C's active mask, which it loads from way_disable
+# in every cycle that it is asserted. The core registers, and the spare flop that holds D1's STATUS bit 20,
+# keep CONTROL, STATUS and the APB handshake over it. presetn keeps the whole core domain.
+KEPT = {"u_core_reset_sync": ("u_core_registers.*", "spare_*")}
 
 
 def fail(message):
@@ -119,7 +127,10 @@ def prove(folder, cut, widths, outputs, synchronizer, bypass, rounds, seconds):
     # its pins, like every other pin, must not change with the reset.
     cleared = sorted(pin for pin in constant if pin.endswith(".D"))
     primary = [pin for pin in outputs if "." not in pin]
-    messages = [f"{head}: {len(cleared)} flop data pins constant while asserted"]
+    scope = KEPT.get(synchronizer, ("*",))
+    outside = [pin for pin in outputs if "." in pin and pin not in constant
+               and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in scope)]
+    messages = [f"{head}: {len(cleared)} flop data pins constant while asserted, kept registers {' '.join(scope)}"]
 
     # MITER ROUNDS
     # Each counterexample's changed pins are dropped and the miter proved again, so the failure lists every
@@ -135,7 +146,7 @@ def prove(folder, cut, widths, outputs, synchronizer, bypass, rounds, seconds):
     name = synchronizer.replace(".", "_")
     for count in range(1, rounds + 1):
         dropped = folder / f"{name}_dropped{count}.txt"
-        dropped.write_text("".join(f"uop_cache/{pin}\n" for pin in primary + cleared + taking))
+        dropped.write_text("".join(f"uop_cache/{pin}\n" for pin in primary + cleared + outside + taking))
         lines = miter_lines(cut, widths, synchronizer, bypass, dropped, seconds)
         result, values = run(folder, f"{name}_miter{count}", lines, kept, seconds)
         if result is None:

@@ -160,28 +160,28 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR ?= build/signoff/logs
 ECO_FINAL ?= $(ECO_DIR)/5_final
 own_checks_a = scan-shift four-state checks routed-checks flow-stops congestion views-a equivalence exceptions \
-    hold-endpoints \
+    hold-endpoints reset-kept-a reset-kept-cases \
     SCAN_FLOW_DIR=build/flow STOPS_FLOW_DIR=build/flow
-own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-endpoints SCAN_DIR=build/scan_b \
+own_checks_b = scan-shift routed-checks eco-allowance views-b equivalence hold-endpoints reset-kept-b SCAN_DIR=build/scan_b \
     SCAN_STAGE=$(ECO_FINAL) SCAN_STITCH_LOG=build/flow/logs/scan_stitch.log ROUTED_DEF=$(ECO_FINAL).def \
     EQUIVALENCE_DIR=build/equivalence_b EQUIVALENCE_DB=$(ECO_FINAL).odb HOLD_RUN=build/signoff/uop_cache_b \
     HOLD_DB=$(ECO_FINAL).odb HOLD_SUFFIX=_b
 
 own_checks_c = c-scan-shift c-four-state c-routed-checks eco-c-allowance c-hold-endpoints c-exceptions \
-    c-equivalence c-rtl-equivalence views-c
+    c-equivalence c-rtl-equivalence views-c reset-kept-c
 
 # D's RTL, bench and four-state check are C's.
 own_checks_d = d-scan-shift d-routed-checks eco-d-allowance d-hold-endpoints d-exceptions d-equivalence \
-    eco-d1-trial d-leaf-shift views-d d-cases
+    eco-d1-trial d-leaf-shift views-d d-cases reset-kept-d
 
 own_checks_d1 = d1-scan-shift d1-four-state d1-routed-checks d1-hold-endpoints d1-exceptions d1-equivalence \
-    d1-rtl-equivalence views-d1
+    d1-rtl-equivalence views-d1 reset-kept-d1
 
 own_checks_e = e-scan-shift e-routed-checks eco-e-allowance e-hold-endpoints e-hold-margin e-exceptions \
-    e-equivalence e-reset-proofs views-e
+    e-equivalence e-reset-proofs views-e reset-kept-e
 
 own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
-    views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints
+    views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints reset-kept-fast
 
 SIGNOFF_DIRS = build/flow build/eco build/signoff/uop_cache build/signoff/uop_cache_b build/scan build/scan_b \
     $(FOUR_STATE_DIR) build/equivalence build/equivalence_b build/views $(SIGNOFF_LOG_DIR) $(FAST_DIR) \
@@ -192,7 +192,8 @@ SIGNOFF_DIRS = build/flow build/eco build/signoff/uop_cache build/signoff/uop_ca
     $(D1_DIR) $(ECO_D1_DIR) build/signoff/uop_cache_d1 $(D1_SCAN_DIR) $(D1_FOUR_STATE_DIR) $(D1_EQUIVALENCE_DIR) \
     $(D1_EQUIVALENCE_DIR)_synthesis build/exceptions_d1 $(D1_ZERO_DIR) $(D1_RTL_EQUIVALENCE_DIR) \
     $(ECO_E_DIR) build/signoff/uop_cache_e $(E_SCAN_DIR) $(E_EQUIVALENCE_DIR) build/exceptions_e $(MARGIN_DIR) \
-    build/reset_static_e build/reset_deselect_e
+    build/reset_static_e build/reset_deselect_e build/reset_kept build/reset_kept_a build/reset_kept_b build/reset_kept_c \
+    build/reset_kept_d build/reset_kept_d1 build/reset_kept_e build/reset_kept_fast
 
 .PHONY: signoff signoff-level build-a build-b build-c build-d build-d1 build-e own-checks-a own-checks-b \
     own-checks-c own-checks-d own-checks-d1 own-checks-e own-checks-fast
@@ -313,13 +314,20 @@ reset-static-cases:
 
 # REGISTERS THAT EACH RESET KEEPS
 # A synchronizer's output asserts with its pin, untimed to the clock. In func mode it may therefore reach only
-# the data pins of flops that it clears or sets, and no other register, clock gate or macro pin.
+# the data pins of flops that it clears or sets, and no register that it keeps (the script names them).
 RESET_KEPT_DIR ?= build/reset_kept
 RESET_KEPT_NETLIST ?= build/flow/synth.v
 reset_kept = python3 scripts/reset_kept.py $(RESET_KEPT_NETLIST) $(RESET_KEPT_DIR)/$(1) --flow $(FLOW_HOME) $(2)
 .PHONY: reset-kept reset-kept-cases
 reset-kept:
 	$(call reset_kept,netlist)
+
+# The routed netlist of each level.
+RESET_KEPT_LEVELS = a:build/flow/14_final.v b:$(ECO_FINAL).v c:$(ECO_C_DIR)/final.v d:$(ECO_D_DIR)/final.v \
+    d1:$(ECO_D1_DIR)/final.v e:$(ECO_E_FINAL).v fast:$(FAST_DIR)/14_final.v
+reset-kept-%:
+	$(MAKE) --no-print-directory reset-kept RESET_KEPT_DIR=build/reset_kept_$* \
+	    RESET_KEPT_NETLIST=$(patsubst $*:%,%,$(filter $*:%,$(RESET_KEPT_LEVELS)))
 
 # With the two-flop copies of both resets bypassed, the handshake sees the APB reset as it asserts, so CONTROL
 # must fail. A synchronizer that the query misses must fail too.
