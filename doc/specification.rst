@@ -381,7 +381,7 @@ In func the bound and the hold false path cover the six asynchronous pins of the
 - Every other endpoint is reached only through the redundant term of the test-mode reset mux. Synthesis built scan_mode ? ~rst_n : ~released as (~s + r)(s + q)(r + q), and the timer keeps the arc through the third term although the output equals q while s is 0.
 - A formal check proved those paths static. On the routed netlist with every flop, clock gate and macro cut into free inputs and outputs, and with scan_mode, scan_en and scan_in at 0, no flop, clock gate or macro input and no output changes between a reset pin at 0 and at 1, apart from the six synchronizer pins (one SAT miter for each reset, ``make reset-static``, ``scripts/reset_static.py``, about 10 minutes for both modes). The same miter in capture mode (scan_mode at 1, scan_en at 0) finds a counterexample, as it must, and ``make reset-static-cases`` checks that it does.
 - The asserting edge reaches the flops through stage 1's asynchronous set. The timer does not trace set and clear arcs by default, so that edge is timed in neither mode. It is asynchronous by design. A flop that the reset clears or sets may go metastable at that edge, and takes its reset value on the next edge, because the reset is held for many cycles.
-- A flop that a reset keeps must not see that edge. The core registers' handshake decides the write enables of CONTROL, way_disable, STATUS bits 1 and 20 and the response, and it sees each reset through a two-flop copy (u_core_reset_hold, u_apb_reset_hold), so a write there is performed whole or not at all. A formal check on the same cut netlist proves, for each of the three reset synchronizers in func, that every flop, clock gate and macro input is either constant while that reset is asserted or independent of its synchronizer's output (``make reset-kept``, ``scripts/reset_kept.py``).
+- A flop that a reset keeps must not see that edge. The core registers' handshake decides the write enables of CONTROL, way_disable, STATUS bits 1 and 20 and the response, and it sees each reset through a two-flop copy (u_core_reset_hold, u_apb_reset_hold), so a write there is performed whole or not at all. A formal check on the same cut netlist proves, for each of the three reset synchronizers in func, that every input of a register that the reset keeps is either constant while that reset is asserted or independent of its synchronizer's output (``make reset-kept``, ``scripts/reset_kept.py``). presetn keeps every flop, clock gate and macro of the core domain. rst_n keeps the core registers and the spare flop that holds STATUS bit 20. The other flops that rst_n reaches without clearing hold data behind a count or valid bit that it clears (the fill unit's beat slots, the fetch and lookup way), or are loaded by it in every cycle (Revision C's active mask), so none is read before it is written again.
 
 In shift the exceptions cover the same six synchronizer pins, 660 data pins of scan flops and 71 internal pins where case analysis stops the path.
 

@@ -58,8 +58,11 @@ def miter_script(cut, widths, mode, port):
     else:
         ties = {"scan_mode": 1, "scan_en": 1 if mode == "shift" else 0}
         ties.update({name: 0 for name in widths if re.match(INTERFACES, name)})
+    # The handshake's two-flop copies of the resets are synchronizers too, and in test mode the pin reaches
+    # their first stage.
     lines = [f"read_rtlil {cut}",
-             "delete -port uop_cache/w:*_reset_sync.u_stage*.RESETN uop_cache/w:*_reset_sync.u_stage*.SETN"]
+             "delete -port uop_cache/w:*_reset_sync.u_stage*.RESETN uop_cache/w:*_reset_sync.u_stage*.SETN "
+             "uop_cache/w:*_reset_hold.u_stage0.D"]
     # In shift the scan flops' data pins are not sampled, and the functional outputs are false paths.
     if mode == "shift":
         lines += ["delete -port " + " ".join(f"uop_cache/w:{pattern}.D" for pattern in SCAN_FLOP_NAMES),
@@ -75,7 +78,8 @@ def miter_script(cut, widths, mode, port):
             bits = format((1 << width) - 1 if level else 0, "b").zfill(width)
             lines += [f"delete -port w:{name}", f"connect -set {name} {width}'b{bits}"]
         lines.append("cd ..")
-    lines += ["miter -equiv -flatten -make_outputs -ignore_gold_x gold gate miter", "hierarchy -top miter",
+    # No -ignore_gold_x: with two-valued SAT it hides every difference where gold is 0.
+    lines += ["miter -equiv -flatten -make_outputs gold gate miter", "hierarchy -top miter",
               "opt -fast", "opt_clean -purge", "sat -verify -prove trigger 0 -timeout 1200"]
     return lines
 

@@ -304,13 +304,19 @@ reset_static = python3 scripts/reset_static.py $(RESET_STATIC_NETLIST) $(RESET_S
 reset-static:
 	$(call reset_static,modes,func shift)
 
-# A scan flop under no name pattern must fail too: its data pin would be compared in shift.
+# A scan flop under no name pattern must fail too: its data pin would be compared in shift. So must the core
+# reset's copy in the handshake under another name, whose first stage takes the pin in shift.
 reset-static-cases:
 	$(expect_fail) "capture rst_n: a cut pin changes" -- $(call reset_static,capture,capture)
 	mkdir -p $(RESET_STATIC_DIR)/renamed
 	sed -E '0,/^( *SDFH[A-Za-z0-9_]+ +)[^ ]+/s//\1extra_scan_flop/' $(RESET_STATIC_NETLIST) > $(RESET_STATIC_DIR)/renamed/netlist.v
 	$(expect_fail) "1 scan flops match no name pattern" -- python3 scripts/reset_static.py \
 	    $(RESET_STATIC_DIR)/renamed/netlist.v $(RESET_STATIC_DIR)/renamed --flow $(FLOW_HOME) --mode shift
+	mkdir -p $(RESET_STATIC_DIR)/copy
+	sed 's/u_core_registers\.u_core_reset_hold\.u_stage0 /u_core_registers.u_core_reset_copy0 /' $(RESET_STATIC_NETLIST) \
+	    > $(RESET_STATIC_DIR)/copy/netlist.v
+	$(expect_fail) "shift rst_n: a cut pin changes" -- python3 scripts/reset_static.py \
+	    $(RESET_STATIC_DIR)/copy/netlist.v $(RESET_STATIC_DIR)/copy --flow $(FLOW_HOME) --mode shift
 
 # REGISTERS THAT EACH RESET KEEPS
 # A synchronizer's output asserts with its pin, untimed to the clock. In func mode it may therefore reach only
