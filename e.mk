@@ -41,7 +41,7 @@ e-hold-margin:
 	mkdir -p $(MARGIN_DIR)
 	for mode in $(E_MODES); do \
 	  for corner in FF SS; do \
-	    $(call hold_margin,$$mode,$$corner) > $(MARGIN_DIR)/$${mode}_$$corner.log 2>&1 \
+	    $(call hold_margin,$${mode},$${corner}) > $(MARGIN_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || { tail -n 3 $(MARGIN_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -E '^(HOLD MARGIN|worst )' $(MARGIN_DIR)/$${mode}_$$corner.log; \
 	  done; \
