@@ -217,7 +217,7 @@ class Netlist:
                         found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", self.master(inst)) and (inst, "Y") in self.pin_net:
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", self.master(inst)) and (inst, "Y") in self.pin_net:
                     waiting.append(self.pin_net[inst, "Y"])
         return found
 

@@ -72,7 +72,7 @@ def trace_chains(masters, nets):
             master = masters[owner]
             if master.startswith("SDFH") and pin == "SI":
                 found.append(("flop", owner, parity))
-            elif pin in THROUGH and re.match(r"(BUF|INV|HB)", master) and owner not in seen:
+            elif pin in THROUGH and re.match(r"(CK)?(BUF|INV)|HB", master) and owner not in seen:
                 seen.add(owner)
                 following = pin_net.get((owner, THROUGH[pin]))
                 if following:
