@@ -1,7 +1,7 @@
 Integration notes for uop_cache
 ===============================
 
-uop_cache is the micro-op cache of one core, hardened as a block of 229.32 x 201.32 um in ASAP7 with 19 SRAM macros and about 52,000 standard cells.
+uop_cache is the micro-op cache of one core, hardened as a block of 229.32 x 201.32 um in ASAP7 with 19 SRAM macros and about 50,000 standard cells.
 The chip places 96 copies of it.
 The block is delivered in six revisions of the same outline and pins, and a speed grade.
 Revision A is the routed design at the specification's targets.
@@ -11,7 +11,7 @@ A chip that times the block flat and tests it should take revision E (section Re
 
 These notes give what the chip team needs to place, connect, clock, reset, test and power the block.
 What the block does at its ports and registers is specified in Interface of uop_cache.
-Figures below were measured on the routed database of Revision A at commit e88db32 unless a row names another run.
+Figures below were measured on the routed database of Revision A in run mend1 at commit b6052ba unless a row names another run.
 
 Hand-off views
 --------------
@@ -49,17 +49,17 @@ Positions are pin centres in um, along the edge from the die's lower-left corner
 pins                     dir    count side  span (um)        layers
 ======================== ====== ===== ===== ================ ======
 apb_* and pclk, presetn  in/out 87    north 2.03 to 50.45    M5, M7
-scan_in, scan_out        in/out 34    north 50.51 to 96.30   M5, M7
-scan_en, scan_mode       in     2     north 55.50, 59.24     M5
+scan_in, scan_out        in/out 34    north 50.51 to 96.27   M5, M7
+scan_en, scan_mode       in     2     north 88.91, 57.52     M5
 rst_n                    in     1     north 110.10           M7
 clk                      in     1     north 115.21           M5
 fill_* (inputs)          in     321   west  60.43 to 150.93  M4, M6
-fill_ready               out    1     west  131.24           M4
+fill_ready               out    1     west  131.09           M6
 miss_address, miss_valid out    49    west  151.02 to 181.16 M4, M6
-rename_* (outputs)       out    588   east  47.34 to 198.42  M4, M6
-rename_ready             in     1     east  104.46           M4
+rename_* (outputs)       out    588   east  53.52 to 198.64  M4, M6
+rename_ready             in     1     east  105.90           M4
 redirect_*               in     59    south 100.91 to 174.16 M5, M7
-retire_*                 in     57    south 103.88 to 174.25 M5, M7
+retire_*                 in     57    south 103.79 to 174.25 M5, M7
 ======================== ====== ===== ===== ================ ======
 
 There are 1,201 signal pins: 125 north, 371 west, 589 east and 116 south.
@@ -84,7 +84,7 @@ VSS    36.56, 85.16, 133.76, 182.36                      40, 90, 140, 190       
 
 The chip must feed the straps at these places, or more densely, for the block's figure to hold.
 The block's static drop limit is 3% of the supply on each rail.
-Sign-off's drop check on revision A (run a1p) gives 1.49% (10.5 mV) on VDD and 1.19% (8.35 mV) on VSS, at the power of the workload run over its steady window: 96.9 mW at TT, of which the macros take 78.4 mW and the clock tree 4.1 mW.
+Sign-off's drop check on revision A (run mend1) gives 1.50% (10.5 mV) on VDD and 1.28% (8.95 mV) on VSS, at the power of the workload run over its steady window: 96.6 mW at TT, of which the macros take 78.4 mW and the clock tree 3.8 mW.
 Both figures are estimates, because the SRAMs have typical-only views.
 The block's drop adds to the drop of the chip's grid and package, so the chip's limit has to be shared out between the two levels, and the chip's own budget must leave 3% of the supply to the block.
 
@@ -94,7 +94,7 @@ Clocks
 =========== ======== ======== ==================================================================
 clock       func     shift    what it clocks
 =========== ======== ======== ==================================================================
-clk         1176 ps  10 ns    everything but the APB block, 12,434 flops and the 19 SRAMs
+clk         1176 ps  10 ns    everything but the APB block, 12,438 flops and the 19 SRAMs
 pclk        10 ns    10 ns    the APB block, 86 flops
 =========== ======== ======== ==================================================================
 
@@ -107,14 +107,14 @@ A core register access then completes within 12 pclk cycles after clk runs again
 The chip balances its clock to the block with the insertion delay from each clock pin to the block's register clock pins.
 The figures below are the rising-edge arrivals at SS, TT and FF, each corner in a session of its own, with propagated clocks on the routed database and its extracted parasitics.
 They count from an ideal edge at the pin and carry no derates, so the chip adds its own driver and its own OCV.
-With the BUFx2 driver that the block's constraints assume on the pin, every clk figure at SS is about 30 ps larger.
+With the BUFx2 driver that the block's constraints assume on the pin, every clk figure at SS is about 24 ps larger.
 
 ====== ================= =============== ================= ===============
 corner clk flops         clk flops, mean clk SRAMs         pclk flops
 ====== ================= =============== ================= ===============
-SS     277.7 to 319.6 ps 297.7 ps        175.5 to 286.8 ps 46.3 to 50.0 ps
-TT     205.7 to 239.6 ps 221.9 ps        133.0 to 217.7 ps 35.1 to 37.7 ps
-FF     164.1 to 193.7 ps 178.6 ps        108.1 to 178.4 ps 28.7 to 30.9 ps
+SS     270.5 to 307.8 ps 287.3 ps        244.0 to 267.8 ps 44.8 to 45.8 ps
+TT     202.2 to 231.8 ps 213.8 ps        183.3 to 205.2 ps 33.7 to 34.7 ps
+FF     160.8 to 189.5 ps 172.5 ps        149.0 to 170.1 ps 27.4 to 28.6 ps
 ====== ================= =============== ================= ===============
 
 The SRAMs are on the register tree but load it with the clock pin capacitance of their typical-only view.
@@ -129,7 +129,7 @@ Port budgets
 
 Every functional port is registered next to its pin.
 Budgets count from the mean clock arrival at the block's registers as the constraints work it out, with their driver and derates.
-At SS on this database that mean is 326.9 ps for clk and 62.7 ps for pclk, so a chip register clocked at that arrival sees the budget as given.
+At SS on this database that mean is 310.8 ps for clk and 60.2 ps for pclk, so a chip register clocked at that arrival sees the budget as given.
 Input delay is the time that the outside may take after that edge, and output delay is the time that the outside needs before the next one.
 Every minimum delay is 0.
 The block's hold checks assume that an input changes no earlier than that edge, and the outside may not assume that an output changes later than it.
@@ -171,7 +171,7 @@ In test modes scan_mode at 1 bypasses both synchronizers, so the tester drives t
 Scan
 ----
 
-Every flop is scanned except the ten synchronizer stages, in 17 chains stitched by location after placement.
+Every flop is scanned except the 14 synchronizer stages, in 17 chains stitched by location after placement.
 Chain n runs from scan_in[n] to scan_out[n].
 Chains 0 to 15 are on clk and cover sixteen slices of the core from west to east, and chain 16 is on pclk and covers the APB block.
 No chain mixes clocks, and none ends on a synchronizer.
@@ -209,19 +209,19 @@ Its own views are in ``build/views/b``.
 ====================================== ======================================== ========================================
 figure                                 revision A                               revision B
 ====================================== ======================================== ========================================
-worst setup slack at SS, func          +53.4 ps                                 +53.4 ps
-worst hold slack at FF, func and shift +4.5 ps, +6.3 ps (5 ps unc.)             +0.6 ps, +1.3 ps (10 ps unc.)
-largest transition at SS               135 ps (limit 150)                       109.9 ps (limit 110)
-standard cells added and moved         n/a                                      30 added, 31 moved, 57 resized
-clk latency at SS, TT, FF (report)     166.7-335.6, 126.3-251.6, 102.7-203.4 ps 166.7-336.2, 126.3-251.9, 102.7-203.6 ps
-pclk latency at SS, TT, FF (report)    44.0-52.5, 33.4-39.6, 27.3-32.4 ps       the same
-IR drop on VDD and VSS                 1.49%, 1.19%                             1.49%, 1.19%
-power at TT, workload                  96.85 mW                                 96.85 mW
+worst setup slack at SS, func          +51.7 ps                                 +50.4 ps
+worst hold slack at FF, func and shift +9.5 ps, +9.5 ps (5 ps unc.)             +4.7 ps, +4.7 ps (10 ps unc.)
+largest transition at SS               139.9 ps (limit 150)                     109.7 ps (limit 110)
+standard cells added and moved         n/a                                      41 added, 11 moved, 26 resized
+clk latency at SS, TT, FF (report)     223.3-323.2, 168.4-243.4, 137.3-199.0 ps 223.3-323.2, 168.4-243.3, 137.3-198.9 ps
+pclk latency at SS, TT, FF (report)    39.6-48.1, 30.0-36.4, 24.7-30.0 ps       the same
+IR drop on VDD and VSS                 1.50%, 1.28%                             1.50%, 1.28%
+power at TT, workload                  96.61 mW                                 96.60 mW
 ====================================== ======================================== ========================================
 
-The figures come from run release1 (``make signoff`` with the release bars at commit 501164a, ``runs/release.rst``), which gave the same figures as run record1.
+The figures come from run mend1, which signed off every level at commit b6052ba.
 The latencies are ``report_clock_latency`` in each corner's view session, from an ideal edge at the pin with the constraints' derates and without the input driving cell, so they differ slightly from the nominal table above.
-For the chip, B's clk latency is within 0.6 ps of A's at every corner, and its pclk latency is A's.
+For the chip, B's clk latency is within 0.1 ps of A's at every corner, and its pclk latency is A's.
 
 Speed grade at 1 GHz
 --------------------
@@ -235,7 +235,7 @@ What differs for the chip team:
 
 - Timing models: use the grade's Liberty views, built at 1000 ps with a hold uncertainty of 10 ps and a transition limit of 110 ps. Port budgets in picoseconds are A's, and the crossing and reset bounds are 1000 ps.
 - Clock insertion delay: the grade's tree is its own. The table below gives the arrivals at each corner, so the chip balances its clock to the grade with these figures and not with A's.
-- Power: the grade draws 115.2 mW at TT on the workload run against A's 96.85 mW, because its clock is 18% faster, its SRAM estimates are scaled to 1 GHz and it has more and faster cells. The chip's supply and drop budget must allow for that; the block's own static drop is 1.75% on VDD and 1.58% on VSS, against A's 1.49% and 1.19%.
+- Power: the grade draws 115.2 mW at TT on the workload run against A's 96.61 mW, because its clock is 18% faster, its SRAM estimates are scaled to 1 GHz and it has more and faster cells. The chip's supply and drop budget must allow for that; the block's own static drop is 1.75% on VDD and 1.58% on VSS, against A's 1.50% and 1.28%.
 
 ====================================== ========================================
 figure                                 grade (run release2)
@@ -279,13 +279,13 @@ No port is added or removed, and the new registers are internal: the held write 
 C's timing models are written from C's routed database in the same way as B's; their arcs have not been compared with B's.
 
 ====================================== ========================================
-figure                                 revision C (run c1)
+figure                                 revision C (run mend1)
 ====================================== ========================================
-worst setup slack at SS, func          +44.9 ps
-worst hold slack at FF, func and shift +1.8 ps and +2.6 ps (10 ps unc.)
+worst setup slack at SS, func          +41.9 ps
+worst hold slack at FF, func and shift +4.7 ps and +4.7 ps (10 ps unc.)
 IR drop, worst rail                    1.50%
-power at TT, workload                  96.90 mW
-standard cells placed                  52,769 (B: 52,200)
+power at TT, workload                  96.66 mW
+standard cells placed                  50,489 (B: 49,891)
 ====================================== ========================================
 
 Revisions D and D1
@@ -293,14 +293,14 @@ Revisions D and D1
 
 Revision D is C with spare cells, so that a fix found late can be made in the metal masks alone (Specification of uop_cache, section Revision D).
 Its function, ports, pins, LEF, power grid and straps, outline and clock tree buffers are C's, and no cell of C moves: only its netlist, timing models, SPEF and GDS change, so the chip swaps those files and keeps C's placement, routing channels and supply connections.
-The 707 spare cells sit in 43 groups among the registers, with every input tied low and every output open, so they have no function.
-The 33 spare flops are scan flops in the clk chains, each on an existing register leaf of the clk tree, so the chains are longer (17 chains of 86 to 783 flops, against C's 86 to 779) and the shift pattern count changes with them.
+The 719 spare cells sit in 44 groups among the registers, with every input tied low and every output open, so they have no function.
+The 30 spare flops are scan flops in the clk chains, each on an existing register leaf of the clk tree, so the chains are longer (17 chains of 86 to 783 flops, against C's 86 to 781) and the shift pattern count changes with them.
 
 Revision D1 is the first metal-only change on D (Interface of uop_cache, section Revision D1: refused way disable).
 It adds STATUS bit 20, way_disable_refused, a sticky bit that a CONTROL write of all four way_disable bits sets and a COMMAND write of bit 2 clears; the COMMAND bit is new, and bits 31:21 of STATUS still read 0.
 Software that writes CONTROL bits 5:2 can read STATUS bit 20 to learn that the write left way_disable as it was, and must clear it with COMMAND bit 2 before the next such write if it wants to see that one too.
 The bit is reset by presetn alone, as way_disable is.
-D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 32 nets), and V7, M8, V8 and M9 are D's.
+D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 33 nets), and V7, M8, V8 and M9 are D's.
 D1's LEF is D's, and its netlist, timing models, SPEF and GDS change.
 
 The timing models of D and D1 are written from their routed databases as C's are; their arcs have not been compared with C's.
@@ -321,13 +321,13 @@ Revision E
 
 Revision E is D1 with hold margin for flat chip timing, a capture mode for the chip's test, and the spare cells that D1 used put back (Specification of uop_cache, section Revision E).
 Its function, ports, pins, LEF, power grid, outline and clock tree buffers are D1's, and no cell of D1 moves.
-It adds 313 cells: 297 delay cells, 15 spare cells with their own tie cell, and a spare flop on an existing clk leaf in chain 5, so the chains are 17 of 86 to 783 flops.
+It adds 339 cells: 323 delay cells, 15 spare cells with their own tie cell, and a spare flop on an existing clk leaf in chain 4, so the chains are 17 of 86 to 783 flops.
 The chip swaps the netlist, timing models, SPEF and GDS, and keeps D1's placement, routing channels and supply connections.
 
 E is the revision to take for flat integration.
 Hold inside a block of this size has read 4 to 6 ps worse in flat chip timing than in the block alone, and B to D1 keep only +0.6 to +2.7 ps at FF.
 E keeps at least +6 ps over the 10 ps uncertainty at every end in every mode at FF and SS, by sign-off on its own extraction, and it is the only revision whose capture mode is constrained.
-Its worst end is +6.3 ps, so flat timing may take up to 6 ps from it before an end misses; the chip team should still time hold at FF flat.
+Its worst end is +6.7 ps, so flat timing may take up to 6.7 ps from it before an end misses; the chip team should still time hold at FF flat.
 
 The capture constraints are ``uop_cache_capture.sdc`` among E's views, beside ``uop_cache_func.sdc`` and ``uop_cache_shift.sdc``.
 In capture scan_mode is 1 and scan_en 0, clk and pclk come from the tester at 10 ns, and every functional input and output has a 4 ns budget from the neighbouring blocks' scan flops on the same clock.
@@ -336,13 +336,13 @@ The test procedure must pulse one clock in each capture cycle, never clk and pcl
 At-speed capture is not covered: it needs the chip's clock controller to give a launch and a capture pulse at 1176 ps, and no constraints for it are delivered.
 
 ====================================== ========================================
-figure                                 revision E (run hold2)
+figure                                 revision E (run mend1)
 ====================================== ========================================
-worst setup slack at SS                +44.9 ps func, +270.8 ps shift, +544.2 ps capture
-worst hold slack at FF                 +6.3 ps func, +6.4 ps shift, +6.3 ps capture (10 ps unc.)
-worst hold slack at SS                 +23.1 ps func and capture, +25.1 ps shift
+worst setup slack at SS                +41.5 ps func, +232.9 ps shift, +565.9 ps capture
+worst hold slack at FF                 +6.7 ps func, +6.7 ps shift, +6.7 ps capture (10 ps unc.)
+worst hold slack at SS                 +22.2 ps func, shift and capture
 IR drop, worst rail                    1.50%
-power at TT, workload                  96.96 mW
-standard cells placed                  53,819 (D1: 53,506)
+power at TT, workload                  96.71 mW
+standard cells placed                  51,597 (D1: 51,258)
 scan chains                            17, of 86 to 783 flops
 ====================================== ========================================

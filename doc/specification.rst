@@ -484,7 +484,7 @@ It is a timing ECO on A's routed database, so the floorplan, pins, grid, clock t
 - A driver that no size brings under 100 ps keeps its size, and every load of its net moves behind a BUFx4 beside it, so the driver sees one short wire.
 - Hold ends are padded to the 10 ps uncertainty plus the measured difference between the flow's timer and sign-off on A's layout with sign-off's parasitics: 4.7 ps at FF and 10.5 ps at SS, all of it on paths from input ports.
 - On the flow's own extraction sign-off reads ends up to 8.0 ps (FF) and 17.6 ps (SS) worse than the flow does, and margins that large pad far more ends, so the ECO times on the parasitics of A's sign-off run.
-- Cells added and moved together stay within 3% of A's 52,170 standard cells, 1,565 cells; resizing in place does not count.
+- Cells added and moved together stay within 3% of A's standard cells (1,495 of 49,850 in run mend1); resizing in place does not count.
 
 Speed grade at 1 GHz
 --------------------
@@ -721,14 +721,14 @@ TIELOx1        1     ties every input of the group low
 Every input is tied low through the group's tie cell, and every output is left open, so the spares hold no state that the function reads.
 Gates are marked dont_touch, so that no repair resizes or removes them.
 
-The core register group, at the core side of the APB handshake and the held request (centroid (50.3, 194.6) um), is sized for a new status bit with margin: two flops, eight AND3, eight NOR2, three AND2, three AOI22, two each of NAND2, OR2, NAND3, NOR3, AO21, OA21 and BUFx2, four INVx1, one each of OR3 and BUFx4f, and two tie cells (46 cells).
+The core register group, at the core side of the APB handshake and the held request (centroid (50.5, 194.2) um in run mend1), is sized for a new status bit with margin: two flops, eight AND3, eight NOR2, three AND2, three AOI22, two each of NAND2, OR2, NAND3, NOR3, AO21, OA21 and BUFx2, four INVx1, one each of OR3 and BUFx4f, and two tie cells (46 cells).
 
 Grid
 ~~~~
 
 Groups follow the registers.
-A 20 um tile of the core that holds at least 150 flops is a register cluster, and gets a group at its flops' centroid (36 groups).
-Elsewhere a 40 um block that holds no cluster and at least 400 standard cells gets one group at its cells' centroid (6 groups).
+A 20 um tile of the core that holds at least 150 flops is a register cluster, and gets a group at its flops' centroid (38 groups in run mend1).
+Elsewhere a 40 um block that holds no cluster and at least 400 standard cells gets one group at its cells' centroid (5 groups).
 No group lies under the soft blockages of the data-bank channel, and the one grid group within 12 um of the core register group gives way to it.
 Each group is legalized into the free sites around its point with every cell of C locked, and ends within 4 um of its centroid.
 
@@ -745,8 +745,8 @@ Each adds about 2.7 fF to its leaf, and at FF a leaf driver slows by about 0.4 t
 
 A leaf takes at most one spare flop, and no clock buffer is added.
 Each group's flop takes the nearest qualifying leaf of its region's clock within 15 um of the group, and a group with none has no flop.
-Of C's 493 ungated register leaves, 313 clock a port register and 16 have an end under the hold floor, leaving 164 on clk; every pclk leaf clocks the APB port registers, so no spare flop is on pclk.
-Eleven grid groups found no qualifying leaf, and 33 spare flops were placed, two at the core registers.
+Of C's 439 ungated register leaves in run mend1, 274 clock a port register and 19 have an end under the hold floor, leaving 146 on clk; every pclk leaf clocks the APB port registers, so no spare flop is on pclk.
+Fifteen grid groups found no qualifying leaf, and 30 spare flops were placed, two at the core registers.
 The data input of each is tied low, and the flop is stitched into the clk chain in front of the chain flop nearest to it.
 
 ================= =================== ================= ===================
@@ -774,7 +774,7 @@ spare_16_flop_0   clknet_leaf_192_clk
 Cell budget
 ~~~~~~~~~~~
 
-The spares and D's repair cells together may add at most 2% of C's standard cells (1,055 of 52,769).
+The spares and D's repair cells together may add at most 2% of C's standard cells (1,009 of 50,489 in run mend1).
 In run spare1 the 707 spare cells (77.3 um2) and 30 hold delay cells added 737, and utilization rose from 57.2% to 57.4%.
 
 Timing of revision D
@@ -859,7 +859,7 @@ Revision E
 
 Revision E (``uop_cache_e``) is the revision for a chip that times the block flat and tests it.
 It has D1's function, RTL, bench and targets, and is built as an ECO on D1's routed database (``eco/e``), timed on the parasitics of D1's sign-off.
-Cells may be added, resized or changed in Vt, and at most 3% of D1's standard cells (1,605 of 53,506) are added or moved together.
+Cells may be added, resized or changed in Vt, and at most 3% of D1's standard cells (1,537 of 51,258 in run mend1) are added or moved together.
 D1's macros, pins, outline, power grid (V7 to M9) and clock tree buffers stay as they are.
 E adds three things to D1: hold margin for flat chip timing, a constrained capture mode, and the spare cells that D1 used.
 

@@ -1,28 +1,24 @@
 Status of uop_cache
 ===================
 
-Revisions A, B, C, D and D1 of uop_cache and the 1 GHz grade are signed off and released.
-Revision E, an all-layer ECO on D1 with hold margin for flat chip timing, a capture test mode and D's spares restored, passed its whole sign-off in run ``hold2`` (``eco_e.rst``) and is not yet in a release.
+Every level of uop_cache, revisions A, B, C, D, D1 and E and the 1 GHz grade, is signed off in run ``mend1`` at commit b6052ba, after three faults of the RTL were mended and every level was laid out again from revision A (``mend1.rst``).
+No release holds those layouts yet.
 
 Releases
 --------
 
-Release 1.3 is commit cf50373 (tag ``release-1.3``).
+Release 1.3 is commit cf50373 (tag ``release-1.3``), and holds A to D1 and the grade with the three faults that ``mend1.rst`` describes.
 Release 1.2, commit 083bd36, held A, B, C and the grade, release 1.1, commit 007a478, held A, B and the grade, and release 1.0, commit 501164a, held A and B.
+Run ``release4``, one clean ``make signoff`` of commit cf50373 with the release bars, signed off release 1.3 (``release.rst``, section release4).
 
-In run ``release4``, one clean ``make signoff`` of commit cf50373 with the release bars (14,356 s, peak memory 27.4 GiB), sign-off ended SIGNOFF PASS for ``uop_cache`` (revision A, 29 checks), ``uop_cache_b`` (B, 30), ``uop_cache_c`` (C, 30), ``uop_cache_d`` (D, 30), ``uop_cache_d1`` (D1, 30) and ``uop_cache_fast`` (the grade, 30).
-Every own check of all six passed, and nothing is pending in ``signoff/pending``.
-A's routed DEF and B's and C's final DEFs from that run are release 1.2's byte for byte, compared with a rebuild of commit 083bd36 on the same machine (``release.rst``, section release4, which gives their SHA-256 sums).
-
-The RTL of A, B and the grade is frozen at commit 29135b6.
-It changed since only at e88db32, where the bimodal update was recoded and proved equal to the frozen RTL.
-The grade's one source of its own, ``rtl/fast/line_output.sv``, is proved equal to it register by register.
+The RTL of A, B and the grade changed at e88db32, where the bimodal update was recoded and proved equal to the RTL before it, and at 0c60aec and 28ebef5, the walk and reset mends.
+The grade's one source of its own, ``rtl/fast/line_output.sv``, is proved equal to A's register by register.
 C's RTL is A's with the patch ``eco/c/rtl.patch``, D's is C's, and D1's is C's with ``eco/d1/rtl.patch``.
 
 Figures and their sources
 -------------------------
 
-Every measured figure in the targets tables of the README comes from run ``release4``, and every one is within sign-off's record check of ``signoff.csv``.
+Every measured figure in the targets tables of the README comes from run ``mend1``, whose sign-offs wrote ``signoff.csv`` (``--record``).
 Where the source is the bench or the specification, the figure is the same for every configuration, because they share the function at the ports.
 Skew at the port registers and insertion delay at each corner are sign-off's clock figures and the views' latency reports (Integration notes for uop_cache, section Clocks).
 
@@ -73,12 +69,13 @@ Open
 
 These items are listed because no check fails on them.
 
-Mutant survivor
-~~~~~~~~~~~~~~~
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
-One control mutant survives, within the bar, on A's and on C's RTL: the pointer queue's full check.
-Its only effect is on a fifth queued pointer write, which needs confidence raises every cycle while fill writes hold the tag write port, and those writes only raise a confidence from 2 to 3, which fetch follows alike.
-No test has shown an output that it changes.
+Two mutants survive, within the bars, on A's RTL in run ``mend1``, and the control one on C's too.
+
+- Mutant 92 (control) is the pointer queue's full check. Its only effect is on a fifth queued pointer write, which needs confidence raises every cycle while fill writes hold the tag write port, and those writes only raise a confidence from 2 to 3, which fetch follows alike. No test has shown an output that it changes.
+- Mutant 14 (all modules) holds the first stage of the APB reset's copy in the handshake at 1, so the handshake never sees presetn and answers a request that reaches it just after presetn falls. By reading the RTL (not simulated), the pclk side drops that request at its next edge, so the mutant performs at most one access about three clk cycles after presetn falls, where the interface allows one within two. No bench run asserts presetn in that window.
 
 Walk timing
 ~~~~~~~~~~~
@@ -149,12 +146,12 @@ Spare flops
 ~~~~~~~~~~~
 
 No spare flop is on pclk, since every pclk leaf clocks an APB port register.
-Eleven of D's 42 grid groups found no qualifying clk leaf within 15 um and have no spare flop (``eco_d.rst``, section The groups).
+Fifteen of D's 43 grid groups found no qualifying clk leaf within 15 um and have no spare flop in run ``mend1`` (Specification of uop_cache, section Spare flops).
 
 Congestion
 ~~~~~~~~~~
 
-Global routing leaves 124 gcells over capacity, 122 of them on M6 at the edges of the data banks' columns, which detailed routing clears with no marker (``closure.rst``, section Congestion).
+In run ``mend1`` global routing leaves 142 gcells over capacity, 128 of them on M6, which detailed routing clears with no marker; in ``closure.rst`` (section Congestion) the 124 of run ``a1p`` lay at the edges of the data banks' columns.
 
 DRC windows
 ~~~~~~~~~~~
