@@ -6,9 +6,10 @@
 
 # OWN CHECKS
 # The chains are traced on D's routed DEF, through the spare flops, and their lengths held to the chain
-# listing of D's scan stage.
+# listing of D's scan stage. The spare flop count is the ECO's own list: the lines that its spare stage logs
+# for each flop that it makes. A missing log leaves the count empty, and the checks then stop.
 D_SCAN_DIR ?= build/scan_d
-D_SPARE_FLOPS ?= 33
+D_SPARE_FLOPS ?= $(shell grep -c '^spare flop spare_' $(ECO_D_LOG_DIR)/spares.log)
 ECO_D_FINAL ?= $(ECO_D_DIR)/final
 
 d-scan-shift:
