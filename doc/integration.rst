@@ -11,7 +11,7 @@ A chip that times the block flat and tests it should take revision E (section Re
 
 These notes give what the chip team needs to place, connect, clock, reset, test and power the block.
 What the block does at its ports and registers is specified in Interface of uop_cache.
-Figures below were measured on the routed database of Revision A in run mend1 at commit b6052ba unless a row names another run.
+Figures below were measured on the routed database of Revision A in run release5 at commit d14273d unless a row names another run.
 
 Hand-off views
 --------------
@@ -72,7 +72,7 @@ Supply and IR drop
 The block's supply pins are its M9 straps, 28 for VDD and 28 for VSS, each 1.6 um wide, running north to south over the whole core at a pitch of 8.1 um for each rail.
 VDD straps are centred at x = 7.36 + 8.1 k um and VSS straps at x = 4.16 + 8.1 k um (k = 0 to 27).
 
-The sign-off configuration feeds each rail from the bump pattern below, about 50 um apart on each rail with VSS offset by half a pitch in both directions.
+The sign-off configuration feeds each rail from the bump pattern below, with the rows of each rail 50 um apart, VSS rows 25 um above VDD rows and VSS columns between VDD columns.
 Each bump feeds the M9 strap of its rail at three points 6 um apart, as a 16 um pad does.
 
 ====== ================================================= =========================== =======
@@ -84,7 +84,7 @@ VSS    36.56, 85.16, 133.76, 182.36                      40, 90, 140, 190       
 
 The chip must feed the straps at these places, or more densely, for the block's figure to hold.
 The block's static drop limit is 3% of the supply on each rail.
-Sign-off's drop check on revision A (run mend1) gives 1.50% (10.5 mV) on VDD and 1.28% (8.95 mV) on VSS, at the power of the workload run over its steady window: 96.6 mW at TT, of which the macros take 78.4 mW and the clock tree 3.8 mW.
+Sign-off's drop check on revision A (run release5) gives 1.50% (10.5 mV) on VDD and 1.28% (8.95 mV) on VSS, at the power of the workload run over its steady window: 96.6 mW at TT, of which the macros take 78.4 mW and the clock tree 3.8 mW.
 Both figures are estimates, because the SRAMs have typical-only views.
 The block's drop adds to the drop of the chip's grid and package, so the chip's limit has to be shared out between the two levels, and the chip's own budget must leave 3% of the supply to the block.
 
@@ -106,20 +106,20 @@ A core register access then completes within 12 pclk cycles after clk runs again
 
 The chip balances its clock to the block with the insertion delay from each clock pin to the block's register clock pins.
 The figures below are the rising-edge arrivals at SS, TT and FF, each corner in a session of its own, with propagated clocks on the routed database and its extracted parasitics.
-They count from an ideal edge at the pin and carry no derates, so the chip adds its own driver and its own OCV.
-With the BUFx2 driver that the block's constraints assume on the pin, every clk figure at SS is about 24 ps larger.
+They count from an ideal edge at the pin, with the constraints' 5% late derate and without an input driver, so the chip adds its own driver.
+With the BUFx2 driver that the block's constraints assume on the pin, the mean clk figure at SS is about 9 ps larger (310.8 ps).
 
 ====== ================= =============== ================= ===============
 corner clk flops         clk flops, mean clk SRAMs         pclk flops
 ====== ================= =============== ================= ===============
-SS     270.5 to 307.8 ps 287.3 ps        244.0 to 267.8 ps 44.8 to 45.8 ps
-TT     202.2 to 231.8 ps 213.8 ps        183.3 to 205.2 ps 33.7 to 34.7 ps
-FF     160.8 to 189.5 ps 172.5 ps        149.0 to 170.1 ps 27.4 to 28.6 ps
+SS     284.0 to 323.2 ps 301.7 ps        256.2 to 281.2 ps 47.0 to 48.1 ps
+TT     212.3 to 243.4 ps 224.5 ps        192.5 to 215.5 ps 35.4 to 36.4 ps
+FF     168.8 to 199.0 ps 181.1 ps        156.5 to 178.6 ps 28.8 to 30.0 ps
 ====== ================= =============== ================= ===============
 
 The SRAMs are on the register tree but load it with the clock pin capacitance of their typical-only view.
 
-Hold inside the block is thin in revisions B to D1: its worst func slack at FF is +0.6 to +2.7 ps over the 10 ps uncertainty, each figure from the block's sign-off alone with its own extraction (see each revision's table below).
+Hold inside the block is thin in revisions B to D1: its worst func slack at FF is +4.7 ps over the 10 ps uncertainty in each, each figure from the block's sign-off alone with its own extraction (see each revision's table below).
 Flat timing of the chip, with the chip's clock edges at the pins, its parasitics at the port nets and its own OCV, can read these paths lower; the block has not been timed inside a chip.
 The chip team should time hold at FF flat, or with the block's netlist and SPEF, before it takes the timing models' hold figures as the block's.
 Revision E keeps at least 6 ps over the uncertainty at every end, in every mode at FF and SS, for that loss (section Revision E).
@@ -185,6 +185,7 @@ chains                                          clock  flops      scan_out after
 =============================================== ====== ========== ============================
 
 The scan flops have only an inverting output, so every stage inverts and a chain of odd length delivers its data inverted.
+The table gives the chains of A, B and the grade. C, D, D1 and E have longer chains (see their sections), so their polarities follow from their own lengths by the same rule.
 While the chains shift, scan_mode and scan_en are 1, both clocks run at 10 ns and the tester holds every functional input still.
 Clock gates pass the clock while scan_en is 1, and the SRAMs' write and chip enables are held off, so shifting never writes an SRAM.
 The functional outputs follow the chain contents while shifting and must not be strobed.
@@ -202,7 +203,7 @@ Revision B
 ----------
 
 Revision B differs from A only by a timing ECO on A's routed database for a hold uncertainty of 10 ps and a transition limit of 110 ps.
-Cells are added, resized or changed in threshold voltage, while the macros, pins, power grid, clock-tree topology and function stay frozen.
+Cells are added, resized or moved, while the macros, pins, power grid, clock-tree topology and function stay frozen.
 Its pins, LEF, supply pins and clocks are therefore A's, and it takes A's place, bumps and clock balancing.
 Its own views are in ``build/views/b``.
 
@@ -219,7 +220,7 @@ IR drop on VDD and VSS                 1.50%, 1.28%                             
 power at TT, workload                  96.61 mW                                 96.60 mW
 ====================================== ======================================== ========================================
 
-The figures come from run mend1, which signed off every level at commit b6052ba.
+The figures come from run release5 at commit d14273d, in which every level ended SIGNOFF PASS.
 The latencies are ``report_clock_latency`` in each corner's view session, from an ideal edge at the pin with the constraints' derates and without the input driving cell, so they differ slightly from the nominal table above.
 For the chip, B's clk latency is within 0.1 ps of A's at every corner, and its pclk latency is A's.
 
@@ -235,28 +236,28 @@ What differs for the chip team:
 
 - Timing models: use the grade's Liberty views, built at 1000 ps with a hold uncertainty of 10 ps and a transition limit of 110 ps. Port budgets in picoseconds are A's, and the crossing and reset bounds are 1000 ps.
 - Clock insertion delay: the grade's tree is its own. The table below gives the arrivals at each corner, so the chip balances its clock to the grade with these figures and not with A's.
-- Power: the grade draws 115.2 mW at TT on the workload run against A's 96.61 mW, because its clock is 18% faster, its SRAM estimates are scaled to 1 GHz and it has more and faster cells. The chip's supply and drop budget must allow for that; the block's own static drop is 1.75% on VDD and 1.58% on VSS, against A's 1.50% and 1.28%.
+- Power: the grade draws 115.1 mW at TT on the workload run against A's 96.61 mW, because its clock is 18% faster, its SRAM estimates are scaled to 1 GHz and it has more and faster cells. The chip's supply and drop budget must allow for that; the block's own static drop is 1.75% on VDD and 1.49% on VSS, against A's 1.50% and 1.28%.
 
 ====================================== ========================================
-figure                                 grade (run release2)
+figure                                 grade (run release5)
 ====================================== ========================================
-worst setup slack at SS, func          +7.3 ps, rename_ready to the output queue
-worst hold slack at FF, func and shift +9.2 ps (10 ps unc.)
-largest transition at SS               103.6 ps (limit 110)
-clk latency at SS, TT, FF (report)     233.9-336.8, 178.4-249.0, 145.9-200.2 ps
-pclk latency at SS, TT, FF (report)    39.5-48.6, 30.1-36.9, 24.7-30.4 ps
-IR drop on VDD and VSS                 VDD 1.75%, VSS 1.58%
-power at TT, workload                  115.2 mW
+worst setup slack at SS, func          +15.3 ps, rename_ready to the output queue
+worst hold slack at FF, func and shift +4.2 ps and +4.0 ps (10 ps unc.)
+largest transition at SS               97.1 ps (limit 110)
+clk latency at SS, TT, FF (report)     248.9-345.1, 187.1-256.4, 152.0-206.9 ps
+pclk latency at SS, TT, FF (report)    39.4-48.0, 29.8-36.0, 24.4-29.2 ps
+IR drop on VDD and VSS                 VDD 1.75%, VSS 1.49%
+power at TT, workload                  115.1 mW
 ====================================== ========================================
 
-The rising-edge arrivals at the clock pins, from ``reports/clock_arrivals_CORNER.rpt`` of ``make views`` in run release2, each corner in a session of its own, with the constraints' derates and without the input driving cell:
+The rising-edge arrivals at the clock pins, from ``reports/clock_arrivals_CORNER.rpt`` of ``make views`` in run release5, each corner in a session of its own, with the constraints' derates and without the input driving cell:
 
 ====== ================= =============== ================= ===============
 corner clk flops         clk flops, mean clk SRAMs         pclk flops
 ====== ================= =============== ================= ===============
-SS     284.4 to 336.8 ps 304.4 ps        267.4 to 305.7 ps 47.0 to 48.6 ps
-TT     214.3 to 249.0 ps 228.1 ps        203.8 to 228.3 ps 35.4 to 36.9 ps
-FF     171.8 to 200.2 ps 185.2 ps        165.9 to 185.2 ps 28.8 to 30.4 ps
+SS     300.0 to 345.1 ps 317.7 ps        287.2 to 306.3 ps 46.9 to 48.0 ps
+TT     222.9 to 256.4 ps 236.1 ps        215.5 to 231.0 ps 35.1 to 36.0 ps
+FF     177.5 to 206.9 ps 189.9 ps        173.4 to 188.8 ps 28.3 to 29.2 ps
 ====== ================= =============== ================= ===============
 
 The SRAM figures and every SRAM arc of the grade's timing models are estimates, as for A.
@@ -279,7 +280,7 @@ No port is added or removed, and the new registers are internal: the held write 
 C's timing models are written from C's routed database in the same way as B's; their arcs have not been compared with B's.
 
 ====================================== ========================================
-figure                                 revision C (run mend1)
+figure                                 revision C (run release5)
 ====================================== ========================================
 worst setup slack at SS, func          +41.9 ps
 worst hold slack at FF, func and shift +4.7 ps and +4.7 ps (10 ps unc.)
@@ -300,20 +301,20 @@ Revision D1 is the first metal-only change on D (Interface of uop_cache, section
 It adds STATUS bit 20, way_disable_refused, a sticky bit that a CONTROL write of all four way_disable bits sets and a COMMAND write of bit 2 clears; the COMMAND bit is new, and bits 31:21 of STATUS still read 0.
 Software that writes CONTROL bits 5:2 can read STATUS bit 20 to learn that the write left way_disable as it was, and must clear it with COMMAND bit 2 before the next such write if it wants to see that one too.
 The bit is reset by presetn alone, as way_disable is.
-D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 33 nets), and V7, M8, V8 and M9 are D's.
+D1 keeps every cell of D in its place with its master, and its fill: only the masks of M1 to M7 and their vias change (the wiring of 34 nets), and V7, M8, V8 and M9 are D's.
 D1's LEF is D's, and its netlist, timing models, SPEF and GDS change.
 
 The timing models of D and D1 are written from their routed databases as C's are; their arcs have not been compared with C's.
 
 ====================================== ======================================== ========================================
-figure                                 revision D (run spare1)                  revision D1 (run metal2)
+figure                                 revision D (run release5)                revision D1 (run release5)
 ====================================== ======================================== ========================================
-worst setup slack at SS, func          +44.9 ps                                 +44.9 ps
-worst hold slack at FF, func and shift +2.7 ps and +3.5 ps (10 ps unc.)         +2.5 ps and +3.3 ps (10 ps unc.)
+worst setup slack at SS, func          +41.5 ps                                 +41.5 ps
+worst hold slack at FF, func and shift +4.7 ps and +4.7 ps (10 ps unc.)         +4.7 ps and +4.7 ps (10 ps unc.)
 IR drop, worst rail                    1.50%                                    1.50%
-power at TT, workload                  96.95 mW                                 96.96 mW
-standard cells placed                  53,506 (C: 52,769)                       53,506, D's cells
-scan chains                            17, of 86 to 783 flops (C: 86 to 779)    D's
+power at TT, workload                  96.71 mW                                 96.71 mW
+standard cells placed                  51,258 (C: 50,489)                       51,258, D's cells
+scan chains                            17, of 86 to 783 flops (C: 86 to 781)    D's
 ====================================== ======================================== ========================================
 
 Revision E
@@ -321,11 +322,11 @@ Revision E
 
 Revision E is D1 with hold margin for flat chip timing, a capture mode for the chip's test, and the spare cells that D1 used put back (Specification of uop_cache, section Revision E).
 Its function, ports, pins, LEF, power grid, outline and clock tree buffers are D1's, and no cell of D1 moves.
-It adds 339 cells: 323 delay cells, 15 spare cells with their own tie cell, and a spare flop on an existing clk leaf in chain 4, so the chains are 17 of 86 to 783 flops.
+It adds 339 cells: 323 delay cells, 14 spare gates and buffers with their own tie cell, and a spare flop on an existing clk leaf in chain 4, so the chains are 17 of 86 to 783 flops.
 The chip swaps the netlist, timing models, SPEF and GDS, and keeps D1's placement, routing channels and supply connections.
 
 E is the revision to take for flat integration.
-Hold inside a block of this size has read 4 to 6 ps worse in flat chip timing than in the block alone, and B to D1 keep only +0.6 to +2.7 ps at FF.
+Hold inside a block of this size has read 4 to 6 ps worse in flat chip timing than in the block alone, and B to D1 keep only +4.7 ps at FF.
 E keeps at least +6 ps over the 10 ps uncertainty at every end in every mode at FF and SS, by sign-off on its own extraction, and it is the only revision whose capture mode is constrained.
 Its worst end is +6.7 ps, so flat timing may take up to 6.7 ps from it before an end misses; the chip team should still time hold at FF flat.
 
@@ -336,7 +337,7 @@ The test procedure must pulse one clock in each capture cycle, never clk and pcl
 At-speed capture is not covered: it needs the chip's clock controller to give a launch and a capture pulse at 1176 ps, and no constraints for it are delivered.
 
 ====================================== ========================================
-figure                                 revision E (run mend1)
+figure                                 revision E (run release5)
 ====================================== ========================================
 worst setup slack at SS                +41.5 ps func, +232.9 ps shift, +565.9 ps capture
 worst hold slack at FF                 +6.7 ps func, +6.7 ps shift, +6.7 ps capture (10 ps unc.)

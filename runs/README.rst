@@ -75,14 +75,33 @@ hold1       revision E on release4's D1;     +44.9     0      +6.0      n/a     
             sign-off timing only
 hold2       revision E, port margin 0.4 ps   +44.9     0      +6.3      n/a       0     57.5%
             more; whole sign-off, record
+mend1 A     RTL mends, A laid out again;     +51.7     0      +9.5      142       0     56.9%
+            whole sign-off, record
+mend1 B     the same run: B, PASS            +50.4     0      +4.7      n/a       0     56.9%
+mend1 C     the same run: C, PASS            +41.9     0      +4.7      n/a       0     57.1%
+mend1 D1    the same run: D1, PASS           +41.5     0      +4.7      n/a       0     57.2%
+mend1 E     the same run: E, PASS            +41.5     0      +6.7      n/a       0     57.3%
+mend2 D     mend1's layouts rebuilt at       +41.5     0      +4.7      n/a       0     57.2%
+            7c45b3c: D, PASS
+mend2 F     the same run: the grade, PASS    +15.3     0      +4.0      n/m       0     58.6%
+release5 A  make signoff --release at        +51.7     0      +9.5      142       0     56.9%
+            d14273d: A, PASS (D1's own
+            checks fail, no release)
+release5 B  the same run: B, PASS            +50.4     0      +4.7      n/a       0     56.9%
+release5 C  the same run: C, PASS            +41.9     0      +4.7      n/a       0     57.1%
+release5 D  the same run: D, PASS            +41.5     0      +4.7      n/a       0     57.2%
+release5 D1 the same run: D1, PASS           +41.5     0      +4.7      n/a       0     57.2%
+release5 E  the same run: E, PASS            +41.5     0      +6.7      n/a       0     57.3%
+release5 F  the same run: the grade, PASS    +15.3     0      +4.0      82        0     58.6%
 =========== ================================ ========= ====== ========= ========= ===== ======
 
 WNS of the placement runs is with ideal clocks. The grade's runs are timed at 1000 ps with a hold uncertainty
 of 10 ps, and fast0 and fast1 give the flow's figures after hold repair and at global route (``fast.rst``).
 Hold of ``b0``, ``b3``, ``record1 B``, ``release1 B``, ``release2 B``, ``c1``, the B to D1 rows of ``release3`` and ``release4``, ``spare1``, ``metal2``,
-``hold1``, ``hold2`` and the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps; E's
+``hold1``, ``hold2``, the B to E rows of ``mend1``, ``mend2`` and ``release5`` and the grade's runs is against a 10 ps uncertainty, the others against revision A's 5 ps; E's
 hold is the worst over its three modes. The ECO runs reroute
-only the nets that they touch, so they have no global-route overflow of their own.
+only the nets that they touch, so they have no global-route overflow of their own. n/m marks a figure that
+the run did not measure.
 
 Overflow by layer
 -----------------
@@ -105,6 +124,8 @@ release2 A 0      1      1      0      122    0      124
 fast1      4      10     22     10     85     5      136
 fast2, 3   2      0      8      0      87     0      97
 release2 F 2      0      8      0      87     0      97
+release5 A 2      2      8      2      128    0      142
+release5 F 4      0      6      0      72     0      82
 ========== ====== ====== ====== ====== ====== ====== ======
 
 M1 carries no routing. Every overflow of revision A lies on the edges of the data banks' columns
@@ -219,5 +240,7 @@ revisions C and D1 it applies the patches with no fuzz, D1's after C's, and runs
 its mutants and coverage. D's bench is C's, so it is not run again. ``make signoff`` runs all of them but
 the bad cases, apart from those of D's leaf and allowance checks, and runs the reset proofs on E alone. C to
 E are checked early on their synthesized netlists, where no taps are judged and the scan_out false path
-is held open by a tool row in ``signoff/pending``. CI took 1,110 s for
-its 20 steps at c2bf41b, with the early checks of B to E, against 1,010 s for 14 at e4ab0c3.
+is held open by a tool row in ``signoff/pending``. Sign-off 1.6d was run again on those four early checks
+at commit d14273d, and each still requires that false path to match a path, so the rows stay. CI took 485 s for
+its 20 steps at d14273d, beside one equivalence job, against 1,110 s at c2bf41b on an idle machine and
+1,010 s for 14 steps at e4ab0c3.

@@ -81,10 +81,10 @@ level    run     verdict  setup, SS  shift setup  hold FF  cells added,   own ch
 A        mend1   PASS     +51.7      +209.1       +9.5     n/a            passed
 B        mend1   PASS     +50.4      +209.1       +4.7     52 of 1,495    passed
 C        mend1   PASS     +41.9      +232.9       +4.7     657 of 1,496   passed
-D        mend2   PASS     +41.5       +232.9        +4.7     769 of 1,009           not recorded
-D1       mend1   PASS     +41.5      +232.9       +4.7     none           not recorded
+D        mend2   PASS     +41.5      +232.9       +4.7     769 of 1,009   passed in release5
+D1       mend1   PASS     +41.5      +232.9       +4.7     none           one undecided, release5
 E        mend1   PASS     +41.5      +232.9       +6.7     339 of 1,537   passed, in two parts
-grade    mend2   PASS     +15.3       +262.3        +4.0     n/a            passed, see below
+grade    mend2   PASS     +15.3      +262.3       +4.0     n/a            passed, see below
 ======== ======= ======== ========== ============ ======== ============== ===========================
 
 E's own checks ran in two parts, the second with ``ECO_E_SPEF_DIR`` naming the parasitics of D1's
@@ -98,8 +98,9 @@ inverter's input cut it failed again on chain 13. Every other own check of the g
 In ``mend2`` sign-off's placement, power, IR and clock checks were also run on B, C and D1 (``--only``), and its
 mutant and coverage checks on B, C and D1: 29 of 30 and 19 of 20 mutants caught in each, the survivors being
 mutants 14 and 92, and 100% of lines and branches. No report of ``mend1`` or ``mend2`` gives the cell mix of
-B, D, D1 or E, or E's IR drop: the README marks those n/m.
+B, D, D1 or E, or E's IR drop. Run ``release5`` measured them (``release.rst``, release5).
 
-D's own checks (``make own-checks-d``, ``mend2``) fail: ``d-added-flops`` and ``d-spare-leaves`` still expect the
-33 spare flops of the old layout, and D's ECO placed 30 on this one. The count in those checks is to follow the
-ECO's own spare list; until then D's own checks are open.
+D's own checks (``make own-checks-d``, ``mend2``) failed: ``d-added-flops`` and ``d-spare-leaves`` expected the
+33 spare flops of the old layout, and D's ECO placed 30 on this one. Their count is now the number of flops
+that D's spare stage logs (commit d14273d), and they passed in run ``release5``, which also ran D1's own checks
+on these layouts for the first time (``release.rst``, release5).

@@ -339,5 +339,100 @@ sign-off when every running one has written its DRC and IR results and begun its
 (27 GiB) and 3 GiB for builds and checks fit under 44 GiB with what the machine uses at that moment.
 Two sign-offs overlap at most. A replay of release4's memory and marker files through the gate, with stub
 steps, took 14,740 s with a peak of 38.5 GiB, and stretching each sign-off by a random 0.6 to 1.5 kept the
-peak under 38.6 GiB; no whole ``make signoff`` has run it yet. E's sign-off alone (run ``hold2``) took
+peak under 38.6 GiB. The first whole ``make signoff`` under the gate, release5, peaked at 38.6 GiB. E's sign-off alone (run ``hold2``) took
 2,257 s and peaked at 26.6 GiB.
+
+release5
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit d14273d, in a fresh clone with ``build/`` a link to an
+empty folder: 7,437 s (124 minutes) of wall time, exit 2, peak memory 38.6 GiB of the machine's 47 GiB, on
+15 cores. It is the first whole run after the walk and reset mends of the RTL (``mend1.rst``), so every level
+was laid out again from revision A, and the first with revision E and the memory gate. Every sign-off ran
+with the release bars and passed, and 20 of the 21 steps passed. D1's own checks failed, so this run is no
+release, and release 1.3 stays the last.
+
+::
+
+    SIGNOFF PASS uop_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_d1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_e: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS uop_cache_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make signoff: 7437 s, peak memory 38.6 GiB
+    make signoff: 20 of 21 steps passed, 0 not recorded
+    make signoff: commit d14273d
+
+The gate started the grade beside C, D1 beside the grade, D beside D1 and E beside D, each once the
+running sign-off had written its DRC and IR results (``gate.txt``). The sign-offs themselves ran 945 to
+1,172 s each.
+
+::
+
+    build-a      pass      90 s  from      0 s
+    build-fast   pass     190 s  from      0 s
+    signoff-a    pass     974 s  from     90 s
+    build-b      pass      44 s  from   1064 s
+    checks-a     pass     276 s  from   1064 s
+    signoff-b    pass     945 s  from   1108 s
+    build-c      pass      94 s  from   2053 s
+    checks-b     pass     164 s  from   2053 s
+    signoff-c    pass    1071 s  from   2147 s
+    build-d      pass     122 s  from   3218 s
+    build-d1     pass      90 s  from   3340 s
+    checks-c     pass     264 s  from   3218 s
+    signoff-fast pass    1083 s  from   2913 s
+    checks-fast  pass     237 s  from   3996 s
+    signoff-d1   pass    1047 s  from   3690 s
+    build-e      pass     122 s  from   4737 s
+    signoff-d    pass    1082 s  from   4473 s
+    checks-d1    FAIL     941 s  from   4737 s
+    checks-d     pass     271 s  from   5555 s
+    signoff-e    pass    1172 s  from   5501 s
+    checks-e     pass     764 s  from   6673 s
+
+Every figure of A, B, C, D1, E and the grade equals run ``mend1``'s, and D's and the grade's run ``mend2``'s,
+at the precision of the README's tables. The figures that those runs left unmeasured:
+
+===== ============== ================ ==============
+level SLVT cells     hold buffer area IR drop, VDD,
+                                      VSS
+===== ============== ================ ==============
+B     1.4%           1.2%             1.50%, 1.28%
+C     1.7%           1.2%             1.50%, 1.28%
+D     1.7%           1.2%             1.50%, 1.28%
+D1    1.7%           1.2%             1.50%, 1.28%
+E     1.6%           1.2%             1.50%, 1.28%
+===== ============== ================ ==============
+
+D's own checks passed, now that their spare flop count is the number of flops that D's spare stage logs
+(30). With the first of those log lines removed, ``d-added-flops`` and ``d-spare-leaves`` each failed (30 flops
+against 29), and with no log both stopped on the missing count.
+
+D1's own checks failed on one item. The flow's equivalence job on D1's routed netlist against the synthesized
+netlist of D1's RTL ended undecided (exit 2): the search for a relation between the registers used up its
+share of the 1,200 s budget at 731 s, with the 29 unused spare flops left without partner. Every other D1
+check passed, the RTL proof included. Run again alone on an idle machine, the job ended the same way at 563 s.
+With a budget of 3,600 s and the search's share raised to 3,000 s, it ended the same way at 2,191 s.
+Sign-off's own equivalence check proves the same routed netlist equal to the same synthesized netlist (12,566
+of 12,566 registers' next states), and E's job, whose netlist holds D1's edit and the same spare flops, proves
+in the same run. An undecided proof is no pass, so D1's own checks stay open.
+
+The routed DEFs, for later runs:
+
+=========================== ================================================================
+file                        SHA-256
+=========================== ================================================================
+A ``flow/14_final.def``     60e9193f575ffb1fe2e54ea612ed3e4bd0b2110f9d5cc3ae64d3a05d4b14dc34
+B ``eco/5_final.def``       62b8af4d0329a7fcc58451b1f79e7df1d07d4553b5d97addb0ca7e1aa5f285f9
+C ``eco_c/final.def``       3c1200b5b1e108648eaf52fc2f2e77f91722c5a3aae17c5ec26820d757d50ed3
+D ``eco_d/final.def``       1ce44f94280edf48879ac47c6e10baa629c42c85f55776acd9d24c951b65071b
+D1 ``eco_d1/final.def``     d37223302cc238da7a4b558a8b0b2a61040505939c98209cd83a326223bc63c8
+E ``eco_e/final.def``       abb9e42b4c8759b4cd64df9bf940bd76f398930791abc59b82ab6a5a2cb1be7c
+grade ``fast/14_final.def`` 8cc07108072bd6f973eb252c0ecc5c41bab38788b543de4b705faa3ba2c79574
+=========================== ================================================================
+
+Not part of this run: the bench at checkpoint depths 32 and 48 and the early sign-off, which CI runs, the
+bad cases of the equivalence jobs, and D's bench, which is C's.

@@ -1,8 +1,8 @@
 Status of uop_cache
 ===================
 
-Every level of uop_cache, revisions A, B, C, D, D1 and E and the 1 GHz grade, is signed off in run ``mend1`` at commit b6052ba, after three faults of the RTL were mended and every level was laid out again from revision A (``mend1.rst``).
-No release holds those layouts yet.
+Every level of uop_cache, revisions A, B, C, D, D1 and E and the 1 GHz grade, ends SIGNOFF PASS with the release bars in run ``release5``, one ``make signoff`` at commit d14273d, after three faults of the RTL were mended and every level was laid out again from revision A (``mend1.rst``, ``release.rst``).
+D1's own checks failed in that run, because the flow's equivalence job on D1's routed netlist ended undecided, so no release holds these layouts yet.
 
 Releases
 --------
@@ -18,7 +18,7 @@ C's RTL is A's with the patch ``eco/c/rtl.patch``, D's is C's, and D1's is C's w
 Figures and their sources
 -------------------------
 
-Every measured figure in the targets tables of the README comes from run ``mend1``, whose sign-offs wrote ``signoff.csv`` (``--record``).
+Every measured figure in the targets tables of the README comes from run ``release5``, whose sign-offs matched the figures that runs ``mend1`` and ``mend2`` wrote to ``signoff.csv`` (``--record``).
 Where the source is the bench or the specification, the figure is the same for every configuration, because they share the function at the ports.
 Skew at the port registers and insertion delay at each corner are sign-off's clock figures and the views' latency reports (Integration notes for uop_cache, section Clocks).
 
@@ -125,7 +125,7 @@ Length of make signoff
 Release 1.3's ``make signoff`` ran its six sign-offs one at a time, because one sign-off of this design peaks at about 26 GiB, and took 14,356 s (3.99 hours), 44 s inside the four aimed at; the sign-offs alone took 13,543 s of it.
 Each sign-off peaks while its timing sessions, DRC and IR drop run, and stays under about 13 GiB once its timing audits have begun (memory over release 1.3's run, sampled every 10 s, against each check's folder).
 With seven levels, ``scripts/signoff_steps.sh`` starts a sign-off only when every running one is past that point and the new one's peak fits under 44 GiB, so that two overlap where their peaks do not meet.
-A replay of release 1.3's memory through that gate, with E's sign-off taken as D1's, gave about 14,700 s and a peak of 38.5 GiB; no whole run has tried it yet.
+A replay of release 1.3's memory through that gate, with E's sign-off taken as D1's, gave about 14,700 s and a peak of 38.5 GiB. Run ``release5``, the first whole run under the gate, took 7,437 s with a peak of 38.6 GiB, its seven sign-offs taking 945 to 1,172 s each.
 E's own sign-off (run ``hold2``) took 2,257 s and peaked at 26.6 GiB with own checks beside it.
 
 D1's mutants and bench
@@ -151,7 +151,7 @@ Fifteen of D's 43 grid groups found no qualifying clk leaf within 15 um and have
 Congestion
 ~~~~~~~~~~
 
-In run ``mend1`` global routing leaves 142 gcells over capacity, 128 of them on M6, which detailed routing clears with no marker; in ``closure.rst`` (section Congestion) the 124 of run ``a1p`` lay at the edges of the data banks' columns.
+In runs ``mend1`` and ``release5`` global routing leaves 142 gcells over capacity, 128 of them on M6, which detailed routing clears with no marker; in ``closure.rst`` (section Congestion) the 124 of run ``a1p`` lay at the edges of the data banks' columns.
 
 DRC windows
 ~~~~~~~~~~~
