@@ -122,12 +122,10 @@ d1-exceptions:
 	$(MAKE) --no-print-directory exceptions EXCEPTIONS_DB=$(ECO_D1_FINAL).odb EXCEPTIONS_DIR=build/exceptions_d1 \
 	    EXCEPTIONS_SUFFIX=_b
 
-# D1's routed netlist against the synthesized netlist of its patched RTL, and that netlist against the RTL, in
-# two steps as for C.
+# The synthesized netlist of D1's patched RTL against the RTL. The routed netlist is proved against that
+# netlist through E's (e.mk, d1-equivalence-e), because the search finds no relation between the two directly.
 D1_EQUIVALENCE_DIR ?= build/equivalence_d1
 d1-equivalence: d1-synth
-	$(MAKE) --no-print-directory equivalence DESIGN_FILE=design_d1.json EQUIVALENCE_FLOW_DIR=$(D1_DIR) \
-	    EQUIVALENCE_DIR=$(D1_EQUIVALENCE_DIR) EQUIVALENCE_DB=$(ECO_D1_FINAL).odb EQUIVALENCE_REFERENCE=$(D1_DIR)/synth.v
 	$(MAKE) --no-print-directory equivalence DESIGN_FILE=design_d1.json EQUIVALENCE_FLOW_DIR=$(D1_DIR) \
 	    EQUIVALENCE_DIR=$(D1_EQUIVALENCE_DIR)_synthesis EQUIVALENCE_NETLIST=$(D1_DIR)/synth.v
 

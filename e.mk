@@ -8,7 +8,7 @@ E_SIGNOFF_RUN ?= build/signoff/uop_cache_e
 E_MODES = func shift capture
 
 .PHONY: e-scan-shift e-routed-checks e-hold-endpoints e-hold-margin e-hold-margin-cases e-exceptions \
-    e-equivalence e-reset-proofs
+    e-equivalence e-reset-proofs d1-equivalence-e d1-equivalence-e-cases
 
 # The chains are traced on E's routed DEF and held to the listing of E's scan stage, which stitched the new
 # spare flop.
@@ -56,6 +56,23 @@ e-hold-margin-cases:
 e-equivalence: d1-synth
 	$(MAKE) --no-print-directory equivalence DESIGN_FILE=design_d1.json EQUIVALENCE_FLOW_DIR=$(D1_DIR) \
 	    EQUIVALENCE_DIR=$(E_EQUIVALENCE_DIR) EQUIVALENCE_DB=$(ECO_E_FINAL).odb EQUIVALENCE_REFERENCE=$(D1_DIR)/synth.v
+
+# D1'S ROUTED NETLIST
+# The search finds no relation between D1's routed netlist and the synthesized netlist of D1's RTL within
+# 3,600 s. E holds D1's edit and adds only delay cells and tied spare cells, so D1's routed netlist is proved
+# against E's, which e-equivalence proves against that synthesized netlist. Each step is one-way (every
+# start of the netlist acts as one of the reference), so together they prove D1's routed netlist against it.
+D1_THROUGH_E_DIR ?= build/equivalence_d1_e
+d1-equivalence-e: e-equivalence
+	$(MAKE) --no-print-directory equivalence DESIGN_FILE=design_d1.json EQUIVALENCE_FLOW_DIR=$(D1_DIR) \
+	    EQUIVALENCE_DIR=$(D1_THROUGH_E_DIR) EQUIVALENCE_DB=$(ECO_D1_FINAL).odb \
+	    EQUIVALENCE_REFERENCE=$(E_EQUIVALENCE_DIR)/placed.v
+
+# D's routed netlist lacks the refused bit: against E's routed netlist it must fail.
+d1-equivalence-e-cases:
+	$(expect_fail) "FAIL equivalence" -- $(MAKE) --no-print-directory equivalence DESIGN_FILE=design_d1.json \
+	    EQUIVALENCE_FLOW_DIR=$(D1_DIR) EQUIVALENCE_DIR=$(D1_THROUGH_E_DIR)_cases EQUIVALENCE_DB=$(ECO_D_DIR)/final.odb \
+	    EQUIVALENCE_REFERENCE=$(E_EQUIVALENCE_DIR)/placed.v
 
 # The resets' exceptions on E's routed netlist: each reset static but at its synchronizers in func and shift,
 # and the synchronizers' outputs deselected in capture and shift.

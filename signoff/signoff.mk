@@ -178,7 +178,7 @@ own_checks_d1 = d1-scan-shift d1-four-state d1-routed-checks d1-hold-endpoints d
     d1-rtl-equivalence views-d1 reset-kept-d1
 
 own_checks_e = e-scan-shift e-routed-checks eco-e-allowance e-hold-endpoints e-hold-margin e-exceptions \
-    e-equivalence e-reset-proofs views-e reset-kept-e
+    e-equivalence d1-equivalence-e e-reset-proofs views-e reset-kept-e
 
 own_checks_fast = fast-scan-shift fast-four-state fast-checks fast-routed-checks fast-flow-stops fast-congestion \
     views-fast fast-equivalence rtl-equivalence fast-exceptions fast-hold-endpoints reset-kept-fast
@@ -191,7 +191,7 @@ SIGNOFF_DIRS = build/flow build/eco build/signoff/uop_cache build/signoff/uop_ca
     $(ECO_D_DIR) build/signoff/uop_cache_d $(D_SCAN_DIR) $(D_EQUIVALENCE_DIR) build/exceptions_d $(ECO_D1_TRIAL_DIR) \
     $(D1_DIR) $(ECO_D1_DIR) build/signoff/uop_cache_d1 $(D1_SCAN_DIR) $(D1_FOUR_STATE_DIR) $(D1_EQUIVALENCE_DIR) \
     $(D1_EQUIVALENCE_DIR)_synthesis build/exceptions_d1 $(D1_ZERO_DIR) $(D1_RTL_EQUIVALENCE_DIR) \
-    $(ECO_E_DIR) build/signoff/uop_cache_e $(E_SCAN_DIR) $(E_EQUIVALENCE_DIR) build/exceptions_e $(MARGIN_DIR) \
+    $(ECO_E_DIR) build/signoff/uop_cache_e $(E_SCAN_DIR) $(E_EQUIVALENCE_DIR) build/exceptions_e build/equivalence_d1_e $(MARGIN_DIR) \
     build/reset_static_e build/reset_deselect_e build/reset_kept build/reset_kept_a build/reset_kept_b build/reset_kept_c \
     build/reset_kept_d build/reset_kept_d1 build/reset_kept_e build/reset_kept_fast
 
