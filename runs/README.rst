@@ -213,7 +213,8 @@ command                    what it does
                            ``make eco-d1-trial`` maps it onto D's placed spares; ``d1.mk`` lists D1's
                            own checks, the RTL proof and the bench's bad cases
 ``make eco-e``             revision E's ECO on D1's routed database into ``build/eco_e``, timed on
-                           D1's sign-off extraction (``ECO_E_SPEF_DIR``); ``e.mk`` lists E's own checks
+                           D1's sign-off extraction (``ECO_E_SPEF_DIR``); ``e.mk`` lists E's own checks,
+                           which also prove D1's routed netlist against E's (``make d1-equivalence-e``)
 ``make views``             the hand-off views of the six revisions and the grade into
                            ``build/views/a``, ``b``, ``c``, ``d``, ``d1``, ``e`` and ``fast``, E's with
                            its capture constraints

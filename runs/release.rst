@@ -418,7 +418,28 @@ check passed, the RTL proof included. Run again alone on an idle machine, the jo
 With a budget of 3,600 s and the search's share raised to 3,000 s, it ended the same way at 2,191 s.
 Sign-off's own equivalence check proves the same routed netlist equal to the same synthesized netlist (12,566
 of 12,566 registers' next states), and E's job, whose netlist holds D1's edit and the same spare flops, proves
-in the same run. An undecided proof is no pass, so D1's own checks stay open.
+in the same run. An undecided proof is no pass. A job with ``unread: spare``, which would have set the unused
+spare flops aside, was refused by the checker, because that key needs ``golden_x: free``, and the reference
+needs ``dont_care`` where the verify predictor reads past its tag table.
+
+Since E holds D1's edit and adds only delay cells and tied spare cells, D1's routed netlist was then proved
+against E's routed netlist (EQUIVALENT in under a minute), and E's job proves E's routed netlist against the
+synthesized netlist of D1's RTL. Both steps are one-way (every start of the netlist acts as one of the
+reference), so together they prove D1's routed netlist against that synthesized netlist. Commit c5d8d7e
+makes this step part of E's own checks (``make d1-equivalence-e``) and leaves D1's with the synthesized
+netlist against the RTL. On release5's layouts at that commit:
+
+================================ ================================================================
+call                             result
+================================ ================================================================
+``make own-checks-d1``           exit 0; the synthesized netlist of D1's RTL equal to the RTL
+``make own-checks-e``            exit 0; E's routed netlist equal to that synthesized netlist, and
+                                 D1's routed netlist equal to E's
+``make d1-equivalence-e-cases``  exit 1 from the checker (not equivalent) for D's routed netlist,
+                                 which lacks the refused bit, against E's; the case passes
+================================ ================================================================
+
+No whole ``make signoff`` has run these checks yet, so release 1.4 is still to be cut.
 
 The routed DEFs, for later runs:
 

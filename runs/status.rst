@@ -2,7 +2,7 @@ Status of uop_cache
 ===================
 
 Every level of uop_cache, revisions A, B, C, D, D1 and E and the 1 GHz grade, ends SIGNOFF PASS with the release bars in run ``release5``, one ``make signoff`` at commit d14273d, after three faults of the RTL were mended and every level was laid out again from revision A (``mend1.rst``, ``release.rst``).
-D1's own checks failed in that run, because the flow's equivalence job on D1's routed netlist ended undecided, so no release holds these layouts yet.
+D1's own checks failed in that run, because the flow's equivalence job on D1's routed netlist ended undecided, so no release holds these layouts yet. D1's routed netlist is now proved through E's, and D1's and E's own checks pass on the same layouts at commit c5d8d7e (``release.rst``, release5).
 
 Releases
 --------
