@@ -162,7 +162,7 @@ Hold each reset low for at least two cycles of every clock that it reaches, with
 
 Each domain can be reset alone, while the other keeps running (Interface of uop_cache, section Resets):
 
-- From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0 and redirect and retire are ignored. Two clk cycles after rst_n rises the core leaves reset, walks all 64 sets in 64 cycles and only then raises fill_ready, while the verify predictor clears its tables over 256 cycles. The APB registers keep their values, and an APB access to a core register during the core reset completes with apb_pslverr.
+- From the moment rst_n falls, fill_ready, rename_valid, rename_kill_valid and miss_valid are 0 and redirect and retire are ignored. Two clk cycles after rst_n rises the core leaves reset, walks all 64 sets in 64 cycles and only then raises fill_ready, while the verify predictor clears its tables over 256 cycles. The APB registers keep their values, and an APB access to a core register that meets the core reset completes as Interface of uop_cache, Resets, gives.
 - From the moment presetn falls, apb_pready is 0, SCRATCH returns to 0 and an access in progress is dropped. The APB block leaves reset on the second pclk edge after presetn rises. The core keeps running with CONTROL as it was.
 
 No port accepts or offers a transfer while the logic behind it is in reset.

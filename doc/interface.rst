@@ -209,7 +209,7 @@ The acknowledge crosses two pclk flip-flops, and the response register loads on 
 An access that starts before the acknowledge of the previous one has fallen at the APB side waits for it first.
 
 After presetn rises, the APB block leaves reset on the second pclk edge, and its registers first load on the third.
-The core side of the handshake leaves reset on the second clk edge, with its acknowledge cleared on the first clk edge after presetn fell, long before a request can reach it.
+The core side of the handshake leaves reset on the fourth clk edge, with its acknowledge cleared on the third clk edge after presetn fell, long before a request can reach it.
 With presetn held low for at least one clk cycle and clk at its period, the first access after presetn rises has these wait states, by the pclk edge after the release that ends its setup phase:
 
 =========== ============== ===============
@@ -221,8 +221,8 @@ setup edge  ID, SCRATCH    core register
 =========== ============== ===============
 
 rst_n does not reset the handshake.
-A core register access whose setup phase ends after rst_n rises is performed, with three wait states when no acknowledge is left high.
-The core answers it on the third clk edge after its setup edge, and the core leaves reset on the second clk edge after rst_n rises, which comes earlier.
+A core register access whose setup phase ends after the second clk edge after rst_n rises is performed, with three wait states when no acknowledge is left high.
+One whose setup phase ends between rst_n rising and that edge is answered with an error (see Resets).
 
 Registers
 ---------
@@ -323,7 +323,7 @@ A core register write whose acknowledge has not reached apb_pready when presetn 
 
 Whether an access to a core register meets the core reset is decided in the core domain.
 The core side of the handshake runs through a core reset and sees it through two clk flops, so that a write is performed whole or not at all.
-It answers every request from the second clk edge after rst_n falls until the second edge after the core leaves reset with an error and no effect, so an error always means that nothing was written.
+It answers every request from the third clk edge after rst_n falls through the second edge after the core leaves reset with an error and no effect, so an error always means that nothing was written.
 A request answered before or after that is performed.
 A core reset clears the counters and STATUS.checkpoint_error and sets CONTROL to 0x3.
 

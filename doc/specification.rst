@@ -307,7 +307,7 @@ The core's counters and CONTROL, COMMAND and STATUS live in the core domain.
 
 Each reset is synchronized into its own domain by a two-stage reset synchronizer that asserts asynchronously and releases synchronously.
 presetn is also synchronized into the core domain, where it clears the core half of the handshake.
-The handshake runs through a core reset, and the core half answers every request in it with an error and no effect.
+The handshake runs through a core reset, which it sees two clk edges late at both ends, and the core half answers every request in that time with an error and no effect.
 Flip-flops take the synchronized reset as a synchronous reset, because ASAP7's scan flip-flops have no asynchronous reset.
 Ready and valid outputs are gated by the synchronizer's output, which asserts asynchronously, so no port accepts or offers a transfer from the moment its reset is asserted.
 
