@@ -70,9 +70,8 @@ set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]
 
 # resets
-# The tester drives both resets as data. Through the bypasses rst_n reaches the core flops and the APB
-# domain's copy of it, and presetn the APB flops and the core domain's copy, so each is an input of both
-# clocks.
+# The tester drives both resets as data. Through the bypasses rst_n reaches the core flops, and presetn
+# the APB flops and the core domain's copy of it. Both are constrained against both clocks.
 set reset_ports [get_ports {rst_n presetn}]
 set_input_delay {*}$core_edge -max 4000 $reset_ports
 set_input_delay {*}$core_edge -min 0 $reset_ports

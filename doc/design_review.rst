@@ -186,8 +186,7 @@ R39 in capture presetn reaches clk registers (way_disable, the  the crossing bou
     domain's bypass; as a pclk input with a 4 ns budget it      clocks with a 4 ns budget, held for hold against the clock    mode (make e-exceptions)
     falls under func's pclk to clk bound of 1176 ps (about -3.0 that captures it, since a capture cycle pulses one clock
     ns at SS), whose hold false path drops the check that
-    capture should add; rst_n reaches the APB domain's copy
-    alike
+    capture should add
 R40 reset hold in capture at FF from the tester's minimum of 0: the synchronizers' clear and set pins carry no hold check in  E's hold in capture at FF and SS (sign-off);
     removal at u_core_reset_sync.u_stage0 misses by about 49    capture, with a proof that scan_mode deselects their outputs; the count of short ends on D1's sign-off
     ps, and the resets' data-pin ends were expected a few ps    each reset is padded once, on its capture leg from its input  parasitics (runs/eco_e.rst); make reset-

@@ -892,8 +892,8 @@ clk and pclk come from the tester at 10 ns, and the test procedure pulses one cl
 Functional inputs and outputs are driven and strobed at the test rate by the neighbouring blocks' scan flops on the same clock, with budgets of 4 ns.
 scan_in is not read, since scan_en is 0, and scan_out keeps its shift budget.
 The tester drives rst_n and presetn as data.
-Through the bypasses each reaches registers of both clocks: rst_n the core flops and the APB domain's copy of the core reset, presetn the APB flops and the core domain's copy of the APB reset, which holds way_disable and the refused bit.
-So each reset is an input of both clocks with the 4 ns budget, and its hold to every flop data pin is checked against the clock that captures it.
+Through the bypasses rst_n reaches the core flops, and presetn the APB flops and the core domain's copy of the APB reset, which holds way_disable and the refused bit.
+Each reset is constrained as an input of both clocks with the 4 ns budget, and its hold to every flop data pin is checked against the clock that captures it.
 
 Exceptions of capture mode, with the endpoints that each covers on E's routed database (``make e-exceptions``):
 
